@@ -1,0 +1,335 @@
+Sitar-ORD specification
+=======================
+
+Sitar-ORD is the peer-to-peer ordering unit of one station of a 128-lane
+PCIe Gen5 switch. The switch has eight x16 ports in two stations of four.
+Each of the station's four ports hands its TLP descriptors to the unit,
+which routes each one to one of the switch's eight egress ports. Posted
+writes go through eight per-egress queues to the fabric scheduler.
+Non-posted requests and completions wait in their port until every earlier
+posted write from that port to the same egress has left, and then go out on
+the port's fabric bus. The unit is built in ASAP7 at 1.0 GHz.
+
+What you see at the pins and registers is in ``interface.rst``. This
+document gives the structure behind it, the sizes and budgets, the clock
+plan and the floorplan.
+
+Levels
+------
+
+===========  ==============================  ===========  ==================
+level        module                          instances    planned cells
+===========  ==============================  ===========  ==================
+partition    ``ord_port``                    4            20,000 each
+top          ``sitar_ord``                   1            17,000 of its own
+===========  ==============================  ===========  ==================
+
+The partition is hardened once and placed four times (``u_port0`` to
+``u_port3``). Its wait-queue depth ``WAIT_DEPTH`` is its only sizing
+parameter, set in ``ord_port`` and never overridden by the top.
+
+Clocks
+------
+
+============  =====================  =========================================
+clock         period in the SDC      drives
+============  =====================  =========================================
+``core_clk``  1.000 ns               everything not listed below
+``lclkN``     0.9997 ns              port N's link register, the write side of
+                                     its crossing FIFO and its credit counters
+``pclk``      10 ns                  the request side of the APB bridge
+============  =====================  =========================================
+
+``lclkN`` is 1.0 GHz within 300 ppm, so the SDC uses the fastest case. All
+clocks are asynchronous to each other. Setup uncertainty is 3% of the
+period and hold uncertainty 8 ps.
+
+Clock gates, each an integrated clock-gating cell behind ``ord_icg``, enable
+the wait-queue entries, the crossing FIFO rows, the partitions' window
+copies and the top's lane output registers. ``test_mode`` opens them all.
+
+Resets and crossings
+--------------------
+
+Each domain has its own reset input, asserted asynchronously and released
+through a two-flop synchronizer in that domain (``ord_rst_sync``). Only the
+synchronizer's own flops have an asynchronous reset, and each has a scan
+multiplexer in front of D, because no scan flop of the kit has one. All
+other flops take the synchronized reset synchronously. ``test_mode`` holds
+every synchronized reset inactive.
+
+A reset carried into another domain passes through a plain two-flop
+synchronizer (``ord_sync2``), so both of its edges are synchronous in the
+receiving domain. It never asserts a running domain's logic in the middle
+of a cycle.
+
+Every crossing (each port's FIFO and credit counters, the APB bridge) has a
+closed flag on each side. A side is closed while its own reset or the other
+side's synchronized reset is active, and for ``HOLD`` cycles of its own
+clock after both have gone. A closed side neither writes nor reads the
+crossing. Once a side has been closed for ``HOLD`` cycles it clears its
+pointers, toggles and counts, and it keeps them clear while it stays
+closed. ``HOLD`` covers three cycles of the other side's clock, so the
+other side has closed before any value that it synchronizes changes:
+
+=====================  ===========  ==========
+crossing               side         HOLD
+=====================  ===========  ==========
+port FIFO and credits  ``lclkN``    8
+port FIFO and credits  core         8
+APB bridge             ``pclk``     4
+APB bridge             core         40
+=====================  ===========  ==========
+
+The reset widths that ``interface.rst`` requires are longer than any
+``HOLD`` plus both synchronizers, so both sides are clear before either
+opens.
+
+Partition ``ord_port``
+----------------------
+
+=======  ==============  ==================================================
+stage    clock           work
+=======  ==============  ==================================================
+L        ``lclk``        port registers, class check against the readies
+FIFO     crossing        12 rows of 112 bits in flops, Gray pointers
+C1       ``core_clk``    FIFO read register
+C2       ``core_clk``    eight address-window and eight bus-range compares,
+                         registered hit vectors
+C3       ``core_clk``    egress pick, class, token or barrier
+C4       ``core_clk``    posted words to the top (``enq_*``), non-posted
+                         requests and completions into the wait queue
+W        ``core_clk``    release from the scoreboard's departed tokens
+F        ``core_clk``    fabric output register
+=======  ==============  ==================================================
+
+Every stage moves one descriptor per cycle. The only stall is
+``enq_ready`` low while C4 holds a posted word, and it holds C1 to C4 in
+order. The wait queue never refuses an entry, because the link side only
+takes a non-posted request or completion when its class has credit.
+
+Crossing FIFO
+  The FIFO has 12 rows. Its pointers count modulo 24 in a Gray code and
+  cross through two-flop synchronizers. The write side is the L stage's
+  clock, and the read side loads C1. The round trip that the depth must
+  cover is the write, two synchronizer flops and a phase on the core side,
+  the read, two flops back and the registered ``link_ready``: up to 10
+  cycles. With 12 rows the link is never throttled by the crossing itself.
+
+Credits
+  Each class has ``WAIT_DEPTH``/2 credits. The link side counts descriptors
+  taken, and the core side counts entries freed, sent back as a Gray count.
+  The free credit is the class's share less taken plus freed. After a
+  reset of the link side alone, the core side sets its freed count to minus
+  the number of entries of that class that it still holds, and keeps
+  counting, so those entries stay counted and the credit is exact again
+  once both sides open.
+
+  The credit loop (ready, L, FIFO, synchronizers, C1 to C4, release,
+  fabric, freed count back through two flops and the ready register) is
+  about 12 cycles without a wait. A class with C credits therefore
+  sustains C/12 descriptors per cycle when nothing waits, and C/(12+w) when
+  each entry waits w cycles for its barrier.
+
+Decode
+  The partition holds copies of the window and bus-range registers and of
+  ``CTRL``, written through the ``cfg_*`` bus. Its own egress is
+  ``STATION + port_index`` modulo 8. The route rule is in
+  ``interface.rst``.
+
+Tokens
+  Eight 12-bit counters, one per egress, and for each the token of the last
+  posted write and a valid bit. A posted write to E takes counter E and
+  advances it. A non-posted request or completion to E takes the last
+  token as its barrier, with the valid bit as barrier-valid. Counters move
+  only when C3 moves to C4.
+
+Wait queue
+  ``WAIT_DEPTH`` entries, each with the descriptor, egress, barrier,
+  barrier-valid, released and an age order. An entry is released, and
+  stays released, when it has no barrier or when the departed token for
+  its egress is valid and ``(departed - barrier) mod 4096 < 2048``. The
+  fabric output register takes, in each cycle, the oldest released entry
+  whose class ready was high in the cycle before, leaving out the entry it
+  offers in that cycle. An entry is freed only when the fabric takes it.
+  Leaving out the offered entry costs nothing: if it was refused, its ready
+  was low and its class is not chosen anyway.
+
+Boundary
+  Every partition output comes straight from a flop.
+
+=================  ====  =====  ==========================================
+port               dir   width  meaning
+=================  ====  =====  ==========================================
+``lclk``           in    1      link clock
+``lrst_n``         in    1      link reset
+``link_*``         both         link bus as at the top, without the number
+``core_clk``       in    1      core clock
+``core_rst_n``     in    1      core reset
+``port_index``     in    2      tied to N at the top
+``enq_valid``      out   1      a posted word is offered to the crossbar
+``enq_egress``     out   3      its egress
+``enq_word``       out   124    token in 123:112, descriptor in 111:0
+``enq_ready``      in    1      registered skid room at the top
+``fab_*``          both         fabric bus as at the top
+``sb_dep_token``   in    96     departed token of egress E at 12E+11:12E
+``sb_dep_valid``   in    8      departed token valid, one bit per egress
+``cfg_valid``      in    1      a configuration word is written
+``cfg_addr``       in    6      0 to 31 window word 4W+k (k: base low,
+                                base high, limit low, limit high), 32 to
+                                39 bus range W, 40 CTRL
+``cfg_data``       in    32     the word as written over APB
+``stat_desc``      out   1      one descriptor left C1 this cycle
+``stat_miss``      out   1      one decode miss left C3 this cycle
+``test_mode``      in    1      scan
+``scan_en``        in    1      scan
+``scan_in``        in    4      chain 0 on ``lclk``, 1 to 3 on ``core_clk``
+``scan_out``       out   4      the same chains
+=================  ====  =====  ==========================================
+
+A transfer on ``enq_*`` happens in a cycle with ``enq_valid`` and
+``enq_ready`` both high.
+
+Top ``sitar_ord``
+-----------------
+
+Crossbar
+  One block in the middle of the band holds four two-entry skid buffers
+  (one per port, driving a registered ``enq_ready``), a round-robin arbiter
+  per egress among the skid heads that target it, and the winners' word
+  registers. The skid-to-arbiter-to-pop loop stays inside the block. An
+  egress whose queue and pipeline hold 128 words is not granted. The
+  winner's register adds the ingress number and both parity bits, flipping
+  one when ``INJECT`` asks for it.
+
+Posted queue E
+  Two ``fakeregfile_128x64`` macros behind ``ord_sram_128x64`` (word bits
+  63:0 in SRAM A, 127:64 in SRAM B), write and read pointers and a write
+  stage beside the macros. The queue word is laid out as follows.
+
+  ========  ===================================
+  bits      contents
+  ========  ===================================
+  127       parity B over bits 126:64
+  126:125   ingress port index
+  124:113   token
+  112:64    descriptor bits 111:63
+  63        parity A over bits 62:0
+  62:0      descriptor bits 62:0
+  ========  ===================================
+
+  The read address is the next head pointer (the head plus the grant
+  register), so the macro output shows the head in every cycle in which
+  the queue holds a word. A write to the address being read on the same
+  edge is forwarded from the write stage by the head select, because the
+  macro defines no result for that case. A word counts toward
+  ``sched_req`` from the cycle it enters the write stage.
+
+Scheduler lane E
+  ``sched_req[E]`` is a port register. A grant is captured in the grant
+  register together with the request of the cycle before, and only a
+  grant for a request counts. One cycle later the head select and the
+  parity check load the descriptor-out registers. The lane asks in cycle
+  t+1 when the words it holds, less the pop in progress and the requests of
+  cycles t-1 and t, leave at least one, so that a queue of three or more
+  words is requested in every cycle.
+
+Scoreboard
+  For each ingress I and egress E: an 8-bit count of posted writes taken
+  and not granted, and a 12-bit departed token with a valid bit. The count
+  rises from partition I's enqueue flops with the top's ``enq_ready``, and
+  falls on the grant register with the head word's ingress. The departed
+  token steps on the same grant (0 for the first departure, then up by
+  one), unless parity B failed. Both updates take one cycle.
+
+APB
+  The bridge in ``pclk`` passes each transfer to ``core_clk`` by a request
+  toggle and an acknowledge toggle, with the address, data and direction
+  held steady in ``pclk`` registers while the toggle crosses. The core side
+  performs the access and holds the read data steady until the acknowledge
+  has crossed back. The registers live in ``core_clk``, and window writes
+  are broadcast on ``cfg_*`` to the partitions.
+
+SRAM model
+----------
+
+The kit's model of ``fakeregfile_128x64`` has other ports than its LEF and
+ORs each write into the old data, so the project uses its own model with
+the LEF's pins: ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``,
+``wmask_in[63:0]``, ``rclk``, ``ren_in``, ``raddr_in[6:0]``,
+``rdata_out[63:0]``.
+
+* On a rising ``wclk`` with ``wen_in`` high, each bit whose ``wmask_in``
+  bit is high takes ``wdata_in``.
+* On a rising ``rclk`` with ``ren_in`` high, ``rdata_out`` takes the word
+  at ``raddr_in`` as it was before any write on the same edge.
+* With ``ren_in`` low, ``rdata_out`` holds its value.
+* A read of the address being written on the same edge gives X, so the
+  design never uses it.
+* Contents are X until written.
+
+The wrapper ties ``wmask_in`` high and drives both clocks from one net.
+
+Timing budget and planned offsets
+---------------------------------
+
+Slow corner (SS, 0.63 V, 100 C), 1,000 ps, 30 ps setup uncertainty, 5%
+derate, 10% on the macros, which have a typical view only. Figures on an
+SRAM path are estimates.
+
+===========================================================  ============
+path                                                         estimate
+===========================================================  ============
+SRAM clock to ``rdata_out``                                  240 ps
+head select, two 64-bit parity trees and the error flag      350 ps
+wire to the descriptor-out register and setup                60 ps
+skid head to arbiter to pop, inside the crossbar             650 ps
+enqueue flop to partition pin to scoreboard count            350 ps
+grant register across up to 150 um to the count              550 ps
+departed token to wait-queue release                         650 ps
+port register to output pin (``sched_*``)                    320 ps
+===========================================================  ============
+
+Two register groups get planned clock offsets, each within 150 ps:
+
+================  ===========================  ========  =====================
+group             members                      plan      gains
+================  ===========================  ========  =====================
+SRAM clocks       ``rclk`` and ``wclk`` of     -80 ps    read path to the
+                  the 16 macros                          descriptor-out regs
+scoreboard        count and departed-token     +80 ps    enqueue and grant to
+                  registers                              the counts
+================  ===========================  ========  =====================
+
+The figures are set from the trial placement's slack on both sides of each
+group. Achieved offsets must be within 20 ps of plan. Other registers are
+balanced to 80 ps within a level and 100 ps across the hierarchy. The port
+registers of each interface are held within 25 ps of their own mean by a
+branch of their own. Insertion delay is at most 350 ps from a partition
+clock pin and 600 ps from the block's pin.
+
+Floorplan
+---------
+
+=================================================  =================
+item                                               estimate
+=================================================  =================
+partition cells, about 4,800 flops                 3,850 um2
+partition core at 58%                              6,640 um2
+top cells and SRAMs                                3,900 + 4,490 um2
+top band at 52%                                    16,150 um2
+die, 2:1                                           about 292 x 146 um
+=================================================  =================
+
+The four partitions sit side by side on the south edge, about 70 x 95 um
+each, with channels of about 4 um (12 um at most). Their link pins face
+south and every other pin faces north. The top is the band of about 51 um
+above them. The macros stand upright (33.6 um tall, pins on M4 along one
+long edge). The eight queue pairs sit along the north edge under their
+scheduler lanes' pins, each pair mirrored so that both pin edges face the
+queue logic between them. The crossbar and scoreboard sit below the middle
+pairs, and the APB bridge and registers at the west end. Partitions route on
+M1 to M5 and the top on M1 to M7.
+
+Static IR drop is limited to 3% per rail, shared as 1% in the partition and
+2% at the top. Each SRAM counts 3 mW.
