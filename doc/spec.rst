@@ -220,10 +220,13 @@ Posted queue E
 
   The read address is the next head pointer (the head plus the grant
   register), so the macro output shows the head in every cycle in which
-  the queue holds a word. A write to the address being read on the same
-  edge is forwarded from the write stage by the head select, because the
-  macro defines no result for that case. A word counts toward
-  ``sched_req`` from the cycle it enters the write stage.
+  the queue holds a word. A word counts toward ``sched_req`` from the
+  cycle it enters the write stage, so its first grant reaches the grant
+  register two edges after the word is written. The macro defines no
+  result when it reads the address that it writes on the same edge, but
+  such a read only ever shows a word that cannot yet be granted, and the
+  next read shows it correctly. The plan's write-stage forwarding is
+  therefore left out. Every cell of it would be unobservable logic.
 
 Scheduler lane E
   ``sched_req[E]`` is a port register. A grant is captured in the grant

@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show. A second
+review of the plan and requirements added cases S1 to S4. Each row gives
+the failing case, its severity, the fix that the specification adopted,
+and the test or run that covers it. Bench runs are named by the
+``+test=NAME`` argument of ``sitar_ord_tb``. The README's results table
+gives the state of each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A queue holding one word is granted, the next word is written into the slot being read, and no later read happens, so a stale word with good parity is sent.
+     - The read address is the next head pointer, so the macro shows the head in every cycle with a word. A word is requested from the write stage on, so it is granted two edges after its write at the earliest, and a same-edge collision read is never used (the plan's forwarding is therefore left out).
+     - Bench ``queues`` (write into an empty queue, write on the last grant's edge, back-to-back grants), check ``R1_each_word_once``. Cycle model.
+   * - R2
+     - serious
+     - Two ports read each other's endpoints. A blocked read fills a wait queue, the link stops taking completions, and both ports wait for ever.
+     - Two credit classes with half the entries each, per-class fabric readies and class selection at the fabric output register.
+     - Bench ``credits`` (non-posted held off on one bus while completions flow). Message model, deadlock check.
+   * - R3
+     - serious
+     - With 8 entries a class sustains 8/12 of a descriptor per cycle, below the link rate.
+     - The credit loop is derived in the specification, and ``WAIT_DEPTH`` is never set below the depth that holds 3.0.
+     - Bench ``workload`` figure. ``credits`` prints the single-class burst rate.
+   * - R4
+     - serious
+     - A partition hardened once cannot know its own egress, so own-window hits are misrouted.
+     - ``port_index`` tied at the top, and the ``STATION`` register.
+     - Bench ``routing`` (own and neighbour windows on every port).
+   * - R5
+     - serious
+     - Two ports send posted writes with equal payload pointers to one egress, which cannot tell the buffers apart.
+     - ``sched_src`` carries the ingress switch port on every lane.
+     - Reference model compares ``sched_src`` on every descriptor in every run.
+   * - R6
+     - minor
+     - The kit's macro model has other ports, ORs writes into old data and gives X when idle.
+     - Own two-port model with stated read, hold and collision rules. SRAM path figures are estimates.
+     - Unit bench of the SRAM model (write, read, hold, mask, collision).
+   * - R7
+     - serious
+     - A core reset alone clears the read pointer but not the write pointer, and old descriptors are delivered again.
+     - A reset of either side of a crossing closes and clears both sides.
+     - Bench ``reset_core`` (mid-traffic, first transfer after release, no duplicate).
+   * - R8
+     - serious
+     - A link reset alone restarts the credit count at full while requests are held, and a core reset alone closes the port for good.
+     - Credit is the class's entries less taken plus freed, and the core side restarts its freed count at minus the entries it still holds.
+     - Bench ``reset_link`` and ``reset_core`` with held requests, then full traffic.
+   * - R9
+     - serious
+     - A core reset alone makes an old APB request toggle look new and repeats a write, and an APB reset invents one.
+     - Both sides of the bridge close and clear together, and a transfer answered with ``apb_pslverr`` has no effect.
+     - Bench ``reset_apb`` (resets between and during writes, read-back of every window).
+   * - R10
+     - serious
+     - A flipped ingress bit decrements the wrong scoreboard count and releases another port's read early.
+     - Departed tokens come from per-ingress departure counts. A parity B error stops the lane and sets a fatal status.
+     - Bench ``parity`` (injection in each SRAM word: ``sched_perr``, ``FATAL``, no early release).
+   * - R11
+     - serious
+     - A 44 um band leaves the top's cells at 70 to 75% local density.
+     - Channels of about 4 um and 70 x 95 um partitions give a 51 um band at 52%.
+     - Trial placement, utilization per region from the floorplan check script.
+   * - R12
+     - serious
+     - The skid-to-arbiter-to-pop loop crosses the band twice, about 959 ps at the slow corner against 890 ps of room.
+     - One crossbar block mid-band holds the skids, arbiters and word registers.
+     - Placed timing at the slow corner, worst crossbar path in the run record.
+   * - R13
+     - serious
+     - An 8-row crossing FIFO is shorter than its pointer round trip and gives 2.84 descriptors per cycle.
+     - 12 rows, with the round trip derived in the specification.
+     - Bench ``workload`` with the link clocks 300 ppm apart.
+   * - R14
+     - serious
+     - Port registers spread over 292 um at 80 ps of skew sit 60 ps from their mean, beyond sign-off's 30 ps.
+     - A branch of their own per interface holds the port registers within 25 ps of their mean.
+     - Own skew script per port group and the sign-off clocks check, after the clock tree (not yet built).
+   * - R15
+     - minor
+     - The partition estimate counts about 4,190 flops, while its structures hold 4,800.
+     - The core is sized again from the first synthesis.
+     - First synthesis cell and flop count in the run record.
+   * - S1
+     - serious
+     - A fabric ready that is high every second cycle refuses every offer, and one that waits for valid hangs the bus.
+     - Each class ready must rise without waiting for valid and stay high until a transfer of its class.
+     - Bench ``protocol`` (alternating fabric that obeys the rule), with a check of the rule on the bench's fabric.
+   * - S2
+     - serious
+     - A link reset asserted asynchronously in the core domain lands inside the setup window of running logic and can mix a descriptor or lose a credit.
+     - A reset carried into another domain passes a two-flop synchronizer on both edges, and the resetting side clears its pointers only after the other side has closed.
+     - Bench ``reset_link`` at random phases. Static timing of the synchronized reset paths.
+   * - S3
+     - serious
+     - The cycle of a grant is undefined, so a scheduler that grants a cycle later than assumed pops an empty queue.
+     - A grant answers the request of the cycle before and only that one. Other grants are ignored and set ``GNT_ERR``.
+     - Bench ``protocol`` (grant without a request) and the scheduler model in every run.
+   * - S4
+     - serious
+     - Counting only the shown head word toward ``sched_req`` limits a lane to one descriptor in three cycles.
+     - Every word in the write stage or the macro counts, and the read address is the next head pointer.
+     - Bench ``queues`` (one port streaming to one egress at one descriptor per cycle).

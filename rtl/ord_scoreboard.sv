@@ -1,0 +1,87 @@
+// Outstanding-write scoreboard
+
+module ord_scoreboard
+  import ord_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic [3:0]   enq_fire,
+  input  logic [11:0]  enq_egress,
+  input  logic [7:0]   dep_fire,
+  input  logic [15:0]  dep_ingress,
+  input  logic [95:0]  dep_token,
+  output logic [383:0] dep_token_out,
+  output logic [31:0]  dep_valid_out,
+  output logic [255:0] count_out,
+  output logic [7:0]   token_err
+);
+
+  localparam int Pairs = Ports * Egresses;
+
+  logic [Pairs-1:0][7:0]               count;
+  logic [Pairs-1:0][TokenWidth-1:0]    departed;
+  logic [Pairs-1:0]                    departed_valid;
+  logic [Pairs-1:0]                    arrive;
+  logic [Pairs-1:0]                    depart;
+  logic [Egresses-1:0][TokenWidth-1:0] expected;
+
+  // decode arrivals and departures per ingress and egress
+  always_comb begin
+    for (int port = 0; port < Ports; port++) begin
+      for (int egress = 0; egress < Egresses; egress++) begin
+        arrive[Egresses*port + egress] = enq_fire[port] && (enq_egress[3*port +: 3] == 3'(egress));
+        depart[Egresses*port + egress] = dep_fire[egress] && (dep_ingress[2*egress +: 2] == 2'(port));
+      end
+    end
+  end
+
+  // form the next departed token of each lane from its ingress
+  always_comb begin
+    for (int egress = 0; egress < Egresses; egress++) begin
+      expected[egress] = '0;
+      for (int port = 0; port < Ports; port++) begin
+        if (dep_ingress[2*egress +: 2] == 2'(port) && departed_valid[Egresses*port + egress]) begin
+          expected[egress] = departed[Egresses*port + egress] + 12'd1;
+        end
+      end
+    end
+  end
+
+  // step the counts and departed tokens
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      departed <= '0;
+      departed_valid <= '0;
+    end else begin
+      for (int pair = 0; pair < Pairs; pair++) begin
+        if (arrive[pair] && !depart[pair]) begin
+          count[pair] <= count[pair] + 8'd1;
+        end else if (depart[pair] && !arrive[pair]) begin
+          count[pair] <= count[pair] - 8'd1;
+        end
+        if (depart[pair]) begin
+          departed[pair] <= expected[pair % Egresses];
+          departed_valid[pair] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // compare the stored token with the departure
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      token_err <= '0;
+    end else begin
+      for (int egress = 0; egress < Egresses; egress++) begin
+        token_err[egress] <= dep_fire[egress] && (dep_token[TokenWidth*egress +: TokenWidth] != expected[egress]);
+      end
+    end
+  end
+
+  // drive the registers straight to the partitions
+  assign count_out = count;
+  assign dep_token_out = departed;
+  assign dep_valid_out = departed_valid;
+
+endmodule
