@@ -284,7 +284,12 @@ reset alone               what happens
 After a reset is released, the crossing stays closed for a few cycles while
 both sides see the release: the link readies rise within 16 link cycles,
 and APB transfers are answered with ``apb_pslverr`` for up to 8 ``pclk``
-cycles. An APB transfer answered with ``apb_pslverr`` has no effect.
+cycles. An APB transfer answered with ``apb_pslverr`` has no effect, with
+one exception: a requester that is not reset with ``prst_n`` and holds an
+access phase through a ``prst_n`` pulse gets ``apb_pslverr`` although its
+write may already have been done. Writes to read-only registers are
+ignored without an error, and an address whose bits 1:0 are not 0 is
+unmapped.
 
 Scan
 ----
