@@ -1,0 +1,152 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# snap a length down to a grid
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# find the partitions and the SRAMs
+set partitions {}
+set srams {}
+set top_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    switch [$master getName] {
+        ord_port {
+            lappend partitions [list [$inst getName] $inst]
+            set partition_master $master
+            continue
+        }
+        fakeregfile_128x64 {
+            lappend srams $inst
+            set sram_master $master
+        }
+    }
+    set top_area [expr {$top_area + $area}]
+}
+if {[llength $partitions] != 4 || [llength $srams] != 16} {
+    error "floorplan: expected 4 partitions and 16 SRAMs, found [llength $partitions] and [llength $srams]"
+}
+set partitions [lsort -dictionary -index 0 $partitions]
+set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
+set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+
+# size the die
+# The core holds the partitions and the band at its utilization. With the
+# die twice as wide as tall, (2H - 2m)(H - 2m) = core area gives H.
+set core_area [expr {$top_area / $core_utilization + 4 * $partition_width * $partition_height}]
+set margin $core_margin
+set die_height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
+set core_width [snap [expr {2 * $die_height - 2 * $margin}] $site_width]
+set core_height [snap [expr {$die_height - 2 * $margin}] $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set row_width [expr {4 * $partition_width + 3 * $channel_width}]
+set side [snap [expr {($core_width - $row_width) / 2}] $site_width]
+set band [expr {$core_height - $partition_height}]
+puts [format "floorplan: top cells and SRAMs %.0f um2, partitions %.3f x %.3f um" $top_area $partition_width $partition_height]
+puts [format "floorplan: die %.3f x %.3f um, band %.2f um, side margins %.2f um" $die_width $die_height $band $side]
+if {$side < 0} {
+    set fitting [expr {($core_width - 3 * $channel_width) / 4}]
+    error [format "floorplan: the partitions are %.1f um wide together, more than the core of %.1f um; a partition die of %.1f um would fit" \
+        $row_width $core_width $fitting]
+}
+if {$band < $sram_height + 2 * $macro_halo + 5} {
+    error "floorplan: a band of [format %.1f $band] um leaves no room under the SRAMs"
+}
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# place the partitions side by side on the south edge, link pins south
+set partition_left {}
+foreach item $partitions {
+    set inst [lindex $item 1]
+    set x [expr {$margin + $side + [llength $partition_left] * [snap [expr {$partition_width + $channel_width}] $site_width]}]
+    place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    lappend partition_left $x
+}
+
+# place the SRAM pairs along the north edge
+# Each queue takes one eighth of the core. Its SRAM A stands mirrored on the
+# west, SRAM B on the east, so both pin edges face the queue logic between
+# them, and neighbouring pairs stand back to back.
+set slot [expr {$core_width / 8}]
+set gap [expr {$slot - 2 * $sram_width - $sram_back_gap}]
+set sram_y [expr {$margin + $core_height - $sram_height}]
+set placed 0
+foreach inst $srams {
+    set name [$inst getName]
+    set plain_name [string map {\\ {}} $name]
+    if {![regexp $sram_queue_pattern $plain_name -> queue] || ![regexp $sram_half_pattern $plain_name -> half]} {
+        error "floorplan: cannot tell the queue and half of SRAM $name"
+    }
+    set center [expr {$margin + ($queue + 0.5) * $slot}]
+    if {$half eq "a"} {
+        set x [snap [expr {$center - $gap / 2 - $sram_width}] $site_width]
+        set orientation MY
+    } else {
+        set x [snap [expr {$center + $gap / 2}] $site_width]
+        set orientation R0
+    }
+    place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+puts [format "floorplan: %d SRAMs in pairs %.2f um apart, logic gap %.2f um" $placed $slot $gap]
+
+# collect port names by pattern
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+# place each link bus under its partition, and its fabric bus and scan
+# chains above it
+foreach item $partitions x $partition_left index {0 1 2 3} {
+    set span [format "%.3f-%.3f" $x [expr {$x + $partition_width}]]
+    set_io_pin_constraint -pin_names [port_names "lclk$index lrst${index}_n link${index}_*"] -region bottom:$span
+    set names [port_names "fab${index}_*"]
+    for {set chain [expr {4 + 4 * $index}]} {$chain < 8 + 4 * $index} {incr chain} {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set_io_pin_constraint -pin_names $names -region top:$span
+}
+
+# place each scheduler lane above its queue pair
+for {set lane 0} {$lane < 8} {incr lane} {
+    set names [port_names "sched_req\[$lane\] sched_gnt\[$lane\] sched_valid\[$lane\] sched_perr\[$lane\]"]
+    for {set bit [expr {112 * $lane}]} {$bit < 112 * ($lane + 1)} {incr bit} {
+        lappend names "sched_data\[$bit\]"
+    }
+    for {set bit [expr {3 * $lane}]} {$bit < 3 * ($lane + 1)} {incr bit} {
+        lappend names "sched_src\[$bit\]"
+    }
+    set begin [expr {$margin + $lane * $slot}]
+    set_io_pin_constraint -pin_names $names -region top:[format "%.3f-%.3f" $begin [expr {$begin + $slot}]]
+}
+
+# place the other interfaces on their stretch of edge
+foreach {interface edge from to patterns} $pin_plan {
+    if {$interface in {link fabric scheduler partition_scan}} {
+        continue
+    }
+    set length [expr {$edge eq "top" || $edge eq "bottom" ? $die_width : $die_height}]
+    set span [format "%.3f-%.3f" [expr {$from * $length}] [expr {$to * $length}]]
+    set_io_pin_constraint -pin_names [port_names $patterns] -region $edge:$span
+}
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2.0
