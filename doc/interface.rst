@@ -104,7 +104,7 @@ document says so below.
 The readies are registered. ``linkN_ready`` stays high as long as the
 crossing FIFO can take a descriptor in every cycle. ``linkN_np_ready`` is
 high while fewer non-posted requests are held by the port than its
-non-posted credit (``WAIT_DEPTH``/2, which is 14), counting a
+non-posted credit (``WAIT_DEPTH``/2, which is 15), counting a
 request from the cycle it is taken until it transfers on the fabric bus.
 ``linkN_cpl_ready`` does the same for completions. A class without credit
 never blocks the other class or posted writes.

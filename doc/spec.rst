@@ -27,12 +27,12 @@ top          ``sitar_ord``                   1            17,000 of its own
 The partition is hardened once and placed four times (``u_port0`` to
 ``u_port3``). Its wait-queue depth ``WAIT_DEPTH`` is its only sizing
 parameter, set in ``ord_port`` and never overridden by the top. The first
-synthesis gave 13,309 cells at the planned depth of 16, and each entry
-adds about 560 cells, so ``WAIT_DEPTH`` is 28 (14 credits per class),
-which brings the partition nearest 20,000 cells. That is well above the
-floor that the credit loop sets for the uniform workload (a quarter of a
-descriptor per cycle per class needs 4 credits at 14 cycles, or 6 when
-each entry also waits 10 cycles for its barrier).
+synthesis gave 13,309 cells at the planned depth of 16, 18,700 at 28 and
+19,694 at 30 (each entry adds about 500 cells). ``WAIT_DEPTH`` is 30 (15
+credits per class), which brings the partition nearest 20,000 cells. That
+is well above the floor that the credit loop sets for the uniform workload
+(a quarter of a descriptor per cycle per class needs 4 credits at 14
+cycles, or 6 when each entry also waits 10 cycles for its barrier).
 
 Clocks
 ------

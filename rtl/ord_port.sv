@@ -3,7 +3,7 @@
 module ord_port
   import ord_pkg::*;
 #(
-  parameter int WAIT_DEPTH = 28
+  parameter int WAIT_DEPTH = 30
 ) (
   input  logic                           lclk,
   input  logic                           lrst_n,
