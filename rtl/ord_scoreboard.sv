@@ -24,6 +24,9 @@ module ord_scoreboard
   logic [Pairs-1:0]                    arrive;
   logic [Pairs-1:0]                    depart;
   logic [Egresses-1:0][TokenWidth-1:0] expected;
+  logic [Egresses-1:0]                 check;
+  logic [95:0]                         stored;
+  logic [15:0]                         check_ingress;
 
   // decode arrivals and departures per ingress and egress
   always_comb begin
@@ -68,13 +71,28 @@ module ord_scoreboard
     end
   end
 
-  // compare the stored token with the departure
+  // hold each departure for the token check
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check <= '0;
+    end else begin
+      check <= dep_fire;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stored <= dep_token;
+    check_ingress <= dep_ingress;
+  end
+
+  // The stored token is compared a cycle late, with the departed token that
+  // its own departure wrote, to keep the macro read out of the check.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       token_err <= '0;
     end else begin
       for (int egress = 0; egress < Egresses; egress++) begin
-        token_err[egress] <= dep_fire[egress] && (dep_token[TokenWidth*egress +: TokenWidth] != expected[egress]);
+        token_err[egress] <= check[egress] && (stored[TokenWidth*egress +: TokenWidth] != departed[Egresses*check_ingress[2*egress +: 2] + egress]);
       end
     end
   end

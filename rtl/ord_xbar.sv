@@ -36,6 +36,7 @@ module ord_xbar
   logic [Egresses-1:0]       flip;
   logic [Egresses-1:0]       flip_a;
   logic [Egresses-1:0]       flip_b;
+  logic                      flipped;
 
   // skid buffers
   for (genvar port = 0; port < Ports; port++) begin : g_skid
@@ -152,18 +153,21 @@ module ord_xbar
     end
   end
 
-  // Flip parity on the next word to the chosen egress. The request bits are
-  // cleared one cycle after inject_done, so that cycle is left out.
+  // Flip parity on the next word to the chosen egress. The grant that takes
+  // the flip is seen a cycle later from registers, and the request bits are
+  // cleared a cycle after inject_done, so both cycles are left out.
+  assign flipped = ((flip_a | flip_b) & granted_before) != '0;
+
   always_comb begin
     flip = '0;
-    flip[inject_egress] = (inject_a || inject_b) && !inject_done;
+    flip[inject_egress] = (inject_a || inject_b) && !flipped && !inject_done;
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       inject_done <= 1'b0;
     end else begin
-      inject_done <= (flip & granted) != '0;
+      inject_done <= flipped;
     end
   end
 

@@ -33,6 +33,7 @@ module ord_scoreboard_tb;
   int          departed [4][8];
   bit          departed_valid [4][8];
   bit [7:0]    token_err_expected;
+  bit [7:0]    token_err_next;
   int          passed;
   int          failed;
   int          error_limit;
@@ -105,6 +106,7 @@ module ord_scoreboard_tb;
         end
       end
       token_err_expected = '0;
+      token_err_next = '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
         for (int egress = 0; egress < 8; egress++) begin
@@ -117,13 +119,14 @@ module ord_scoreboard_tb;
       end
       check("token error", token_err === token_err_expected);
       token_errors_seen += $countones(token_err);
+      token_err_expected = token_err_next;
 
       for (int egress = 0; egress < 8; egress++) begin
         int port;
         int token;
         port = int'(dep_ingress[2*egress +: 2]);
         token = next_token(port, egress);
-        token_err_expected[egress] = dep_fire[egress] && int'(dep_token[12*egress +: 12]) != token;
+        token_err_next[egress] = dep_fire[egress] && int'(dep_token[12*egress +: 12]) != token;
         if (dep_fire[egress]) begin
           if (enq_fire[port] && int'(enq_egress[3*port +: 3]) == egress) begin
             both_seen++;
