@@ -1,0 +1,81 @@
+# sitar_ord scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# run every clock at 100 MHz on its pin
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+foreach port {0 1 2 3} {
+    create_clock -name lclk$port -period 10000 [get_ports lclk$port]
+}
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold test_mode and scan_en high. test_mode opens every clock gate and holds the synchronized resets inactive, and scan_en selects the chains.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# set drivers and loads
+# Abstract views are written with skip_port_drivers set, because the view writer counts a driver into every arc.
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they get twice the derate, and their setup and hold checks grow by as much.
+set sram [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_delay $sram
+set_timing_derate -early 1.10 -cell_check $sram
+set_timing_derate -late 1.10 -cell_check $sram
+
+set core_clock [at_mean_arrival core_clk]
+set apb_clock [at_mean_arrival pclk]
+
+# constrain the link-side ports and the partitions' first chains
+foreach port {0 1 2 3} {
+    set link_clock [at_mean_arrival lclk$port]
+    set chain [expr {4 + 4 * $port}]
+    set link_in [get_ports "link${port}_valid link${port}_data\[*\] scan_in\[$chain\]"]
+    set link_out [get_ports "link${port}_ready link${port}_np_ready link${port}_cpl_ready scan_out\[$chain\]"]
+    set_input_delay {*}$link_clock -max 4000 $link_in
+    set_input_delay {*}$link_clock -min 0 $link_in
+    set_output_delay {*}$link_clock -max 4000 $link_out
+    set_output_delay {*}$link_clock -min 0 $link_out
+}
+
+# constrain the APB and chain 0
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[0]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[0]}]
+set_input_delay {*}$apb_clock -max 4000 $apb_in
+set_input_delay {*}$apb_clock -min 0 $apb_in
+set_output_delay {*}$apb_clock -max 4000 $apb_out
+set_output_delay {*}$apb_clock -min 0 $apb_out
+
+# constrain the core-side ports and the remaining chains
+set core_chains {1 2 3 5 6 7 9 10 11 13 14 15 17 18 19}
+set core_in [get_ports [concat {fab*_np_ready fab*_cpl_ready sched_gnt[*]} [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
+set core_out [get_ports [concat {fab*_valid fab*_data[*] sched_req[*] sched_valid[*] sched_data[*] sched_src[*] sched_perr[*]} [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]]
+set_input_delay {*}$core_clock -max 4000 $core_in
+set_input_delay {*}$core_clock -min 0 $core_in
+set_output_delay {*}$core_clock -max 4000 $core_out
+set_output_delay {*}$core_clock -min 0 $core_out
+
+# Bound the raw resets to the synchronizers' asynchronous pins. Release is resynchronized there, so they need no hold check.
+set reset_in [get_ports {core_rst_n prst_n lrst0_n lrst1_n lrst2_n lrst3_n}]
+set_max_delay 800 -ignore_clock_latency -from $reset_in
+set_false_path -hold -from $reset_in
+
+# Bound the APB-to-core crossing as in functional mode.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+# The toggle synchronizers take no hold check from the APB side.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+# Bound the core-to-APB crossing as above.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+# The toggle synchronizers take no hold check from the core side.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
