@@ -333,7 +333,7 @@ proc scan_loads {net} {
             lappend loads [list gate $inst]
         } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
             lappend loads [list block $iterm]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL"} {
                 lappend loads {*}[scan_loads [$output getNet]]
@@ -352,7 +352,7 @@ proc reaches_port {net name} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL" && [reaches_port $output $name]} {
                 return 1
