@@ -243,8 +243,7 @@ Scheduler lane E
   grant for a request counts. One cycle later the head select and the
   parity check load the descriptor-out registers. The lane asks in cycle
   t+1 when the words it holds, less the pop in progress and the requests of
-  cycles t-1 and t, leave at least one, so that a queue of three or more
-  words is requested in every cycle.
+  cycles t-1 and t, leave at least one.
 
 Scoreboard
   For each ingress I and egress E: an 8-bit count of posted writes taken
@@ -261,6 +260,30 @@ APB
   performs the access and holds the read data steady until the acknowledge
   has crossed back. The registers live in ``core_clk``, and window writes
   are broadcast on ``cfg_*`` to the partitions.
+
+Findings of the ordering models
+-------------------------------
+
+The ordering rules were model-checked before the wait queue and scoreboard
+were written (``models.rst`` gives the models, their sizes and what they
+leave out). They settle the following points, which the design keeps.
+
+* The modulo-4096 release compare is exact while the departed token seen
+  by a partition trails a barrier by at most 2048 writes. At most 130
+  writes of one port to one egress can be outstanding (two skid entries and
+  128 queue words), so the compare is exact.
+* The partition must see every departed token in turn. A register added
+  on ``sb_dep_token`` later must add its cycles to the bound above.
+* A shared credit pool deadlocks when the fabric blocks non-posted
+  requests. Separate class credits drain.
+* The request rule must count the request of cycle t-1, and the fabric
+  output register must leave out the entry it offers, or a word is sent
+  twice or a queue is popped empty.
+* ``enq_ready`` is registered as "the skid has room after this edge", and
+  a wait entry with no barrier is written already released.
+
+A queue of three or more words, not counting the word being popped, is
+requested in every cycle.
 
 SRAM model
 ----------
