@@ -31,6 +31,7 @@ module ord_xbar
   logic [Egresses-1:0]       granted;
   logic [Egresses-1:0]       granted_before;
   logic [Egresses-1:0]       room;
+  logic [Egresses-1:0]       pop_seen;
   logic [7:0]                held [Egresses];
   logic [WordWidth-1:0]      winner_word [Egresses];
   logic [Egresses-1:0]       flip;
@@ -63,6 +64,17 @@ module ord_xbar
     end
   end
 
+  // Take each queue's pop a cycle late, so that the room flags are formed
+  // beside the arbiters and not beside the distant queues. A late pop only
+  // makes the count too high for a cycle, so no queue can overflow.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pop_seen <= '0;
+    end else begin
+      pop_seen <= pop;
+    end
+  end
+
   // arbitrate each egress among the heads that target it
   for (genvar egress = 0; egress < Egresses; egress++) begin : g_lane
     always_comb begin
@@ -86,9 +98,9 @@ module ord_xbar
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         held[egress] <= '0;
-      end else if (granted[egress] && !pop[egress]) begin
+      end else if (granted[egress] && !pop_seen[egress]) begin
         held[egress] <= held[egress] + 8'd1;
-      end else if (pop[egress] && !granted[egress]) begin
+      end else if (pop_seen[egress] && !granted[egress]) begin
         held[egress] <= held[egress] - 8'd1;
       end
     end
@@ -99,7 +111,7 @@ module ord_xbar
       if (!rst_n) begin
         room[egress] <= 1'b1;
       end else begin
-        room[egress] <= (held[egress] < 8'(Depth - 1)) || pop[egress] || (held[egress] == 8'(Depth - 1) && !granted[egress]);
+        room[egress] <= (held[egress] < 8'(Depth - 1)) || pop_seen[egress] || (held[egress] == 8'(Depth - 1) && !granted[egress]);
       end
     end
 
