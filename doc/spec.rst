@@ -251,7 +251,11 @@ Scoreboard
   rises from partition I's enqueue flops with the top's ``enq_ready``, and
   falls on the grant register with the head word's ingress. The departed
   token steps on the same grant (0 for the first departure, then up by
-  one), unless parity B failed. Both updates take one cycle.
+  one), unless parity B failed. Both updates take one cycle. Each pair
+  also holds the token that its next departure will carry, so a departure
+  only loads registers and no adder follows the ingress read from the
+  macro. The stored token is compared with the departed token a cycle
+  later, off the macro path.
 
 APB
   The bridge in ``pclk`` passes each transfer to ``core_clk`` by a request

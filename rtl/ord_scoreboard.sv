@@ -23,7 +23,7 @@ module ord_scoreboard
   logic [Pairs-1:0]                    departed_valid;
   logic [Pairs-1:0]                    arrive;
   logic [Pairs-1:0]                    depart;
-  logic [Egresses-1:0][TokenWidth-1:0] expected;
+  logic [Pairs-1:0][TokenWidth-1:0]    upcoming;
   logic [Egresses-1:0]                 check;
   logic [95:0]                         stored;
   logic [15:0]                         check_ingress;
@@ -38,24 +38,15 @@ module ord_scoreboard
     end
   end
 
-  // form the next departed token of each lane from its ingress
-  always_comb begin
-    for (int egress = 0; egress < Egresses; egress++) begin
-      expected[egress] = '0;
-      for (int port = 0; port < Ports; port++) begin
-        if (dep_ingress[2*egress +: 2] == 2'(port) && departed_valid[Egresses*port + egress]) begin
-          expected[egress] = departed[Egresses*port + egress] + 12'd1;
-        end
-      end
-    end
-  end
-
-  // step the counts and departed tokens
+  // Step the counts and departed tokens. Each pair keeps the token that its
+  // next departure will carry, so that a departure only loads registers and
+  // no adder follows the ingress read from the macro.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       count <= '0;
       departed <= '0;
       departed_valid <= '0;
+      upcoming <= '0;
     end else begin
       for (int pair = 0; pair < Pairs; pair++) begin
         if (arrive[pair] && !depart[pair]) begin
@@ -64,8 +55,9 @@ module ord_scoreboard
           count[pair] <= count[pair] - 8'd1;
         end
         if (depart[pair]) begin
-          departed[pair] <= expected[pair % Egresses];
+          departed[pair] <= upcoming[pair];
           departed_valid[pair] <= 1'b1;
+          upcoming[pair] <= upcoming[pair] + 12'd1;
         end
       end
     end

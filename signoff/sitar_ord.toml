@@ -67,15 +67,22 @@ scheme = "qualified"
 from = ["u_regs.read_data", "u_regs.read_error"]
 reason = "read data and error are held in core_clk registers from before the acknowledge toggle until the next request, and the APB side takes them only on the synchronized acknowledge"
 
-# Scan ports carry nothing in the functional mode, so the SDC gives them a nominal budget.
+# Scan ports carry nothing in the functional mode: no outside register
+# launches or captures them at speed. The SDC gives them no outside delay,
+# so their wires are still timed within one period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement, and the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "ord_rst_sync"
+text = ["first <= scan_en ? scan_in : 1'b1;"]
+reason = "scan_en is 1 only in scan shift, and the functional mode holds it at 0"
