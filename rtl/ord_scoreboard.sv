@@ -27,6 +27,7 @@ module ord_scoreboard
   logic [Egresses-1:0]                 check;
   logic [95:0]                         stored;
   logic [15:0]                         check_ingress;
+  logic [Pairs-1:0]                    mismatch;
 
   // decode arrivals and departures per ingress and egress
   always_comb begin
@@ -78,13 +79,20 @@ module ord_scoreboard
   end
 
   // The stored token is compared a cycle late, with the departed token that
-  // its own departure wrote, to keep the macro read out of the check.
+  // its own departure wrote, to keep the macro read out of the check. Each
+  // pair flags its own mismatch, and the lane's flag follows a cycle later,
+  // so that no path runs from a pair's registers across the die and back.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      mismatch <= '0;
       token_err <= '0;
     end else begin
+      for (int pair = 0; pair < Pairs; pair++) begin
+        mismatch[pair] <= check[pair % Egresses] && (check_ingress[2*(pair % Egresses) +: 2] == 2'(pair / Egresses))
+                          && (stored[TokenWidth*(pair % Egresses) +: TokenWidth] != departed[pair]);
+      end
       for (int egress = 0; egress < Egresses; egress++) begin
-        token_err[egress] <= check[egress] && (stored[TokenWidth*egress +: TokenWidth] != departed[Egresses*check_ingress[2*egress +: 2] + egress]);
+        token_err[egress] <= mismatch[egress] || mismatch[Egresses + egress] || mismatch[2*Egresses + egress] || mismatch[3*Egresses + egress];
       end
     end
   end

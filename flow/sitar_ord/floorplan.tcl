@@ -106,6 +106,94 @@ foreach inst $srams {
 }
 puts [format "floorplan: %d SRAMs in pairs %.2f um apart, logic gap %.2f um" $placed $slot $gap]
 
+# gather a block's registers and the logic before them
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc block_cells {block patterns depth} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set plain_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $plain_name] && [is_register $inst]} {
+                dict set cells $inst 1
+                break
+            }
+        }
+    }
+    if {[dict size $cells] == 0} {
+        error "floorplan: no register matches $patterns"
+    }
+    set frontier [dict keys $cells]
+    for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {![$driver isOutputSignal]} {
+                        continue
+                    }
+                    set source [$driver getInst]
+                    if {[is_register $source] || [[$source getMaster] isBlock] || [dict exists $cells $source]} {
+                        continue
+                    }
+                    dict set cells $source 1
+                    lappend next $source
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $cells]
+}
+
+# hold each central block in a region under the SRAMs, side by side
+set region_top [expr {$sram_y - $macro_halo}]
+set region_bottom [expr {$margin + $partition_height + $channel_width}]
+set region_height [expr {$region_top - $region_bottom}]
+set taken [dict create]
+set widths {}
+set members {}
+foreach {name patterns utilization} $central_blocks {
+    set cells {}
+    set area 0.0
+    foreach inst [block_cells $block $patterns $central_block_depth] {
+        if {[dict exists $taken $inst]} {
+            continue
+        }
+        dict set taken $inst 1
+        lappend cells $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    lappend widths [expr {$area / $utilization / $region_height}]
+    lappend members $name $cells $area
+}
+set total_width 0.0
+foreach width $widths {
+    set total_width [expr {$total_width + $width}]
+}
+set region_left [expr {$margin + ($core_width - $total_width) / 2}]
+foreach {name cells area} $members width $widths {
+    set left [snap $region_left $site_width]
+    set right [snap [expr {$region_left + $width}] $site_width]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($region_top * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "floorplan: %s of %d cells, %.0f um2, in %.2f-%.2f x %.2f-%.2f um" \
+        $name [llength $cells] $area $left $right $region_bottom $region_top]
+    set region_left [expr {$region_left + $width}]
+}
+
 # collect port names by pattern
 proc port_names {patterns} {
     set names {}

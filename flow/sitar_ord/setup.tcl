@@ -14,7 +14,8 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
 }
 set block_lefs [list $platform/lef/fakeregfile_128x64.lef $partition_views/ord_port.lef]
-set block_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $partition_views/ord_port_slow.lib]
+set block_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $partition_views/ord_port_CORNER.lib]
+set block_gds [list [file normalize $partition_views/../finish.gds]]
 
 # floorplan
 # The die is twice as wide as it is tall. Its size follows from the
@@ -40,11 +41,29 @@ set pin_plan {
     partition_scan top    0.00 1.00 {scan_in* scan_out*}
 }
 
+# The crossbar's arbitration loop (skid heads and pointers, arbiters, queue
+# room) is held in a region at the middle of the band with the logic before
+# its registers, so that the loop does not stretch across the die. Each
+# entry gives a name, register patterns and the region's utilization, and
+# the regions stand side by side under the SRAMs.
+set central_blocks {
+    crossbar_loop {
+        u_xbar.g_skid*.u_skid.write_pointer* u_xbar.g_skid*.u_skid.read_pointer*
+        u_xbar.g_skid*.u_skid.count* u_xbar.g_skid*.u_skid.enq_ready*
+        u_xbar.g_skid*.u_skid.head_valid* u_xbar.g_skid*.u_skid.head_target*
+        u_xbar.g_skid*.u_skid.slot_target* u_xbar.g_lane*.u_arbiter.*
+        u_xbar.held* u_xbar.room* u_xbar.pop_seen* u_xbar.grant_before* u_xbar.granted_before*
+    } 0.55
+}
+set central_block_depth 10
+
 # The queue number and the SRAM's half of the word are read from its name.
 set sram_queue_pattern {queue_?\[?([0-7])}
 set sram_half_pattern {sram_?([ab])}
 
 # routing
+# Global routing keeps a quarter of each layer free for the detailed router.
+set routing_adjustment 0.25
 set max_routing_layer M7
 
 # placement

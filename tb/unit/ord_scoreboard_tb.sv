@@ -34,6 +34,7 @@ module ord_scoreboard_tb;
   bit          departed_valid [4][8];
   bit [7:0]    token_err_expected;
   bit [7:0]    token_err_next;
+  bit [7:0]    token_err_later;
   int          passed;
   int          failed;
   int          error_limit;
@@ -107,6 +108,7 @@ module ord_scoreboard_tb;
       end
       token_err_expected = '0;
       token_err_next = '0;
+      token_err_later = '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
         for (int egress = 0; egress < 8; egress++) begin
@@ -119,7 +121,8 @@ module ord_scoreboard_tb;
       end
       check("token error", token_err === token_err_expected);
       token_errors_seen += $countones(token_err);
-      token_err_expected = token_err_next;
+      token_err_expected = token_err_later;
+      token_err_later = token_err_next;
 
       for (int egress = 0; egress < 8; egress++) begin
         int port;
