@@ -77,14 +77,29 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # set. It reads the database of the stage before it from BUILD and leaves
 # NAME.odb and NAME.def there. The floorplan reads the netlist in
 # BUILD/../synth. The abstract of the partition is written from the stage
-# that ABSTRACT_FROM names, the placed one for early work on the top.
-PARTITION_VIEWS := $(B)/ord_port/layout/abstract/ord_port.lef $(B)/ord_port/layout/abstract/ord_port_slow.lib
-ABSTRACT_FROM ?= place
+# that ABSTRACT_FROM names, the finished one unless the top is to start
+# early from the placed one. The top streams the partition's GDS into its
+# own.
+PARTITION_VIEWS := $(addprefix $(B)/ord_port/layout/abstract/ord_port,.lef _slow.lib _typical.lib _fast.lib)
+ABSTRACT_FROM ?= finish
 export ABSTRACT_FROM
+
+# A stage hashes its own script, the shared scripts and the level's files
+# that it reads, so that a new or edited later stage leaves the earlier ones
+# standing.
+STAGE_SETTINGS_floorplan := setup floorplan
+STAGE_SETTINGS_pdn := setup pdn
+STAGE_SETTINGS_place := setup clock
+STAGE_SETTINGS_cts := setup clock
+STAGE_SETTINGS_route := setup
+STAGE_SETTINGS_finish := setup eco
+STAGE_SETTINGS_abstract := setup
+stage_inputs = flow/stage_$(2).tcl $(sort $(filter-out flow/stage_%,$(wildcard flow/*.tcl)) \
+    $(wildcard $(foreach name,$(STAGE_SETTINGS_$(2)),flow/$(1)/$(name).tcl)))
 
 define layout_rules
 $(B)/$(1)/layout/$(2).sha256: $(3) FORCE
-	$$(call content_stamp,flow/stage_$(2).tcl $$(sort $$(wildcard flow/*.tcl flow/$(1)/*.tcl)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(3),$(1) $(2))
+	$$(call content_stamp,$(call stage_inputs,$(1),$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(3),$(1) $(2))
 
 $(4): $(B)/$(1)/layout/$(2).sha256
 	$$(call layout_stage,flow/stage_$(2).tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/$(2).log)
@@ -96,16 +111,37 @@ endef
 
 LAYOUT_CHAIN := floorplan:synth/synth.v pdn:layout/floorplan.odb place:layout/pdn.odb \
     cts:layout/place.odb route:layout/cts.odb finish:layout/route.odb
-layout_input = $(B)/$(1)/$(word 2,$(subst :, ,$(2))) $(if $(filter sitar_ord:floorplan,$(1):$(word 1,$(subst :, ,$(2)))),$(PARTITION_VIEWS))
+layout_input = $(B)/$(1)/$(word 2,$(subst :, ,$(2))) \
+    $(if $(filter sitar_ord:floorplan,$(1):$(word 1,$(subst :, ,$(2)))),$(PARTITION_VIEWS)) \
+    $(if $(filter sitar_ord:finish,$(1):$(word 1,$(subst :, ,$(2)))),$(B)/ord_port/layout/finish.gds)
 $(foreach level,$(LEVELS),$(foreach link,$(LAYOUT_CHAIN), \
     $(eval $(call layout_rules,$(level),$(word 1,$(subst :, ,$(link))),$(call layout_input,$(level),$(link)),$(B)/$(level)/layout/$(word 1,$(subst :, ,$(link))).odb))))
 $(eval $(call layout_rules,ord_port,abstract,$(B)/ord_port/layout/$(ABSTRACT_FROM).odb,$(word 1,$(PARTITION_VIEWS))))
-$(word 2,$(PARTITION_VIEWS)): $(word 1,$(PARTITION_VIEWS))
+$(wordlist 2,4,$(PARTITION_VIEWS)): $(word 1,$(PARTITION_VIEWS))
+$(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
+
+# build the hand-off views of both levels
+.PHONY: views
+views: finish-sitar_ord $(PARTITION_VIEWS)
 
 # check the placed partition against the floorplan and scan targets
 .PHONY: check-floorplan-ord_port
 check-floorplan-ord_port: $(B)/ord_port/layout/place.odb
 	$(call layout_stage,scripts/check_floorplan.tcl,ord_port,$(B)/ord_port/layout,$(B)/ord_port/layout/check_floorplan.log)
+
+# Run the same check with a pin plan that puts the link bus on the north
+# edge. It must fail on the pin sides, which shows that it reads them.
+.PHONY: check-floorplan-bad-ord_port
+check-floorplan-bad-ord_port: $(B)/ord_port/layout/place.odb
+	@if CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_link_north.tcl \
+	    $(MAKE) --no-print-directory check-floorplan-ord_port > $(B)/ord_port/layout/check_floorplan_bad.log 2>&1; then \
+	    echo "the floorplan check passed a pin plan with the link bus on the north edge"; exit 1; \
+	elif grep -q '^check pin_sides: FAIL' $(B)/ord_port/layout/check_floorplan_bad.log; then \
+	    echo "the floorplan check failed on the pin sides of the bad pin plan, as it must"; \
+	else \
+	    tail -20 $(B)/ord_port/layout/check_floorplan_bad.log; \
+	    echo "the floorplan check failed on the bad pin plan for another reason"; exit 1; \
+	fi
 
 # prove the placed partition equal to its RTL
 # Scan is held off and the scan outputs are taken off both sides, because
@@ -197,7 +233,7 @@ early: synth
 
 # The partition signs off first, because the top's check of levels reads its report.
 signoff:
-	$(MAKE) --no-print-directory ABSTRACT_FROM=finish finish-ord_port abstract-ord_port finish-sitar_ord
+	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
 	$(SIGNOFF_RUN) signoff/ord_port.toml
 	$(SIGNOFF_RUN) signoff/sitar_ord.toml
 
@@ -211,7 +247,8 @@ CI_STEPS := \
     "$(MAKE) --no-print-directory equivalence-ord_port" \
     "$(SIGNOFF_RUN) signoff/ord_port.toml --early $(B)/ord_port/layout/place.def" \
     "$(SIGNOFF_RUN) signoff/sitar_ord.toml --early $(B)/sitar_ord/synth/synth.v" \
-    "$(MAKE) --no-print-directory check-floorplan-ord_port"
+    "$(MAKE) --no-print-directory check-floorplan-ord_port" \
+    "$(MAKE) --no-print-directory check-floorplan-bad-ord_port"
 
 ci:
 	@passed=0; failed=0; \
@@ -221,6 +258,171 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# own checks
+# Each check reads the database of CHECK_STAGE, the placed one unless
+# named. The top is read with the partition as laid out at ABSTRACT_FROM.
+CHECK_STAGE ?= place
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+NETLIST_CELLS := $(B)/netlist_cells
+
+# The kit models its RVT cells only. The LVT and SLVT cells get copies
+# whose module names carry their own threshold.
+$(NETLIST_CELLS)/cells_%.v: $(KIT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	sed '/^module /s/_ASAP7_75t_R\b/_ASAP7_75t_$*/' $^ > $@
+
+NETLIST_MODELS := $(KIT_CELL_MODELS) $(NETLIST_CELLS)/cells_L.v $(NETLIST_CELLS)/cells_SL.v
+
+# shift a pattern through every scan chain of a level
+# SCAN_EDIT names a script that changes the database before the trace.
+scan_folder = $(B)/$(1)/scan_shift/$(2)$(if $(SCAN_EDIT),_edited)
+scan_sources_ord_port :=
+scan_sources_sitar_ord = $(MODEL_FILES) $(call scan_folder,ord_port,$(ABSTRACT_FROM))/netlist.v
+
+define scan_rules
+.PHONY: scan-trace-$(1) scan-shift-$(1)
+scan-trace-$(1): export STAGE := $(CHECK_STAGE)
+scan-trace-$(1): export OUT := $(call scan_folder,$(1),$(CHECK_STAGE))
+scan-trace-$(1): export CLOCKS := $($(1)_CLOCKS)
+scan-trace-$(1): export RESETS := $($(1)_RESETS)
+scan-trace-$(1): export PARTITION_CHAINS := $(call scan_folder,ord_port,$(ABSTRACT_FROM))/chains.txt
+scan-trace-$(1): $(B)/$(1)/layout/$(CHECK_STAGE).odb
+	@mkdir -p $$(OUT)
+	$$(call layout_stage,scripts/scan_shift.tcl,$(1),$(B)/$(1)/layout,$$(OUT)/trace.log)
+
+scan-shift-$(1): scan-trace-$(1) $(NETLIST_MODELS)
+	$$(call simulate_netlist,$(NETLIST_MODELS) $$(scan_sources_$(1)) $(call scan_folder,$(1),$(CHECK_STAGE))/netlist.v \
+	    $(call scan_folder,$(1),$(CHECK_STAGE))/scan_harness.sv tb/scan_shift_tb.sv,scan_shift_tb,1,,$(call scan_folder,$(1),$(CHECK_STAGE))) \
+	    2>&1 | tee $(call scan_folder,$(1),$(CHECK_STAGE))/shift.log
+	@grep -q '^SCAN SHIFT PASS' $(call scan_folder,$(1),$(CHECK_STAGE))/shift.log \
+	    || { echo "scan shift of $(1) after $(CHECK_STAGE) failed"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# The top's chains run through the partition's.
+scan-trace-sitar_ord: scan-trace-ord_port-partition
+.PHONY: scan-trace-ord_port-partition
+scan-trace-ord_port-partition:
+	$(MAKE) --no-print-directory CHECK_STAGE=$(ABSTRACT_FROM) scan-trace-ord_port
+
+# Run the partition's shift with the scan enable of one flop tied low. It
+# must fail on the chain that holds that flop.
+.PHONY: scan-shift-bad-ord_port
+scan-shift-bad-ord_port:
+	@mkdir -p $(B)/ord_port/scan_shift
+	@if SCAN_EDIT=$(CURDIR)/tests/cases/scan_enable_cut.tcl \
+	    $(MAKE) --no-print-directory scan-shift-ord_port > $(B)/ord_port/scan_shift/bad.log 2>&1; then \
+	    echo "the scan shift passed with a scan enable tied low"; exit 1; \
+	elif grep -q '^scan shift: chain .*FAIL$$' $(B)/ord_port/scan_shift/bad.log; then \
+	    grep '^scan shift: chain .*FAIL$$' $(B)/ord_port/scan_shift/bad.log; \
+	    echo "the scan shift failed on the chain with the scan enable tied low, as it must"; \
+	else \
+	    tail -20 $(B)/ord_port/scan_shift/bad.log; \
+	    echo "the scan shift failed with the scan enable tied low for another reason"; exit 1; \
+	fi
+
+# simulate the RTL in four states and look for unknown outputs after each reset
+# XCHECK_PATCH names a change to a copy of the RTL.
+XCHECK_DIR = $(B)/xcheck$(if $(XCHECK_PATCH),_patched)
+XCHECK_RTL = $(if $(XCHECK_PATCH),$(addprefix $(XCHECK_DIR)/,$(TOP_FILES)),$(TOP_FILES))
+
+.PHONY: xcheck xcheck-bad
+xcheck: $(CELL_MODELS)
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	$(if $(XCHECK_PATCH),cp -r rtl $(XCHECK_DIR)/ && patch -p1 -d $(XCHECK_DIR) < $(XCHECK_PATCH))
+	$(call simulate,$(CELL_MODELS) $(XCHECK_RTL) $(MODEL_FILES) tb/xcheck_tb.sv,xcheck_tb,1,) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { echo "the four-state check found unknown outputs"; exit 1; }
+
+# Run it with the credit counter of the link side left without reset. It
+# must fail on unknown outputs.
+xcheck-bad:
+	@mkdir -p $(B)
+	@if XCHECK_PATCH=$(CURDIR)/tests/cases/xcheck_credit_unreset.patch \
+	    $(MAKE) --no-print-directory xcheck > $(B)/xcheck_bad.log 2>&1; then \
+	    echo "the four-state check passed a credit counter without reset"; exit 1; \
+	elif grep -q '^xcheck: unknown at .*link0_np_ready' $(B)/xcheck_bad.log; then \
+	    grep -m 1 '^xcheck: unknown at' $(B)/xcheck_bad.log; \
+	    echo "the four-state check failed on the counter without reset, as it must"; \
+	else \
+	    tail -20 $(B)/xcheck_bad.log; \
+	    echo "the four-state check failed on the counter without reset for another reason"; exit 1; \
+	fi
+
+# report the targets that sign-off does not measure
+# REQUIRE_TREE=1 fails on figures that need a clock tree the stage lacks.
+# TARGET_EDIT names a script that changes the database before the count.
+export REQUIRE_TREE
+
+define target_rules
+.PHONY: targets-$(1)
+targets-$(1): export STAGE := $(CHECK_STAGE)
+targets-$(1): $(B)/$(1)/layout/$(CHECK_STAGE).odb
+	$$(call layout_stage,scripts/report_targets.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/targets_$(CHECK_STAGE).log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call target_rules,$(level))))
+
+# Count the partition with a third of its cells swapped to SLVT. It must
+# fail on the SLVT share.
+.PHONY: targets-bad-ord_port
+targets-bad-ord_port:
+	@mkdir -p $(B)/ord_port/layout
+	@if TARGET_EDIT=$(CURDIR)/tests/cases/targets_slvt_swap.tcl \
+	    $(MAKE) --no-print-directory targets-ord_port > $(B)/ord_port/layout/targets_bad.log 2>&1; then \
+	    echo "the target report passed a third of the cells in SLVT"; exit 1; \
+	elif grep -q '^target slvt: FAIL' $(B)/ord_port/layout/targets_bad.log; then \
+	    grep '^target slvt: FAIL' $(B)/ord_port/layout/targets_bad.log; \
+	    echo "the target report failed on the SLVT share, as it must"; \
+	else \
+	    tail -20 $(B)/ord_port/layout/targets_bad.log; \
+	    echo "the target report failed on the SLVT swap for another reason"; exit 1; \
+	fi
+
+# time the top flat, with the partition's netlist in each of its instances
+# The top is read from CHECK_STAGE and the partition from ABSTRACT_FROM.
+# FLAT_SETTINGS names a script that is read after the constraints.
+FLAT_TOP := $(B)/sitar_ord/flat/$(CHECK_STAGE)
+FLAT_PARTITION := $(B)/ord_port/flat/$(ABSTRACT_FROM)
+
+.PHONY: flat-views-ord_port flat-views-sitar_ord flat-timing flat-timing-slow flat-timing-fast flat-timing-bad
+flat-views-ord_port: export STAGE := $(ABSTRACT_FROM)
+flat-views-ord_port: export OUT := $(FLAT_PARTITION)
+flat-views-ord_port: $(B)/ord_port/layout/$(ABSTRACT_FROM).odb
+	@mkdir -p $(FLAT_PARTITION)
+	$(call layout_stage,scripts/flat_views.tcl,ord_port,$(B)/ord_port/layout,$(FLAT_PARTITION)/views.log)
+
+flat-views-sitar_ord: export STAGE := $(CHECK_STAGE)
+flat-views-sitar_ord: export OUT := $(FLAT_TOP)
+flat-views-sitar_ord: $(B)/sitar_ord/layout/$(CHECK_STAGE).odb
+	@mkdir -p $(FLAT_TOP)
+	$(call layout_stage,scripts/flat_views.tcl,sitar_ord,$(B)/sitar_ord/layout,$(FLAT_TOP)/views.log)
+
+flat-timing-slow flat-timing-fast: export TOP_VIEWS := $(FLAT_TOP)
+flat-timing-slow flat-timing-fast: export PARTITION_VIEWS_FLAT := $(FLAT_PARTITION)
+flat-timing-slow flat-timing-fast: export OUT := $(FLAT_TOP)
+flat-timing-slow: export CORNER := slow
+flat-timing-fast: export CORNER := fast
+flat-timing-slow flat-timing-fast:
+	$(call layout_stage,scripts/flat_timing.tcl,sitar_ord,$(B)/sitar_ord/layout,$(FLAT_TOP)/timing_$(CORNER).log)
+
+# Both corners run, even when the first fails.
+flat-timing: flat-views-ord_port flat-views-sitar_ord
+	@$(MAKE) --no-print-directory -k flat-timing-slow flat-timing-fast
+
+# Time the top with the cells of one partition slowed by half. It must
+# fail on setup inside that partition.
+flat-timing-bad: flat-views-ord_port flat-views-sitar_ord
+	@if FLAT_SETTINGS=$(CURDIR)/tests/cases/flat_partition_slow.tcl \
+	    $(MAKE) --no-print-directory flat-timing-slow > $(FLAT_TOP)/timing_bad.log 2>&1; then \
+	    echo "flat timing passed with the cells of u_port0 slowed by half"; exit 1; \
+	elif grep -q '^flat slow setup: FAIL .* to u_port0/' $(FLAT_TOP)/timing_bad.log; then \
+	    grep '^flat slow setup: FAIL' $(FLAT_TOP)/timing_bad.log; \
+	    echo "flat timing failed on setup inside u_port0, as it must"; \
+	else \
+	    tail -20 $(FLAT_TOP)/timing_bad.log; \
+	    echo "flat timing failed with the cells of u_port0 slowed by half for another reason"; exit 1; \
+	fi
 
 versions:
 	@$(VERSIONS)

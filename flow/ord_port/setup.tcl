@@ -9,13 +9,14 @@ set sdc_file $root/constraints/ord_port_func.sdc
 set vt_tags {R L SL}
 set block_lefs {}
 set block_libs {}
+set block_gds {}
 
 # floorplan
 # The die width is chosen so that four partitions and three channels fill
 # the south edge of the top, whose size follows from both levels' cell
 # areas. The height follows from the utilization.
 set core_utilization 0.58
-set die_width 66.0
+set die_width 72.0
 set core_margin 1.08
 set macro_halo 2.0
 set pin_layers {M4 M5}
@@ -31,6 +32,8 @@ set pin_plan {
 }
 
 # routing
+# Global routing keeps a quarter of each layer free for the detailed router.
+set routing_adjustment 0.25
 set max_routing_layer M5
 
 # placement

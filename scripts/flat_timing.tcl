@@ -1,0 +1,205 @@
+# Flat timing across the hierarchy
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+
+foreach name {CORNER TOP_VIEWS PARTITION_VIEWS_FLAT OUT} {
+    if {![info exists ::env($name)]} {
+        error "flat timing: the environment variable $name is not set"
+    }
+}
+set corner $::env(CORNER)
+set top_views $::env(TOP_VIEWS)
+set partition_views $::env(PARTITION_VIEWS_FLAT)
+set out $::env(OUT)
+file mkdir $out
+
+# targets of the specification, in ps, for the whole hierarchy
+set skew_limit 100.0
+set insertion_limit 600.0
+set partition_instances {u_port0 u_port1 u_port2 u_port3}
+set scoreboard_registers {u_scoreboard.count* u_scoreboard.departed*}
+
+# read what each level's views say of themselves
+proc read_views {folder} {
+    set file $folder/views.txt
+    if {![file exists $file]} {
+        error "flat timing: $file not found; write the level's views first"
+    }
+    set views [dict create]
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {![regexp {^(\w+) (\S+)$} $line -> key value]} {
+            error "flat timing: cannot read '$line' in $file"
+        }
+        dict set views $key $value
+    }
+    close $channel
+    return $views
+}
+set top [read_views $top_views]
+set partition [read_views $partition_views]
+set tree [expr {[dict get $top tree] && [dict get $partition tree]}]
+puts [format "flat timing: %s corner, top after %s with %s parasitics, ord_port after %s with %s parasitics, clocks %s" \
+    $corner [dict get $top stage] [dict get $top parasitics] [dict get $partition stage] [dict get $partition parasitics] \
+    [expr {$tree ? "propagated through their trees" : "ideal, since a level has no clock tree yet"}]]
+if {"estimated" in [list [dict get $top parasitics] [dict get $partition parasitics]]} {
+    puts "flat timing: the parasitics are estimated from placement, because a level is not routed yet"
+}
+
+# read the libraries of the corner
+set kit_corner [dict get {slow SS fast FF} $corner]
+foreach tag $vt_tags {
+    set vt [dict get {R RVT L LVT SL SLVT} $tag]
+    set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]
+    foreach library [lsort [lsearch -all -inline -not $libraries *_250407.*]] {
+        read_liberty $library
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# link both netlists into one design
+read_verilog $partition_views/ord_port.v
+read_verilog $top_views/sitar_ord.v
+link_design sitar_ord
+
+# read the parasitics of each level, the partition's once per instance
+read_spef [dict get $top spef]
+foreach instance $partition_instances {
+    if {[get_cells -quiet $instance] eq {}} {
+        error "flat timing: sitar_ord has no partition instance $instance"
+    }
+    read_spef -path $instance [dict get $partition spef]
+}
+tee -quiet -variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat timing: cannot read the count of drivers without parasitics"
+}
+puts "flat timing: $unannotated drivers have no parasitics and are timed with pin loads alone"
+
+# read the top's constraints, on the tree where there is one
+# Before the tree the planned offsets stand as ideal latencies, as in
+# the flow.
+if {$tree} {
+    set ::clock_tree_built 1
+}
+read_constraints
+if {$tree} {
+    set_propagated_clock [all_clocks]
+} else {
+    source $flow_dir/sitar_ord/clock.tcl
+}
+
+# bound the partitions' own crossings
+# The top's constraints see each partition through its timing model, which
+# already holds them. Flat, they are given again for each link clock, with
+# the values of the partition's constraints.
+foreach instance $partition_instances {
+    set link_clock [get_clocks lclk[string index $instance end]]
+    set_max_delay 800 -ignore_clock_latency -from $link_clock -to [get_clocks core_clk]
+    set_false_path -hold -from $link_clock -to [get_clocks core_clk]
+    set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $link_clock
+    set_false_path -hold -from [get_clocks core_clk] -to $link_clock
+}
+
+# A settings file of the test cases may change the design's timing here.
+if {[info exists ::env(FLAT_SETTINGS)] && $::env(FLAT_SETTINGS) ne ""} {
+    puts "flat timing: settings from $::env(FLAT_SETTINGS)"
+    source $::env(FLAT_SETTINGS)
+}
+
+set passed 0
+set failed 0
+
+# record the outcome of one check
+proc verdict {name ok detail} {
+    global passed failed corner
+    if {$ok} {
+        incr passed
+        puts "flat $corner $name: ok ($detail)"
+    } else {
+        incr failed
+        puts "flat $corner $name: FAIL ($detail)"
+    }
+}
+
+# report the worst paths, and those that cross a partition's edge
+set report $out/flat_$corner.rpt
+set edge_pins [get_pins -of_objects [get_cells $partition_instances]]
+tee -file $report -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1}
+tee -file $report -append -quiet [list report_checks -path_delay max -through $edge_pins -format full_clock_expanded -digits 1]
+tee -file $report -append -quiet [list report_checks -path_delay min -through $edge_pins -format full_clock_expanded -digits 1]
+
+# worst endpoint of a kind of check, with its slack
+proc worst_path {delay through} {
+    set paths [find_timing_paths -path_delay $delay {*}$through -group_path_count 1]
+    if {$paths eq {}} {
+        error "flat timing: no $delay path found"
+    }
+    set path [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
+    return [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+        [get_full_name [get_property $path startpoint]]]
+}
+
+# setup at the slow corner, hold at both once the trees stand
+set checks {}
+if {$corner eq "slow"} {
+    lappend checks max setup
+}
+if {$tree} {
+    lappend checks min hold
+}
+foreach {delay kind} $checks {
+    lassign [worst_path $delay {}] slack endpoint startpoint
+    set total [total_negative_slack -$delay]
+    verdict $kind [expr {$slack >= 0}] \
+        [format "worst slack %.1f ps from %s to %s, TNS %.1f ps" $slack $startpoint $endpoint $total]
+    lassign [worst_path $delay [list -through $edge_pins]] slack endpoint startpoint
+    verdict ${kind}_across [expr {$slack >= 0}] \
+        [format "worst slack %.1f ps across a partition edge, from %s to %s" $slack $startpoint $endpoint]
+}
+if {!$tree} {
+    puts [format "flat %s hold: not judged (worst slack %.1f ps on ideal clocks, before the hold repair that follows the tree)" \
+        $corner [worst_slack -min]]
+}
+if {$corner eq "fast"} {
+    puts [format "flat fast setup: not judged (worst slack %.1f ps)" [worst_slack -max]]
+}
+
+# skew and insertion delay over the whole hierarchy
+# Planned offset groups are left out of the skew. At the slow corner both
+# are judged against the specification's limits.
+if {$tree} {
+    set planned [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "lib_pin_name =~ *clk"]
+    foreach pattern $scoreboard_registers {
+        lappend planned {*}[get_pins -quiet $pattern/CLK]
+    }
+    set planned [lmap pin $planned {get_full_name $pin}]
+    foreach clock [all_clocks] {
+        set times {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_full_name $pin] ni $planned} {
+                lappend times [get_property $pin arrival_max_rise]
+            }
+        }
+        if {$times eq {}} {
+            error "flat timing: clock [get_name $clock] reaches no registers"
+        }
+        set least [tcl::mathfunc::min {*}$times]
+        set most [tcl::mathfunc::max {*}$times]
+        set detail [format "%.1f ps over %d registers, %.1f to %.1f ps" [expr {$most - $least}] [llength $times] $least $most]
+        if {$corner eq "slow"} {
+            verdict skew_[get_name $clock] [expr {$most - $least <= $skew_limit}] "$detail, at most $skew_limit"
+            verdict insertion_[get_name $clock] [expr {$most <= $insertion_limit}] \
+                [format "%.1f ps at most, at most %.0f" $most $insertion_limit]
+        } else {
+            puts "flat $corner skew_[get_name $clock]: $detail"
+        }
+    }
+}
+
+# sum up
+puts "flat $corner: $passed passed, $failed failed, paths in $report"
+if {$failed > 0} {
+    exit 1
+}
