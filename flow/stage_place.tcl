@@ -22,6 +22,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# repair setup, so that placed timing judges the structure and not the
+# placer's first buffering
+repair_timing -setup -skip_pin_swap
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/place_legality.rpt
