@@ -350,25 +350,33 @@ clock pin and 600 ps from the block's pin.
 Floorplan
 ---------
 
-=================================================  =================
-item                                               estimate
-=================================================  =================
-partition cells, about 4,800 flops                 3,850 um2
-partition core at 58%                              6,640 um2
-top cells and SRAMs                                3,900 + 4,490 um2
-top band at 52%                                    16,150 um2
-die, 2:1                                           about 292 x 146 um
-=================================================  =================
+The plan's estimate (4,800 flops a partition, 3,850 um2 of partition cells,
+a 292 x 146 um die) was redone from the first synthesis at full size. The
+partition has 7,535 flops at 30 wait entries, and the top 7,106.
 
-The four partitions sit side by side on the south edge, about 70 x 95 um
-each, with channels of about 4 um (12 um at most). Their link pins face
-south and every other pin faces north. The top is the band of about 51 um
-above them. The macros stand upright (33.6 um tall, pins on M4 along one
-long edge). The eight queue pairs sit along the north edge under their
-scheduler lanes' pins, each pair mirrored so that both pin edges face the
-queue logic between them. The crossbar and scoreboard sit below the middle
-pairs, and the APB bridge and registers at the west end. Partitions route on
-M1 to M5 and the top on M1 to M7.
+====================================================  =====================
+item                                                  from the netlists
+====================================================  =====================
+partition cells at the floorplan                      4,185 um2
+partition core at 58%                                 69.8 x 103.4 um
+partition die                                         72.0 x 105.6 um
+top cells and SRAMs                                   4,535 + 4,494 um2
+band above the partitions at 52%                      17,354 um2, 47.8 um
+die, 2:1                                              315.7 x 157.7 um
+====================================================  =====================
+
+The top's 52% counts the SRAMs with its cells, as the plan does. The four
+partitions sit side by side on the south edge with channels of 4 um (12 um
+at most). Their link pins face south and every other pin faces north. The
+top is the band above them. The macros stand upright (33.6 um tall, pins
+on M4 along one long edge). The eight queue pairs sit along the north edge
+under their scheduler lanes' pins, each pair mirrored so that both pin
+edges face the queue logic between them, with 2 um halos. The crossbar's
+arbitration loop (skid heads and pointers, arbiters, queue room flags and
+the logic between them, about 1,300 cells) is held in a region under the
+middle pairs. The APB pins are on the west edge. Partitions route on M1 to
+M5 and the top on M1 to M7. The partition's width is set so that four of
+them fill the south edge of the 2:1 die that both levels' areas give.
 
 Static IR drop is limited to 3% per rail, shared as 1% in the partition and
 2% at the top. Each SRAM counts 3 mW.

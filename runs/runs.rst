@@ -1,0 +1,125 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at the slow
+corner (SS, 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty;
+before a clock tree it is taken with ideal clocks and the planned offsets
+as ideal latencies, and hold figures are not judged. Overflow is the global
+placer's final density overflow until a global route exists. Area is the
+placed cells' area without fill and taps. Each record named in the last
+column says what was run, what failed and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 11 8 9 8 8 6 9 18
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - synth-16
+     - ord_port
+     - synthesis
+     - -130
+     - -11,818
+     - n/a
+     - n/a
+     - n/a
+     - 2,498
+     - ``2026-12-20-sizing.rst``
+   * - synth-30
+     - ord_port
+     - synthesis
+     - -84
+     - -5,401
+     - n/a
+     - n/a
+     - n/a
+     - 3,636
+     - ``2026-12-20-sizing.rst``
+   * - place-66
+     - ord_port
+     - placement
+     - +22.1
+     - 0
+     - -6.7
+     - 0.099
+     - n/a
+     - 4,312
+     - ``2026-12-20-trial-placement.rst``
+   * - place-72
+     - ord_port
+     - placement
+     - +42.9
+     - 0
+     - -6.7
+     - 0.099
+     - n/a
+     - 4,317
+     - ``2026-12-20-trial-placement.rst``
+   * - top-2
+     - sitar_ord
+     - placement
+     - -56.1
+     - -1,216
+     - -28.3
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-20-trial-placement.rst``
+   * - top-5
+     - sitar_ord
+     - placement
+     - -320.0
+     - -15,206
+     - -42.9
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-20-trial-placement.rst``
+   * - top-8
+     - sitar_ord
+     - placement
+     - -152.2
+     - -3,779
+     - -38.2
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-20-trial-placement.rst``
+   * - top-10
+     - sitar_ord
+     - placement
+     - -308.4
+     - -6,094
+     - -46.1
+     - 0.099
+     - n/a
+     - 5,983
+     - ``2026-12-20-trial-placement.rst``
+   * - place-72r
+     - ord_port
+     - placement
+     - +45.9
+     - 0
+     - -6.7
+     - 0.099
+     - n/a
+     - 4,325
+     - ``2026-12-20-trial-placement.rst``
+   * - top-11
+     - sitar_ord
+     - placement
+     - +10.7
+     - 0
+     - -46.7
+     - 0.099
+     - n/a
+     - 5,924
+     - ``2026-12-20-trial-placement.rst``
