@@ -129,6 +129,11 @@ views: finish-sitar_ord $(PARTITION_VIEWS)
 check-floorplan-ord_port: $(B)/ord_port/layout/place.odb
 	$(call layout_stage,scripts/check_floorplan.tcl,ord_port,$(B)/ord_port/layout,$(B)/ord_port/layout/check_floorplan.log)
 
+# measure the slack on both sides of the planned offset groups
+.PHONY: offset-slack-sitar_ord
+offset-slack-sitar_ord: $(B)/sitar_ord/layout/place.odb
+	$(call layout_stage,scripts/offset_slack.tcl,sitar_ord,$(B)/sitar_ord/layout,$(B)/sitar_ord/layout/offset_slack.log)
+
 # Run the same check with a pin plan that puts the link bus on the north
 # edge. It must fail on the pin sides, which shows that it reads them.
 .PHONY: check-floorplan-bad-ord_port

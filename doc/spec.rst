@@ -329,19 +329,26 @@ departed token to wait-queue release                         650 ps
 port register to output pin (``sched_*``)                    320 ps
 ===========================================================  ============
 
-Two register groups get planned clock offsets, each within 150 ps:
+Two register groups get planned clock offsets, each within 150 ps. Their
+values were set from the trial placement (run 11), which measured the
+worst setup slack on each side of each group with the first plan of -80 ps
+and +80 ps in place as ideal latencies:
 
-================  ===========================  ========  =====================
-group             members                      plan      gains
-================  ===========================  ========  =====================
-SRAM clocks       ``rclk`` and ``wclk`` of     -80 ps    read path to the
-                  the 16 macros                          descriptor-out regs
-scoreboard        count and departed-token     +80 ps    enqueue and grant to
-                  registers                              the counts
-================  ===========================  ========  =====================
+================  ===========================  ===========  ==========  ========
+group             members                      into group   out of      plan
+================  ===========================  ===========  ==========  ========
+SRAM clocks       ``rclk`` and ``wclk`` of     220.6 ps     135.2 ps    -80 ps
+                  the 16 macros
+scoreboard        count, departed-token and    174.2 ps     47.6 ps     +40 ps
+                  next-token registers
+================  ===========================  ===========  ==========  ========
 
-The figures are set from the trial placement's slack on both sides of each
-group. Achieved offsets must be within 20 ps of plan. Other registers are
+The SRAM clocks keep -80 ps. Both sides have more than 130 ps, and an
+earlier clock would cost more hold on the 16 macro interfaces at the fast
+corner. The scoreboard's +80 ps left only 48 ps on the release paths into
+the partitions and 174 ps into the counts, so its plan is +40 ps, which
+balances the two sides at about 90 and 130 ps and halves its hold cost.
+Achieved offsets must be within 20 ps of plan. Other registers are
 balanced to 80 ps within a level and 100 ps across the hierarchy. The port
 registers of each interface are held within 25 ps of their own mean by a
 branch of their own. Insertion delay is at most 350 ps from a partition

@@ -118,6 +118,15 @@ working tree when the clock tree stage was being written (they write the
 partition's typical and fast views too); the placement scripts were those
 of commit 05f345f.
 
+Offsets. On the database of run 11 the worst setup slack into the SRAM
+macros was 220.6 ps and out of them 135.2 ps (with the SRAM clocks at
+-80 ps), and into the scoreboard's registers 174.2 ps and out of them
+47.6 ps (at +80 ps). The SRAM plan stays at -80 ps, and the scoreboard's
+moves to +40 ps, which balances its two sides at about 130 and 90 ps and
+halves its hold cost at the fast corner. ``make offset-slack-sitar_ord``
+gives these figures from the placed database, with the clock plan's ideal
+latencies.
+
 Next. Keep the scoreboard's registers close to both the queues and the
 partitions (its departed tokens cross up to 280 um in run 8), and watch
 the band's density, which the placer reports at 86% of the free rows.

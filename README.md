@@ -38,7 +38,7 @@ uncertainty; before a clock tree it uses ideal clocks.
 | Hold at the fast corner | slack at least 0 | not measured, no clock tree | |
 | Skew | 80 ps in a level, 100 ps across | not measured | |
 | Insertion delay | 350 ps partition, 600 ps block | not measured | |
-| Planned offsets | within 150 ps, achieved within 20 ps of plan | planned -80 ps (SRAM clocks), +80 ps (scoreboard); not built | |
+| Planned offsets | within 150 ps, achieved within 20 ps of plan | planned -80 ps (SRAM clocks) and +40 ps (scoreboard) from the slack on both sides at placement; not built yet | |
 | Hold buffers | under 10% of cell area | not measured | |
 | SLVT cells | at most 25% | 3.2% partition, 7.6% top | targets report, placement |
 | Static IR drop | 1% partition, 2% top | not measured | |
