@@ -79,8 +79,9 @@ set_input_delay {*}$apb_clock -min 0 $apb_in
 set_output_delay {*}$apb_clock -max 4500 $apb_out
 set_output_delay {*}$apb_clock -min 0 $apb_out
 
-# No outside register launches or captures a scan port at speed in this mode, so the
-# ports get no outside delay, and their wires are still timed within one period.
+# No outside register launches or captures a scan port at speed in this mode, so
+# the ports get a nominal 100 ps of outside delay, and their wires are timed
+# within the rest of the period.
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
     if {$chain == 0} {
         set chain_clock $apb_clock
@@ -89,9 +90,9 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
     } else {
         set chain_clock $core_clock
     }
-    set_input_delay {*}$chain_clock -max 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock -max 100 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_clock -max 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_clock -max 100 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

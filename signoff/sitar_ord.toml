@@ -68,13 +68,13 @@ from = ["u_regs.read_data", "u_regs.read_error"]
 reason = "read data and error are held in core_clk registers from before the acknowledge toggle until the next request, and the APB side takes them only on the synchronized acknowledge"
 
 # Scan ports carry nothing in the functional mode: no outside register
-# launches or captures them at speed. The SDC gives them no outside delay,
-# so their wires are still timed within one period.
+# launches or captures them at speed. The SDC gives them a nominal 100 ps of
+# outside delay, so their wires are timed within the rest of the period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[inserted]]
 hold = { scan_en = 0 }
