@@ -330,25 +330,26 @@ port register to output pin (``sched_*``)                    320 ps
 ===========================================================  ============
 
 Two register groups get planned clock offsets, each within 150 ps. Their
-values were set from the trial placement (run 11), which measured the
-worst setup slack on each side of each group with the first plan of -80 ps
-and +80 ps in place as ideal latencies:
+values were set from the trial placements, which measured the worst setup
+slack on each side of each group with the first plan of -80 ps and +80 ps
+in place as ideal latencies (``make offset-slack-sitar_ord``). The figures
+moved by up to 100 ps between two placements of the same design, so both
+are given:
 
 ================  ===========================  ===========  ==========  ========
 group             members                      into group   out of      plan
 ================  ===========================  ===========  ==========  ========
-SRAM clocks       ``rclk`` and ``wclk`` of     220.6 ps     135.2 ps    -80 ps
-                  the 16 macros
-scoreboard        count, departed-token and    174.2 ps     47.6 ps     +40 ps
-                  next-token registers
+SRAM clocks       ``rclk`` and ``wclk`` of     220.6 and    135.2 and   -80 ps
+                  the 16 macros                130.8 ps     75.2 ps
+scoreboard        count, departed-token and    174.2 and    47.6 and    +40 ps
+                  next-token registers         75.2 ps      107.4 ps
 ================  ===========================  ===========  ==========  ========
 
-The SRAM clocks keep -80 ps. Both sides have more than 130 ps, and an
-earlier clock would cost more hold on the 16 macro interfaces at the fast
-corner. The scoreboard's +80 ps left only 48 ps on the release paths into
-the partitions and 174 ps into the counts, so its plan is +40 ps, which
-balances the two sides at about 90 and 130 ps and halves its hold cost.
-Achieved offsets must be within 20 ps of plan. Other registers are
+The SRAM clocks keep -80 ps. Both sides stayed positive in both runs, and
+an earlier clock would cost more hold on the 16 macro interfaces at the
+fast corner. The scoreboard's two sides average 125 ps in and 78 ps out at
++80 ps, so its plan moves to +40 ps, which leaves about 85 and 118 ps on
+average and halves its hold cost. Achieved offsets must be within 20 ps of plan. Other registers are
 balanced to 80 ps within a level and 100 ps across the hierarchy. The port
 registers of each interface are held within 25 ps of their own mean by a
 branch of their own. Insertion delay is at most 350 ps from a partition
@@ -378,10 +379,10 @@ at most). Their link pins face south and every other pin faces north. The
 top is the band above them. The macros stand upright (33.6 um tall, pins
 on M4 along one long edge). The eight queue pairs sit along the north edge
 under their scheduler lanes' pins, each pair mirrored so that both pin
-edges face the queue logic between them, with 2 um halos. The crossbar's
-arbitration loop (skid heads and pointers, arbiters, queue room flags and
-the logic between them, about 1,300 cells) is held in a region under the
-middle pairs. The APB pins are on the west edge. Partitions route on M1 to
+edges face the queue logic between them, with 2 um halos. The crossbar is
+one module, placed by timing without a region: a region for its
+arbitration loop was tried and cost slack once setup repair ran at
+placement. The APB pins are on the west edge. Partitions route on M1 to
 M5 and the top on M1 to M7. The partition's width is set so that four of
 them fill the south edge of the 2:1 die that both levels' areas give.
 

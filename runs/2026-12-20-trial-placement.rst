@@ -108,21 +108,45 @@ ord_port   +45.9   4,325 um2  58.0%        59.9%         3.2%
 sitar_ord  +10.7   5,924 um2  52.2%        60.0%         7.6%
 =========  ======  =========  ===========  ============  ==========
 
-The top's worst path now runs from a skid's write pointer in the crossbar
-region to its slot words (+10.7 ps). Both levels are within the trial's
-aim of 5% of the period at placement. The hold figures are with ideal
-clocks and the planned offsets and are left to the clock tree stage.
+The top's worst path in run 11 ran from a skid's write pointer in the
+crossbar region to its slot words (+10.7 ps). The hold figures are with
+ideal clocks and the planned offsets and are left to the clock tree stage.
 
-Run 11 used the abstract stage and common flow file as they stood in the
-working tree when the clock tree stage was being written (they write the
-partition's typical and fast views too); the placement scripts were those
-of commit 05f345f.
+Region or not
+-------------
+
+Run 12 placed the top again after a change of the scan ports' nominal
+budget alone and came out at -459.0 ps. The setup repair had ended at
++68 ps, and the detailed placement after it moved its buffers out of the
+crowded crossbar region, so the skid's write pointer reached its slot
+words through 208 ps stages. Two placements from the same commit then
+compared the region against none:
+
+======  ==================================================  ========  =========
+run     crossbar                                            WNS ps    TNS ps
+======  ==================================================  ========  =========
+13      no region                                           +63.8     0
+14      region with the skid storage too (4,276 cells)      -42.8     -162
+======  ==================================================  ========  =========
+
+With setup repair at placement the region costs slack, so it was taken
+out, and the crossbar is placed by timing like the rest. In run 13 the
+worst crossbar path runs from a skid's popped pointer to a winner word
+(+91.8 ps), and the top's worst path from a descriptor counter of the
+registers (+63.8 ps). The slack on both sides of the offset groups moved
+by up to 100 ps against run 11 (``spec.rst`` gives both runs).
+
+Runs 11 to 14 used the abstract stage and common flow file as they stood
+while the clock tree stage was being written (they also write the
+partition's typical and fast views). The placement scripts were those of
+commits 05f345f (run 11) and ab7253f (runs 12 to 14).
 
 Offsets. On the database of run 11 the worst setup slack into the SRAM
 macros was 220.6 ps and out of them 135.2 ps (with the SRAM clocks at
 -80 ps), and into the scoreboard's registers 174.2 ps and out of them
-47.6 ps (at +80 ps). The SRAM plan stays at -80 ps, and the scoreboard's
-moves to +40 ps, which balances its two sides at about 130 and 90 ps and
+47.6 ps (at +80 ps). Run 13 gave 130.8 and 75.2 ps, and 75.2 and 107.4 ps.
+The SRAM plan stays at -80 ps, and the scoreboard's moves to +40 ps, which
+leaves about 85 ps in and 118 ps out on the average of the two runs and
 halves its hold cost at the fast corner. ``make offset-slack-sitar_ord``
 gives these figures from the placed database, with the clock plan's ideal
 latencies.

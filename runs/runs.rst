@@ -123,3 +123,33 @@ column says what was run, what failed and what followed.
      - n/a
      - 5,924
      - ``2026-12-20-trial-placement.rst``
+   * - top-12
+     - sitar_ord
+     - placement
+     - -459.0
+     - -4,917
+     - -45.6
+     - 0.099
+     - n/a
+     - n/a
+     - ``2026-12-20-trial-placement.rst``
+   * - top-13
+     - sitar_ord
+     - placement
+     - +63.8
+     - 0
+     - -39.0
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-20-trial-placement.rst``
+   * - top-14
+     - sitar_ord
+     - placement
+     - -42.8
+     - -162
+     - -49.4
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-20-trial-placement.rst``

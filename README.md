@@ -34,7 +34,7 @@ uncertainty; before a clock tree it uses ideal clocks.
 | Partition size | about 20,000 cells | 19,694 at 30 wait entries | `runs/2026-12-20-sizing.rst` |
 | Top's own size | about 17,000 cells | 27,459 (61% over) | `runs/2026-12-20-sizing.rst` |
 | Setup, partition | slack at least 0 | +45.9 ps at placement | `runs/2026-12-20-trial-placement.rst` |
-| Setup, top | slack at least 0 | +10.7 ps at placement | `runs/2026-12-20-trial-placement.rst` |
+| Setup, top | slack at least 0 | +63.8 ps at placement | `runs/2026-12-20-trial-placement.rst` |
 | Hold at the fast corner | slack at least 0 | not measured, no clock tree | |
 | Skew | 80 ps in a level, 100 ps across | not measured | |
 | Insertion delay | 350 ps partition, 600 ps block | not measured | |
