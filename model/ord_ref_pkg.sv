@@ -569,6 +569,30 @@ package ord_ref_pkg;
       return message;
     endfunction
 
+    // The offer of a cycle is chosen from the readies of the cycle before, and the
+    // entry offered in that cycle is left out. An older entry of the other class,
+    // released and with its ready high then, must have been chosen instead.
+    function string fab_oldest_across(int port, desc_t desc, longint cycle, bit [1:0] ready_before, desc_t offered_before,
+                                      bit offered_valid);
+      ord_item item = find(desc);
+      ord_item older;
+      ord_item skipped = offered_valid ? find(offered_before) : null;
+      longint bound;
+      int k;
+      if (item == null || item.kind == KIND_POSTED) return "";
+      k = class_index(item.kind);
+      foreach (held[port][i]) begin
+        older = held[port][i];
+        if (older == item) break;
+        if (older.optional || older == skipped || class_index(older.kind) == k || !ready_before[class_index(older.kind)]) continue;
+        bound = release_bound(older);
+        if (bound >= 0 && cycle - 1 > bound)
+          return $sformatf("fab_oldest_first: fabric bus %0d offers %s in cycle %0d while the older %s was released and its ready was high",
+                           port, item.show(), cycle, older.show());
+      end
+      return "";
+    endfunction
+
     function void protocol_grant(int lane);
       gnt_err[lane] = 1;
     endfunction

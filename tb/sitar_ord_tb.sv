@@ -217,6 +217,8 @@ module sitar_ord_tb;
   int ready_pct = 40;
   bit [3:0] np_ready_before = 0;
   bit [3:0] cpl_ready_before = 0;
+  bit [3:0] fab_valid_before = 0;
+  desc_t fab_before [PORTS];
   bit [3:0] np_transfer = 0;
   bit [3:0] cpl_transfer = 0;
   longint sched_count = 0;
@@ -420,6 +422,8 @@ module sitar_ord_tb;
       if (core_open_edges > 4 && !ready_before && kind != KIND_POSTED)
         fail($sformatf("fab_offer_follows_ready: fabric bus %0d offers a %s in cycle %0d after its ready was low",
                        n, kind_name(kind), core_cycle));
+      if (core_open_edges > 4)
+        check(model.fab_oldest_across(n, data, core_cycle, {cpl_ready_before[n], np_ready_before[n]}, fab_before[n], fab_valid_before[n]));
       if (ready_now) begin
         check(model.fab_transfer(n, data, core_cycle));
         fab_count++;
@@ -432,6 +436,10 @@ module sitar_ord_tb;
     end
     np_ready_before = fab_np_ready;
     cpl_ready_before = fab_cpl_ready;
+    for (int n = 0; n < PORTS; n++) begin
+      fab_valid_before[n] = fab_valid[n] === 1'b1 && open && checks_on;
+      fab_before[n] = fab_data[n];
+    end
   endtask
 
   function automatic bit next_ready(int mode, bit current, bit transferred);
@@ -916,6 +924,7 @@ module sitar_ord_tb;
 
   task automatic test_reset_link();
     int step;
+    int held [PORTS][2];
     configure(0, 0);
     set_lanes(GRANT_FULL);
     set_readies(READY_RANDOM);
@@ -931,29 +940,47 @@ module sitar_ord_tb;
     wait_quiet(4000, 1);
     reg_check_status("after link resets in traffic", 0);
 
-    // Link resets with request credits held, port N holding N steps fewer than the credit
-    $display("%0.3f ns   link resets with request credits held", $realtime);
+    // Link resets with credits of both classes held, a different count per port and class.
+    // The second round holds the counts that invert the first round's freed counts.
     step = (model.credit >= 7) ? 2 : 1;
-    for (int n = 0; n < PORTS; n++) begin
-      ready_mode[n][0] = READY_OFF;
-      present_style[n] = STYLE_WAIT;
-      for (int i = 0; i < model.credit + 1 - step * n; i++) send(n, stimulus.make(n, KIND_REQUEST, (n + 5) % LANES, 0, 0));
-    end
-    wait_cycles(300);
-    for (int n = 0; n < PORTS; n++) link_reset(n, 24, 0, 1);
-    wait_cycles(100);
-    for (int n = 0; n < PORTS; n++) begin
-      if (model.held_count[n][0] != model.credit - step * n || link_np_ready[n] != (n > 0))
-        fail($sformatf("R8_credit: after its reset link %0d holds %0d requests with np_ready %b, credit %0d",
-                       n, model.held_count[n][0], link_np_ready[n], model.credit));
-      for (int i = 0; i < step * n + 2; i++) send(n, stimulus.make(n, KIND_REQUEST, (n + 5) % LANES, 0, 0));
-    end
-    wait_cycles(200);
-    for (int n = 0; n < PORTS; n++) begin
-      if (model.held_count[n][0] != model.credit || link_np_ready[n] || link_queue[n].size() != 2)
-        fail($sformatf("R8_credit: link %0d took %0d requests in all, np_ready %b, credit %0d",
-                       n, model.held_count[n][0], link_np_ready[n], model.credit));
-      ready_mode[n][0] = READY_ON;
+    for (int round = 0; round < 2; round++) begin
+      $display("%0.3f ns   link resets with credits held, round %0d", $realtime, round);
+      for (int n = 0; n < PORTS; n++) begin
+        for (int k = 0; k < 2; k++) begin
+          held[n][k] = model.credit - step * ((n + 2 * k) % PORTS);
+          if (round == 1) held[n][k] = model.credit + 2 - held[n][k];
+          ready_mode[n][k] = READY_OFF;
+        end
+        present_style[n] = STYLE_WAIT;
+        for (int i = 0; i <= held[n][0] || i <= held[n][1]; i++) begin
+          if (i <= held[n][0]) send(n, stimulus.make(n, KIND_REQUEST, (n + 5) % LANES, 0, 0));
+          if (i <= held[n][1]) send(n, stimulus.make(n, KIND_COMPLETION, (n + 6) % LANES, 1, 0));
+        end
+      end
+      wait_cycles(300);
+      for (int n = 0; n < PORTS; n++) link_reset(n, 24, 0, 1);
+      wait_cycles(100);
+      for (int n = 0; n < PORTS; n++) begin
+        present_style[n] = STYLE_AWARE;
+        if (model.held_count[n][0] != held[n][0] || link_np_ready[n] != (held[n][0] < model.credit) ||
+            model.held_count[n][1] != held[n][1] || link_cpl_ready[n] != (held[n][1] < model.credit))
+          fail($sformatf("R8_credit: after its reset link %0d holds %0d requests and %0d completions with readies %b%b, expected %0d and %0d of %0d",
+                         n, model.held_count[n][0], model.held_count[n][1], link_np_ready[n], link_cpl_ready[n],
+                         held[n][0], held[n][1], model.credit));
+        for (int i = 0; i < model.credit - held[n][0] + 2; i++) send(n, stimulus.make(n, KIND_REQUEST, (n + 5) % LANES, 0, 0));
+        for (int i = 0; i < model.credit - held[n][1] + 2; i++) send(n, stimulus.make(n, KIND_COMPLETION, (n + 6) % LANES, 1, 0));
+      end
+      wait_cycles(200);
+      for (int n = 0; n < PORTS; n++) begin
+        if (model.held_count[n][0] != model.credit || model.held_count[n][1] != model.credit ||
+            link_np_ready[n] || link_cpl_ready[n] || link_queue[n].size() != 4)
+          fail($sformatf("R8_credit: link %0d took %0d requests and %0d completions in all, readies %b%b, credit %0d",
+                         n, model.held_count[n][0], model.held_count[n][1], link_np_ready[n], link_cpl_ready[n], model.credit));
+        ready_mode[n][0] = READY_ON;
+        ready_mode[n][1] = READY_ON;
+      end
+      wait_quiet(2000);
+      for (int n = 0; n < PORTS; n++) present_style[n] = STYLE_WAIT;
     end
     wait_quiet(2000);
     for (int n = 0; n < PORTS; n++) traffic[n].uniform();
@@ -965,7 +992,13 @@ module sitar_ord_tb;
 
   task automatic test_reset_core();
     ord_apb_request write;
-    configure(0, 0);
+    bit [43:0] old_page [WINDOWS];
+    bit [43:0] old_limit [WINDOWS];
+    bit [7:0] old_bus [WINDOWS];
+    bit [7:0] old_bus_limit [WINDOWS];
+    bit [63:0] address;
+    ord_apb_request last;
+    window_pattern(0, 0, old_page, old_limit, old_bus, old_bus_limit);
     set_lanes(GRANT_RANDOM);
     set_readies(READY_RANDOM);
     for (int n = 0; n < PORTS; n++) traffic[n].uniform();
@@ -984,6 +1017,30 @@ module sitar_ord_tb;
     wait_quiet(6000);
     reg_check_config("after a core reset in traffic");
     reg_check_status("after a core reset in traffic", 0);
+
+    // Writes into the windows and bus ranges set before the reset now miss
+    set_lanes(GRANT_FULL);
+    for (int n = 0; n < PORTS; n++) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        send(n, stimulus.make_at(n, KIND_POSTED, {old_page[w], 20'h00000}, 0));
+        address = random.next();
+        address[15:8] = old_bus[w];
+        send(n, stimulus.make_at(n, KIND_POSTED, address, 1));
+      end
+    end
+    wait_quiet(2000);
+    reg_check_status("after writes into the windows cleared by the core reset", 0);
+
+    // Enable every window at page 0 alone, so that a word kept from before the reset shows
+    for (int w = 0; w < WINDOWS; w++) last = apb_post(APB_WRITE, 1, REG_WIN + 12'(16 * w + 4), 32'h8000_0000);
+    apb_wait(last);
+    wait_cycles(8);
+    for (int n = 0; n < PORTS; n++) begin
+      send(n, stimulus.make_at(n, KIND_POSTED, {44'h0, 20'h12345}, 0));
+      send(n, stimulus.make_at(n, KIND_POSTED, {44'h1, 20'h00000}, 0));
+    end
+    wait_quiet(2000);
+    reg_check_status("after writes to page 0 and 1", 0);
 
     // Core reset with the wait queue full of requests
     set_lanes(GRANT_FULL);
@@ -1101,6 +1158,77 @@ module sitar_ord_tb;
     reg_check_status("after the APB resets", 0);
   endtask
 
+  // Window W spans pages from region W, bus range W buses from region W, where the
+  // region is the top three bits. The second pattern swaps and inverts both edges.
+  task automatic window_pattern(int station, bit invert, ref bit [43:0] base [WINDOWS], ref bit [43:0] limit [WINDOWS],
+                                ref bit [7:0] bus_low [WINDOWS], ref bit [7:0] bus_high [WINDOWS]);
+    ord_apb_request last;
+    bit [43:0] first;
+    bit [43:0] second;
+    bit [7:0] low;
+    bit [7:0] high;
+    for (int w = 0; w < WINDOWS && !invert; w++) begin
+      first = {3'(w), 41'(random.next())};
+      second = {3'(w), 41'(random.next())};
+      base[w] = (first < second) ? first : second;
+      limit[w] = (first < second) ? second : first;
+      low = {3'(w), 5'(random.next())};
+      high = {3'(w), 5'(random.next())};
+      bus_low[w] = (low < high) ? low : high;
+      bus_high[w] = (low < high) ? high : low;
+    end
+    for (int w = 0; w < WINDOWS && invert; w++) begin
+      first = base[w];
+      base[w] = ~limit[w];
+      limit[w] = ~first;
+      low = bus_low[w];
+      bus_low[w] = ~bus_high[w];
+      bus_high[w] = ~low;
+    end
+    last = apb_post(APB_WRITE, 1, REG_CTRL, 32'(station) | 32'h0000_0070);
+    for (int w = 0; w < WINDOWS; w++) begin
+      last = apb_post(APB_WRITE, 1, REG_WIN + 12'(16 * w), base[w][31:0]);
+      last = apb_post(APB_WRITE, 1, REG_WIN + 12'(16 * w + 4), 32'h8000_0000 | 32'(base[w][43:32]));
+      last = apb_post(APB_WRITE, 1, REG_WIN + 12'(16 * w + 8), limit[w][31:0]);
+      last = apb_post(APB_WRITE, 1, REG_WIN + 12'(16 * w + 12), 32'(limit[w][43:32]));
+      last = apb_post(APB_WRITE, 1, REG_BUS + 12'(4 * w), 32'h8000_0000 | (32'(bus_high[w]) << 8) | 32'(bus_low[w]));
+    end
+    apb_wait(last);
+    wait_cycles(8);
+  endtask
+
+  // Probe both edges of every window and bus range from every port with posted writes
+  task automatic window_sweep();
+    bit [43:0] base [WINDOWS];
+    bit [43:0] limit [WINDOWS];
+    bit [7:0] bus_low [WINDOWS];
+    bit [7:0] bus_high [WINDOWS];
+    bit [63:0] address;
+    for (int round = 0; round < 2; round++) begin
+      window_pattern(round == 0 ? 0 : 4, round == 1, base, limit, bus_low, bus_high);
+      $display("%0.3f ns   window edges over all address bits, pattern %0d", $realtime, round);
+      for (int n = 0; n < PORTS; n++) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          send(n, stimulus.make_at(n, KIND_POSTED, {base[w], 20'h00000}, 0));
+          send(n, stimulus.make_at(n, KIND_POSTED, {base[w] - 44'h1, 20'hFFFFF}, 0));
+          send(n, stimulus.make_at(n, KIND_POSTED, {limit[w], 20'hFFFFF}, 0));
+          send(n, stimulus.make_at(n, KIND_POSTED, {limit[w] + 44'h1, 20'h00000}, 0));
+          address = random.next();
+          address[15:8] = bus_low[w];
+          send(n, stimulus.make_at(n, KIND_POSTED, address, 1));
+          address[15:8] = bus_low[w] - 8'h1;
+          send(n, stimulus.make_at(n, KIND_POSTED, address, 1));
+          address[15:8] = bus_high[w];
+          send(n, stimulus.make_at(n, KIND_POSTED, address, 1));
+          address[15:8] = bus_high[w] + 8'h1;
+          send(n, stimulus.make_at(n, KIND_POSTED, address, 1));
+        end
+      end
+      wait_quiet(3000);
+      reg_check_status("after the window edge sweep", 0);
+    end
+  endtask
+
   task automatic test_routing();
     desc_t held_write;
     desc_t blocked;
@@ -1143,6 +1271,7 @@ module sitar_ord_tb;
     end
     wait_quiet(6000);
     reg_check_status("after window edges", 0);
+    window_sweep();
 
     // A request waits only for writes to its own egress
     configure(0, 5);
@@ -1190,6 +1319,7 @@ module sitar_ord_tb;
   endtask
 
   task automatic test_queues();
+    int lane;
     desc_t first;
     desc_t second;
     int run_length;
@@ -1257,6 +1387,24 @@ module sitar_ord_tb;
     if (longest < 300) fail($sformatf("queue_full_rate: lane 6 gave %0d words in a row from a full queue", longest));
     stop_traffic();
     wait_quiet(2000);
+
+    // Fill every queue, four at a time, each from its own link
+    for (int half = 0; half < 2; half++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        lane = half * 4 + (n + 1 - half) % PORTS;
+        lane_mode[lane] = GRANT_OFF;
+        for (int i = 0; i < 170; i++) send(n, stimulus.make(n, KIND_POSTED, lane, 0, 0));
+      end
+      wait_cycles(300);
+      for (int n = 0; n < PORTS; n++) begin
+        lane = half * 4 + (n + 1 - half) % PORTS;
+        if (link_ready[n] || model.lane_backlog[lane] < 128)
+          fail($sformatf("queue_full: link %0d ready %b with %0d words for queue %0d", n, link_ready[n], model.lane_backlog[lane], lane));
+      end
+      $display("%0.3f ns   queues %0d to %0d full", $realtime, half * 4, half * 4 + 3);
+      set_lanes(GRANT_FULL);
+      wait_quiet(2000);
+    end
 
     // Two links share lane 4 under random grants
     lane_mode[4] = GRANT_RANDOM;
@@ -1348,7 +1496,68 @@ module sitar_ord_tb;
     if (rate < 0.9 * derived) fail($sformatf("R3_credit_rate: request burst %0.3f per cycle against %0.3f derived", rate, derived));
     stop_traffic();
     wait_quiet(2000);
+    wait_queue_fill();
     reg_check_status("after the credit runs", 0);
+  endtask
+
+  // Fill every wait queue with both classes in random order, then drain it, first with
+  // both readies high and then with random readies while blocked lanes open one by one.
+  task automatic wait_queue_fill();
+    desc_t fill [$];
+    desc_t entry;
+    int blocked [PORTS];
+    int lane;
+    int pick;
+    for (int round = 0; round < 2; round++) begin
+      $display("%0.3f ns   wait queues filled with both classes, round %0d", $realtime, round);
+      for (int n = 0; n < PORTS; n++) begin
+        blocked[n] = (n + 1 + random.below(7)) % LANES;
+        if (round == 1) lane_mode[blocked[n]] = GRANT_OFF;
+      end
+      for (int n = 0; n < PORTS; n++) begin
+        ready_mode[n][0] = READY_OFF;
+        ready_mode[n][1] = READY_OFF;
+        present_style[n] = STYLE_AWARE;
+        if (round == 1) for (int i = 0; i < 3; i++) send(n, stimulus.make(n, KIND_POSTED, blocked[n], 0, 0));
+        for (int i = 0; i <= model.credit; i++) begin
+          for (int k = 0; k < 2; k++) begin
+            lane = (round == 1 && random.percent(50)) ? blocked[n] : (n + 1 + random.below(7)) % LANES;
+            fill.push_back(stimulus.make(n, k == 0 ? KIND_REQUEST : KIND_COMPLETION, lane, k == 1, 0));
+          end
+        end
+        while (fill.size() > 0) begin
+          pick = random.below(fill.size());
+          entry = fill[pick];
+          fill.delete(pick);
+          send(n, entry);
+        end
+      end
+      wait_cycles(300);
+      for (int n = 0; n < PORTS; n++)
+        $display("%0.3f ns   link %0d holds %0d requests and %0d completions", $realtime, n, model.held_count[n][0], model.held_count[n][1]);
+      if (round == 0) begin
+        set_readies(READY_ON);
+      end else begin
+        // Keep new entries arriving into freed slots while the blocked lanes open
+        ready_pct = 50;
+        set_readies(READY_RANDOM);
+        for (int n = 0; n < PORTS; n++) begin
+          traffic[n].uniform();
+          traffic[n].posted_pct = 10;
+          traffic[n].request_pct = 45;
+          traffic[n].gaps = 0;
+        end
+        for (int n = 0; n < PORTS; n++) begin
+          wait_cycles(60);
+          lane_mode[blocked[n]] = GRANT_FULL;
+        end
+        wait_cycles(100);
+        stop_traffic();
+      end
+      wait_quiet(2000);
+      set_readies(READY_ON);
+      for (int n = 0; n < PORTS; n++) present_style[n] = STYLE_WAIT;
+    end
   endtask
 
   task automatic test_parity();
