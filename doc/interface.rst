@@ -126,11 +126,12 @@ descriptor of that class transfers. A fabric that raises a ready only in
 reply to ``fabN_valid``, or pulses it, can hold a descriptor back for ever.
 
 A descriptor that waits for a posted write is released once that write has
-left (below). Among released descriptors of a class whose ready was high,
-the oldest is offered first. Two descriptors of the same class and egress
-leave in the order in which they were taken on the link. A completion may
-pass a non-posted request and a non-posted request may pass a completion,
-as PCIe allows.
+left (below). Among released descriptors of the classes whose ready was
+high, the oldest is offered first, whatever its class. Two descriptors of
+the same class and egress leave in the order in which they were taken on
+the link. A completion passes a non-posted request, or a request a
+completion, only when the older one is not yet released or its class was
+not ready, as PCIe allows.
 
 Ordering rule
 -------------
@@ -211,8 +212,10 @@ and completions leave on the ingress port's fabric bus.
 APB registers
 -------------
 
-APB transfers take at least two wait states. Unlisted addresses read 0,
-ignore writes and answer with ``apb_pslverr``. Reserved bits read 0.
+APB transfers take at least two wait states. ``apb_prdata`` is defined
+only in the cycle in which ``apb_pready`` ends a read. Unlisted addresses
+read 0, ignore writes and answer with ``apb_pslverr``. Reserved bits read
+0.
 
 ===========  ==============  ======  ====================================
 address      name            access  bits
