@@ -28,8 +28,11 @@ set_thread_count $threads
 
 source $flow_dir/$level/setup.tcl
 
-# read the kit's views at the slow corner
-proc read_libraries {} {
+# read the kit's views, at the slow corner unless other corners are named
+# A block view named with CORNER in its file name is read for each corner.
+# The fast RVT corner has a second, later SIMPLE library, which is left out
+# to match the platform's list.
+proc read_libraries {{corners slow}} {
     global platform vt_tags block_lefs block_libs
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach tag $vt_tags {
@@ -38,14 +41,23 @@ proc read_libraries {} {
     foreach view $block_lefs {
         read_lef $view
     }
-    foreach tag $vt_tags {
-        set vt [dict get {R RVT L LVT SL SLVT} $tag]
-        foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-            read_liberty $library
-        }
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}$corners
     }
-    foreach library $block_libs {
-        read_liberty $library
+    foreach corner $corners {
+        set where [expr {$several ? [list -corner $corner] : {}}]
+        set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+        foreach tag $vt_tags {
+            set vt [dict get {R RVT L LVT SL SLVT} $tag]
+            set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]
+            foreach library [lsort [lsearch -all -inline -not $libraries *_250407.*]] {
+                read_liberty {*}$where $library
+            }
+        }
+        foreach library $block_libs {
+            read_liberty {*}$where [string map [list CORNER $corner] $library]
+        }
     }
 }
 
@@ -71,16 +83,34 @@ proc read_constraints {} {
 }
 
 # open the database of an earlier stage
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
     global build
     set database $build/$name.odb
     if {![file exists $database]} {
         error "database $database not found; run the $name stage first"
     }
-    read_libraries
+    read_libraries $corners
     read_db $database
     read_constraints
     read_parasitic_model
+}
+
+# time the routed wires from an extraction, read back through a SPEF
+# A layout with shorts is refused by the extractor. Its timing then rests
+# on estimates from the global routes, or from the placement in a session
+# that has none, and the stage says so.
+proc extract_for_timing {spef} {
+    global platform
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+        puts "extraction refused the layout, so timing rests on estimates: $message"
+        if {[catch {estimate_parasitics -global_routing}]} {
+            estimate_parasitics -placement
+        }
+        return 0
+    }
+    write_spef $spef
+    read_spef $spef
+    return 1
 }
 
 # save a stage as a database and a DEF

@@ -5,15 +5,49 @@ source [file join [file dirname [info script]] common.tcl]
 # The view writer counts a port's driving cell into every arc, so the
 # constraints are read without drivers.
 set ::skip_port_drivers 1
-set source_stage place
+set source_stage finish
 if {[info exists ::env(ABSTRACT_FROM)]} {
     set source_stage $::env(ABSTRACT_FROM)
 }
-load_stage $source_stage
-estimate_parasitics -placement
-
-# write the layout and timing views for the top
+set built [expr {$source_stage ni {floorplan pdn place}}]
+set ::clock_tree_built $built
+set corners {slow typical fast}
 file mkdir $build/abstract
-write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
-write_timing_model -library_name ${design}_slow $build/abstract/${design}_slow.lib
-puts "abstract of $design from the $source_stage stage in $build/abstract"
+
+# With several corners loaded, every view would get the slow corner's
+# clock to output. Each corner's view is therefore written in a session of
+# its own, which this script starts with VIEW_CORNER set.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+    load_stage $source_stage $corner
+    if {$built} {
+        set_propagated_clock [all_clocks]
+        if {![extract_for_timing $build/abstract_$corner.spef]} {
+            error "abstract: the $corner view needs an extraction, and the layout has shorts"
+        }
+    } else {
+        estimate_parasitics -placement
+    }
+    write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+    puts "abstract: $corner view of $design from the $source_stage stage"
+} else {
+    # write the layout view
+    load_stage $source_stage
+    write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+
+    # write a timing view for each corner
+    foreach corner $corners {
+        set ::env(VIEW_CORNER) $corner
+        set view_log $build/reports/abstract_$corner.log
+        file delete $build/abstract/${design}_$corner.lib
+        if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $threads [info script] >& $view_log} result]} {
+            error "abstract: the $corner view failed, see $view_log: $result"
+        }
+        if {![file exists $build/abstract/${design}_$corner.lib]} {
+            error "abstract: no $corner view written, see $view_log"
+        }
+        puts "abstract: $corner view written"
+    }
+    unset ::env(VIEW_CORNER)
+    puts "abstract of $design from the $source_stage stage in $build/abstract"
+}

@@ -5,7 +5,10 @@ One row for each run that decided something. Slack is in ps at the slow
 corner (SS, 0.63 V, 100 C) with 5% derate and 30 ps setup uncertainty;
 before a clock tree it is taken with ideal clocks and the planned offsets
 as ideal latencies, and hold figures are not judged. Overflow is the global
-placer's final density overflow until a global route exists. Area is the
+placer's final density overflow until a global route exists, and then the
+global router's overflow in tracks. From the clock tree on, hold is the
+worst of the slow and fast corners. A routed layout with shorts is timed
+on estimates from its global routes. Area is the
 placed cells' area without fill and taps. Each record named in the last
 column says what was run, what failed and what followed.
 
@@ -153,3 +156,63 @@ column says what was run, what failed and what followed.
      - n/a
      - n/a
      - ``2026-12-20-trial-placement.rst``
+   * - route-1
+     - ord_port
+     - GDS and views
+     - +10.1
+     - 0
+     - +12.5
+     - 13 tracks
+     - 0
+     - 4,792
+     - ``2026-12-20-ord_port-route.rst``
+   * - signoff-1
+     - ord_port
+     - sign-off
+     - +21.0
+     - 0
+     - +12.0
+     - n/a
+     - 0
+     - 4,758
+     - ``2026-12-20-ord_port-signoff.rst``
+   * - cts-6
+     - sitar_ord
+     - clock tree
+     - +17.5
+     - 0
+     - -188.5
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-20-sitar_ord-cts.rst``
+   * - route-1
+     - sitar_ord
+     - GDS
+     - -13.7
+     - -62.8
+     - -142.6
+     - 38 tracks
+     - 2,691
+     - 6,536
+     - ``2026-12-20-sitar_ord-route.rst``
+   * - signoff-1
+     - sitar_ord
+     - sign-off
+     - +7.5
+     - n/a
+     - -140.5
+     - n/a
+     - 162 deck, 2,880 router
+     - 6,536
+     - ``2026-12-20-sitar_ord-signoff.rst``
+   * - route-2
+     - ord_port
+     - GDS and views
+     - +11.2
+     - 0
+     - +11.9
+     - 4 tracks
+     - 0
+     - 4,831
+     - ``2026-12-20-ord_port-signoff.rst``

@@ -117,3 +117,8 @@ reason = "Gray-coded FIFO pointers and freed credit counts, each bit through a t
 scheme = "qualified"
 from = ["u_link.u_fifo.g_row[*].stored"]
 reason = "FIFO rows are written in lclk and read in core_clk only once the synchronized write pointer shows them, and stay unchanged until the synchronized read pointer frees them"
+
+[[coverage.exclude]]
+module = "ord_rst_sync"
+text = ["first <= scan_en ? scan_in : 1'b1;"]
+reason = "scan_en is 1 only in scan shift, and the functional mode holds it at 0"

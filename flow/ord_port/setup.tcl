@@ -31,6 +31,12 @@ set pin_plan {
     control    top    0.82 0.98 {core_clk core_rst_n port_index* cfg_* stat_* test_mode scan_*}
 }
 
+# ports
+# Every input gets a buffer of its own at its pin, because sign-off asks
+# for one at each port that switches.
+set buffer_inputs 1
+set port_buffer BUFx2_ASAP7_75t_R
+
 # routing
 # Global routing keeps a quarter of each layer free for the detailed router.
 set routing_adjustment 0.25

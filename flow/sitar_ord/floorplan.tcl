@@ -69,10 +69,14 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # place the partitions side by side on the south edge, link pins south
+# Each stands on a step of 0.432 um from the core's edge, the least that is
+# on both the site grid and the 0.048 um pitch of the M5 tracks, so that
+# its pins lie on the top's tracks.
+set partition_step 0.432
 set partition_left {}
 foreach item $partitions {
     set inst [lindex $item 1]
-    set x [expr {$margin + $side + [llength $partition_left] * [snap [expr {$partition_width + $channel_width}] $site_width]}]
+    set x [expr {$margin + [snap [expr {$side + [llength $partition_left] * ($partition_width + $channel_width)}] $partition_step]}]
     place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     lappend partition_left $x
@@ -100,99 +104,13 @@ foreach inst $srams {
         set x [snap [expr {$center + $gap / 2}] $site_width]
         set orientation R0
     }
-    place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
+    # Let the placer move the macro onto the tracks, since its pins must
+    # lie on M4 tracks to be reached.
+    place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation
     $inst setPlacementStatus FIRM
     incr placed
 }
 puts [format "floorplan: %d SRAMs in pairs %.2f um apart, logic gap %.2f um" $placed $slot $gap]
-
-# gather a block's registers and the logic before them
-proc is_register {inst} {
-    return [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
-}
-
-proc block_cells {block patterns depth} {
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        set plain_name [string map {\\ {}} [$inst getName]]
-        foreach pattern $patterns {
-            if {[string match $pattern $plain_name] && [is_register $inst]} {
-                dict set cells $inst 1
-                break
-            }
-        }
-    }
-    if {[dict size $cells] == 0} {
-        error "floorplan: no register matches $patterns"
-    }
-    set frontier [dict keys $cells]
-    for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
-        set next {}
-        foreach inst $frontier {
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                    continue
-                }
-                foreach driver [[$iterm getNet] getITerms] {
-                    if {![$driver isOutputSignal]} {
-                        continue
-                    }
-                    set source [$driver getInst]
-                    if {[is_register $source] || [[$source getMaster] isBlock] || [dict exists $cells $source]} {
-                        continue
-                    }
-                    dict set cells $source 1
-                    lappend next $source
-                }
-            }
-        }
-        set frontier $next
-    }
-    return [dict keys $cells]
-}
-
-# hold each central block in a region under the SRAMs, side by side
-set region_top [expr {$sram_y - $macro_halo}]
-set region_bottom [expr {$margin + $partition_height + $channel_width}]
-set region_height [expr {$region_top - $region_bottom}]
-set taken [dict create]
-set widths {}
-set members {}
-foreach {name patterns utilization} $central_blocks {
-    set cells {}
-    set area 0.0
-    foreach inst [block_cells $block $patterns $central_block_depth] {
-        if {[dict exists $taken $inst]} {
-            continue
-        }
-        dict set taken $inst 1
-        lappend cells $inst
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    lappend widths [expr {$area / $utilization / $region_height}]
-    lappend members $name $cells $area
-}
-set total_width 0.0
-foreach width $widths {
-    set total_width [expr {$total_width + $width}]
-}
-set region_left [expr {$margin + ($core_width - $total_width) / 2}]
-foreach {name cells area} $members width $widths {
-    set left [snap $region_left $site_width]
-    set right [snap [expr {$region_left + $width}] $site_width]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-        [expr {round($right * $dbu)}] [expr {round($region_top * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $cells {
-        $group addInst $inst
-    }
-    puts [format "floorplan: %s of %d cells, %.0f um2, in %.2f-%.2f x %.2f-%.2f um" \
-        $name [llength $cells] $area $left $right $region_bottom $region_top]
-    set region_left [expr {$region_left + $width}]
-}
 
 # collect port names by pattern
 proc port_names {patterns} {

@@ -41,29 +41,20 @@ set pin_plan {
     partition_scan top    0.00 1.00 {scan_in* scan_out*}
 }
 
-# The crossbar's arbitration loop (skid heads and pointers, arbiters, queue
-# room) is held in a region at the middle of the band with the logic before
-# its registers, so that the loop does not stretch across the die. Each
-# entry gives a name, register patterns and the region's utilization, and
-# the regions stand side by side under the SRAMs.
-set central_blocks {
-    crossbar_loop {
-        u_xbar.g_skid*.u_skid.write_pointer* u_xbar.g_skid*.u_skid.read_pointer*
-        u_xbar.g_skid*.u_skid.count* u_xbar.g_skid*.u_skid.enq_ready*
-        u_xbar.g_skid*.u_skid.head_valid* u_xbar.g_skid*.u_skid.head_target*
-        u_xbar.g_skid*.u_skid.slot_target* u_xbar.g_lane*.u_arbiter.*
-        u_xbar.held* u_xbar.room* u_xbar.pop_seen* u_xbar.grant_before* u_xbar.granted_before*
-    } 0.55
-}
-set central_block_depth 10
-
 # The queue number and the SRAM's half of the word are read from its name.
 set sram_queue_pattern {queue_?\[?([0-7])}
 set sram_half_pattern {sram_?([ab])}
 
+# ports
+# The link inputs enter the partitions at the south edge, where no rows
+# lie, so the top puts no buffers on its ports.
+set buffer_inputs 0
+
 # routing
-# Global routing keeps a quarter of each layer free for the detailed router.
-set routing_adjustment 0.25
+# Global routing keeps a tenth of each layer free for the detailed router.
+# With a quarter, as in the partition, the rows over and between the SRAMs
+# overflowed by 17,000 tracks; with a tenth by 7.
+set routing_adjustment 0.10
 set max_routing_layer M7
 
 # placement
