@@ -73,12 +73,12 @@ gives the state of each run.
      - serious
      - A 44 um band leaves the top's cells at 70 to 75% local density.
      - Channels of about 4 um and 70 x 95 um partitions give a 51 um band at 52%.
-     - Trial placement, utilization per region from the floorplan check script.
+     - Trial placement: 52.2% at the start in the band and 58.0% in the partition from the floorplan check and the targets report.
    * - R12
      - serious
      - The skid-to-arbiter-to-pop loop crosses the band twice, about 959 ps at the slow corner against 890 ps of room.
      - One crossbar block mid-band holds the skids, arbiters and word registers.
-     - Placed timing at the slow corner, worst crossbar path in the run record.
+     - Placed timing at the slow corner, worst crossbar path in ``runs/2026-12-20-trial-placement.rst`` (+91.8 ps at placement). A region for the loop was tried and cost slack once setup repair ran at placement.
    * - R13
      - serious
      - An 8-row crossing FIFO is shorter than its pointer round trip and gives 2.84 descriptors per cycle.
@@ -88,12 +88,12 @@ gives the state of each run.
      - serious
      - Port registers spread over 292 um at 80 ps of skew sit 60 ps from their mean, beyond sign-off's 30 ps.
      - A branch of their own per interface holds the port registers within 25 ps of their mean.
-     - Own skew script per port group and the sign-off clocks check, after the clock tree (not yet built).
+     - The targets report per port group and sign-off's clocks check: 15.0 ps in the partition and 29.0 ps at the top in the first whole sign-off (``runs/2026-12-20-ord_port-signoff.rst``, ``runs/2026-12-20-sitar_ord-signoff.rst``).
    * - R15
      - minor
      - The partition estimate counts about 4,190 flops, while its structures hold 4,800.
      - The core is sized again from the first synthesis.
-     - First synthesis cell and flop count in the run record.
+     - First synthesis cell and flop counts in ``runs/2026-12-20-sizing.rst`` (7,535 flops at 30 entries).
    * - S1
      - serious
      - A fabric ready that is high every second cycle refuses every offer, and one that waits for valid hangs the bus.
