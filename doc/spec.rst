@@ -155,9 +155,11 @@ Tokens
 
 Wait queue
   ``WAIT_DEPTH`` entries, each with the descriptor, egress, barrier,
-  barrier-valid, released and an age order. An entry is released, and
-  stays released, when it has no barrier or when the departed token for
-  its egress is valid and ``(departed - barrier) mod 4096 < 2048``. The
+  released and an age order. An entry with no barrier is written
+  released. Any other entry is released, and stays released, once the
+  departed token for its egress is valid and
+  ``(departed - barrier) mod 4096 < 2048``; barrier-valid is therefore not
+  stored. The
   fabric output register takes, in each cycle, the oldest released entry
   whose class ready was high in the cycle before, leaving out the entry it
   offers in that cycle. An entry is freed only when the fabric takes it.

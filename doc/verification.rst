@@ -103,8 +103,6 @@ room flag at 127 words (not visible at the pins).
 Weaknesses
 ----------
 
-* The stored barrier-valid bit of each wait entry serves nothing (30 flops
-  a partition). It is to be removed before the RTL is frozen.
 * The intake of a link while the core side is held is not specified, so
   no run checks that a posted queue holds exactly 128 words at the pins.
 * The bench does not check round-robin fairness, the wrap of

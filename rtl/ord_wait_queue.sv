@@ -74,7 +74,6 @@ module ord_wait_queue
     logic [DescWidth-1:0]  desc;
     logic [2:0]            egress;
     logic [TokenWidth-1:0] barrier;
-    logic                  barrier_valid;
     logic [TokenWidth-1:0] departed;
     logic [TokenWidth-1:0] distance;
 
@@ -89,16 +88,17 @@ module ord_wait_queue
       desc <= write_desc;
       egress <= write_egress;
       barrier <= write_barrier;
-      barrier_valid <= write_barrier_valid;
     end
 
     assign entry_desc[i] = desc;
     assign entry_np[i] = desc_is_nonposted(desc);
 
-    // Compare the departed token with the barrier modulo 4096
+    // Compare the departed token with the barrier modulo 4096. An entry
+    // without a barrier is written released, so only entries with one are
+    // still waiting and need the comparison.
     assign departed = dep_token[TokenWidth*egress +: TokenWidth];
     assign distance = departed - barrier;
-    assign passed[i] = !barrier_valid || (dep_valid[egress] && !distance[TokenWidth-1]);
+    assign passed[i] = dep_valid[egress] && !distance[TokenWidth-1];
   end
 
   // Keep an entry from its write until the fabric takes it
