@@ -236,17 +236,34 @@ early: synth
 	$(SIGNOFF_RUN) signoff/ord_port.toml --early $(B)/ord_port/synth/synth.v
 	$(SIGNOFF_RUN) signoff/sitar_ord.toml --early $(B)/sitar_ord/synth/synth.v
 
-# The partition signs off first, because the top's check of levels reads its report.
+# The partition signs off first, because the top's check of levels reads its
+# report. The own checks then run on the finished layouts, each even after
+# a failure of another. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing
+
 signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
-	$(SIGNOFF_RUN) signoff/ord_port.toml
-	$(SIGNOFF_RUN) signoff/sitar_ord.toml
+	$(SIGNOFF_RUN) signoff/ord_port.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/sitar_ord.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks
+
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory CHECK_STAGE=finish ABSTRACT_FROM=finish REQUIRE_TREE=1 $$check; then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # run the landing checks
 # Every step runs even after a failure, so that one landing shows all faults.
 CI_STEPS := \
-    "$(SIGNOFF_RUN) signoff/sitar_ord.toml --only lock,design,bench,mutants" \
-    "$(SIGNOFF_RUN) signoff/ord_port.toml --only lock,design" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord.toml --only lock,design,bench,mutants,coverage" \
+    "$(SIGNOFF_RUN) signoff/ord_port.toml --only lock,design,coverage" \
     "$(MAKE) --no-print-directory synth" \
     "$(MAKE) --no-print-directory place-ord_port" \
     "$(MAKE) --no-print-directory equivalence-ord_port" \

@@ -81,7 +81,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform under
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: sign-off's lock, design, bench and mutant checks, synthesis, the partition through placement, equivalence of that netlist, the early checks of both levels and the floorplan check |
+| `make ci` | the landing test: sign-off's lock, design, bench, mutant and coverage checks, synthesis, the partition through placement, equivalence of that netlist, the early checks of both levels and the floorplan check |
 | `make bench` | every bench run on RTL in both simulators |
 | `make model` | the Murphi models (about five minutes, outside CI) |
 | `make synth` | both levels' netlists |
