@@ -128,3 +128,51 @@ proc run_hook {name} {
         uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
     }
 }
+
+# repair hold, with the level's delay cells freed for the large misses
+# A delay cell grows three times from the fast to the slow corner, so on a
+# path that is short of setup slack it costs more than buffers. The delay
+# cells therefore take each miss only up to 40 ps short of the margin, and
+# buffers close the rest.
+proc repair_hold {margin} {
+    global hold_cells
+    if {[info exists hold_cells] && $hold_cells ne {}} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin [expr {$margin - 55}]
+        set_dont_use $hold_cells
+    }
+    repair_timing -hold -hold_margin $margin
+}
+
+# keep placement out of the rows of a strip along the core's south edge
+# The blockages leave out the cells fixed there, the taps, which a
+# blockage over them would make illegal.
+proc block_strip {height} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set top [expr {[[$block getCoreArea] yMin] + round($height * $dbu)}]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box yMin] < $top && [$inst isFixed]} {
+            dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $top} continue
+        set from [$box xMin]
+        set taken [expr {[dict exists $fixed [$box yMin]] ? [lsort -integer -index 0 [dict get $fixed [$box yMin]]] : {}}]
+        foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span left right
+            set left [expr {min($left, [$box xMax])}]
+            if {$left > $from} {
+                odb::dbBlockage_create $block $from [$box yMin] $left [$box yMax]
+                incr count
+            }
+            set from [expr {max($from, $right)}]
+        }
+    }
+    puts "floorplan: $count placement blockages keep the rows of the south strip free"
+}

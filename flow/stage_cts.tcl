@@ -4,11 +4,22 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage place {slow fast}
 source $flow_dir/$level/clock.tcl
 
-# buffer the input ports where the level asks for it
+# open the south strip, where the level keeps one, to the buffers to come
+if {[info exists south_strip] && $south_strip > 0} {
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# buffer the ports where the level asks for it
 if {$buffer_inputs} {
     buffer_ports -inputs -buffer_cell $port_buffer
-    detailed_placement
 }
+if {[info exists buffer_outputs] && $buffer_outputs} {
+    buffer_ports -outputs -buffer_cell $port_buffer
+}
+detailed_placement
 
 # clock pins of the registers on the paths of some ports
 proc port_register_clock_pins {patterns} {
@@ -363,7 +374,7 @@ report_tree cts_tree
 
 # repair setup at the slow corner and hold at both
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_legality.rpt
 report_tree cts

@@ -20,7 +20,11 @@ estimate_parasitics -placement
 # Repair leaves a net under case analysis alone, so the scan enable is
 # freed for it and gets its buffer tree.
 unset_case_analysis [get_ports scan_en]
-repair_design
+if {[info exists slew_margin]} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+} else {
+    repair_design
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # repair setup, so that placed timing judges the structure and not the

@@ -22,10 +22,15 @@ puts [format "route: global route setup worst slack %.1f ps, hold worst slack %.
     [worst_slack -max] [worst_slack -min]]
 
 # repair slew, capacitance and timing on the global routes
+# A level that has its slew repaired with a margin at placement leaves
+# repair_design out here: at the top it buffered 17,000 nets that the
+# global routes take over the SRAMs and partitions.
 global_route -start_incremental
-repair_design
+if {![info exists route_repair_design] || $route_repair_design} {
+    repair_design
+}
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide
 estimate_parasitics -global_routing
@@ -36,9 +41,23 @@ puts [format "route: repaired global route setup worst slack %.1f ps, hold worst
 check_antennas -report_file $build/reports/route_antenna.rpt
 
 # route in detail up to the level's top layer
-detailed_route -output_drc $build/reports/route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
-    -droute_end_iter 64 -verbose 1
+# The router stops once its count of violations no longer falls. A
+# further call goes on from its wires, so up to two more are made while
+# violations are left.
+proc count_violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $build/reports/route_drc.rpt \
+        -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
+        -droute_end_iter 64 -verbose 1
+    set violations [count_violations $build/reports/route_drc.rpt]
+    puts "route: $violations violations after detailed routing call $call"
+    if {$violations == 0} break
+}
 
 # fill the rows after routing
 # Fillers carry only the rails, so they cannot break spacing to the wires

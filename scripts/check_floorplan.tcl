@@ -76,32 +76,26 @@ foreach inst [$block getInsts] {
 }
 
 # hold the starting utilization to the target, and report the placed one
+# Both count logic cells over the rows that the floorplan recorded.
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
-set sram_area 0.0
-foreach inst $srams {
-    set box [$inst getBBox]
-    set sram_area [expr {$sram_area + [$box getDX] * [$box getDY] / $dbu / $dbu}]
-}
-set partition_area 0.0
-foreach inst $partitions {
-    set box [$inst getBBox]
-    set partition_area [expr {$partition_area + [$box getDX] * [$box getDY] / $dbu / $dbu}]
-}
 set target [dict get $targets $level utilization]
-set region_area [expr {$core_area - $partition_area}]
-set placed [expr {100 * ($cell_area + $sram_area) / $region_area}]
 set property [odb::dbDoubleProperty_find $block starting_utilization]
-if {$property eq "NULL"} {
-    verdict utilization 0 "the floorplan recorded no starting utilization"
+set region [odb::dbDoubleProperty_find $block utilization_region]
+if {$property eq "NULL" || $region eq "NULL"} {
+    verdict utilization 0 "the floorplan recorded no starting utilization or rows"
 } else {
     set starting [$property getValue]
+    set region_area [$region getValue]
+    set placed [expr {100 * $cell_area / $region_area}]
     verdict utilization [expr {abs($starting - $target) <= $utilization_tolerance}] \
-        [format "%.1f%% at the start and %.1f%% placed, of %.0f um2 outside the partitions, target %d%% within %.0f points at the start" \
-            $starting $placed $region_area $target $utilization_tolerance]
+        [format "%.1f%% at the start and %.1f%% placed, of %.0f um2 of rows %s, target %d%% within %.0f points at the start" \
+            $starting $placed $region_area [expr {$partitions eq {} ? "in the core" : "above the partitions"}] \
+            $target $utilization_tolerance]
 }
 
 # hold the macros inside the core, apart and on the site grid

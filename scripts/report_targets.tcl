@@ -19,7 +19,7 @@ set slvt_limit 25.0
 set hold_limit 10.0
 set port_group_limit 25.0
 set offset_limit 20.0
-set offset_plan {sram -80 scoreboard 80}
+set offset_plan {sram -80 scoreboard 40}
 set scoreboard_registers {u_scoreboard.count* u_scoreboard.departed*}
 
 set passed 0
@@ -87,27 +87,25 @@ proc master_area {inst} {
 }
 
 # utilization of the partition core or of the top band
-# Logic cells and SRAMs count, over the core less the partitions. Taps,
+# Logic cells count over the rows that the floorplan recorded: the whole
+# core of the partition, the band above the partitions at the top. Taps,
 # fillers and decaps do not.
-set core [$block getCoreArea]
-set region [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-foreach inst $partitions {
-    set region [expr {$region - [master_area $inst]}]
+set property [odb::dbDoubleProperty_find $block starting_utilization]
+set rows [odb::dbDoubleProperty_find $block utilization_region]
+if {$property eq "NULL" || $rows eq "NULL"} {
+    error "targets: the floorplan of $level recorded no starting utilization or rows"
 }
+set region [$rows getValue]
 set used 0.0
-foreach inst [concat $cells $srams] {
+foreach inst $cells {
     set used [expr {$used + [master_area $inst]}]
 }
 set target [dict get $targets $level utilization]
-set property [odb::dbDoubleProperty_find $block starting_utilization]
-if {$property eq "NULL"} {
-    error "targets: the floorplan of $level recorded no starting utilization"
-}
 set starting [$property getValue]
 verdict utilization [expr {abs($starting - $target) <= $utilization_tolerance}] \
     [format "%.1f%% at the start, %.1f%% after %s, of %.0f um2 %s; %d%% planned at the start" \
         $starting [expr {100 * $used / $region}] $stage $region \
-        [expr {$partitions eq {} ? "of core" : "of the band outside the partitions"}] $target]
+        [expr {$partitions eq {} ? "of core" : "of rows above the partitions"}] $target]
 
 # SLVT share of the cells
 set slvt 0

@@ -47,15 +47,49 @@ if {[llength $scoreboard_clock_pins] == 0} {
     error "clock plan: no scoreboard count or departed-token registers"
 }
 
-# Each SRAM is moved up its branch of the tree to a tap of its own. The scoreboard registers stay in the tree and are delayed leaf
-# net by leaf net once it is balanced.
+# read a block's mean insertion delay at a clock pin from its slow view
+# The view gives it as clock tree paths, early and late, at each input
+# slew. The first entries, at the sharpest edge, are taken.
+proc view_insertion {view pin} {
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "clock plan: no pin $pin in $view"
+    }
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\) *\{\s*values\("([0-9.]+)} $text -> time]} {
+            error "clock plan: no $kind of $pin in $view"
+        }
+        lappend times $time
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+# The partitions' registers lag their clock pins by the partitions' own
+# insertion delay, so each pin is clocked that much ahead of the top's
+# registers.
+set partition_insertion [view_insertion [string map {CORNER slow} [lindex $block_libs 1]] core_clk]
+set partition_offset [expr {-round($partition_insertion)}]
+set partition_clusters [lmap pin [get_pins u_port*/core_clk] {list $pin}]
+if {[llength $partition_clusters] != 4} {
+    error "clock plan: found [llength $partition_clusters] partition clock pins, not 4"
+}
+
+# Each SRAM and partition is moved up its branch of the tree to a tap of its own. The scoreboard registers stay in the tree and
+# are delayed leaf net by leaf net once it is balanced.
 set offset_groups [list \
+    partition $partition_offset tap $partition_clusters \
     sram $sram_offset tap $sram_clusters \
     scoreboard $scoreboard_offset leaf [list $scoreboard_clock_pins]]
 
 # Until the tree is built the offsets stand as ideal latencies.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency $partition_offset [concat {*}$partition_clusters]
     set_clock_latency $sram_offset $sram_clock_pins
     set_clock_latency $scoreboard_offset $scoreboard_clock_pins
-    puts "clock plan: [llength $sram_clock_pins] SRAM clock pins at $sram_offset ps, [llength $scoreboard_clock_pins] scoreboard registers at +$scoreboard_offset ps"
+    puts "clock plan: partition clock pins at $partition_offset ps, [llength $sram_clock_pins] SRAM clock pins at $sram_offset ps, [llength $scoreboard_clock_pins] scoreboard registers at +$scoreboard_offset ps"
 }

@@ -40,20 +40,29 @@ set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
 # size the die
-# The core holds the partitions and the band at its utilization. With the
-# die twice as wide as tall, (2H - 2m)(H - 2m) = core area gives H.
-set core_area [expr {$top_area / $core_utilization + 4 * $partition_width * $partition_height}]
+# The band above the partitions holds the top's cells at the starting
+# utilization in the rows that the SRAMs and their halos leave. Below it lie
+# the partitions' halo, the partitions and the south strip. With the die
+# twice as wide as tall, the band's height b solves
+# b (2 m + 2 base + 2 b) = cells / utilization + SRAM boxes.
+set cell_area [expr {$top_area - [llength $srams] * $sram_width * $sram_height}]
+set sram_boxes [expr {[llength $srams] * ($sram_width + 2 * $macro_halo) * ($sram_height + $macro_halo)}]
+set rows_needed [expr {$cell_area / $core_utilization + $sram_boxes}]
 set margin $core_margin
-set die_height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
-set core_width [snap [expr {2 * $die_height - 2 * $margin}] $site_width]
-set core_height [snap [expr {$die_height - 2 * $margin}] $row_height]
-set die_width [expr {$core_width + 2 * $margin}]
+set base [expr {$south_strip + $partition_height + $macro_halo}]
+set linear [expr {2 * $margin + 2 * $base}]
+set band [expr {(-$linear + sqrt($linear * $linear + 8 * $rows_needed)) / 4}]
+set core_height [expr {ceil(($base + $band) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
+set core_width [snap [expr {2 * $die_height - 2 * $margin}] $site_width]
+set die_width [expr {$core_width + 2 * $margin}]
 set row_width [expr {4 * $partition_width + 3 * $channel_width}]
 set side [snap [expr {($core_width - $row_width) / 2}] $site_width]
-set band [expr {$core_height - $partition_height}]
-puts [format "floorplan: top cells and SRAMs %.0f um2, partitions %.3f x %.3f um" $top_area $partition_width $partition_height]
-puts [format "floorplan: die %.3f x %.3f um, band %.2f um, side margins %.2f um" $die_width $die_height $band $side]
+set band [expr {$core_height - $south_strip - $partition_height}]
+puts [format "floorplan: top cells %.0f um2, SRAMs with halos %.0f um2, partitions %.3f x %.3f um" \
+    $cell_area $sram_boxes $partition_width $partition_height]
+puts [format "floorplan: die %.3f x %.3f um, band %.2f um, south strip %.2f um, side margins %.2f um" \
+    $die_width $die_height $band $south_strip $side]
 if {$side < 0} {
     set fitting [expr {($core_width - 3 * $channel_width) / 4}]
     error [format "floorplan: the partitions are %.1f um wide together, more than the core of %.1f um; a partition die of %.1f um would fit" \
@@ -68,16 +77,17 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# place the partitions side by side on the south edge, link pins south
+# place the partitions side by side above the south strip, link pins south
 # Each stands on a step of 0.432 um from the core's edge, the least that is
 # on both the site grid and the 0.048 um pitch of the M5 tracks, so that
 # its pins lie on the top's tracks.
 set partition_step 0.432
 set partition_left {}
+set partition_y [expr {$margin + $south_strip}]
 foreach item $partitions {
     set inst [lindex $item 1]
     set x [expr {$margin + [snap [expr {$side + [llength $partition_left] * ($partition_width + $channel_width)}] $partition_step]}]
-    place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     lappend partition_left $x
 }

@@ -20,7 +20,9 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # join the partitions' M5 straps from M6
-define_pdn_grid -name partitions -macro -cells ord_port -voltage_domains CORE
+# The halo stops the top's M5 straps short of the partitions, whose link
+# pins on M5 are reached from below.
+define_pdn_grid -name partitions -macro -cells ord_port -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # join the SRAMs' M4 supply bars from the M5 straps

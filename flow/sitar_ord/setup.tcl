@@ -19,10 +19,18 @@ set block_gds [list [file normalize $partition_views/../finish.gds]]
 
 # floorplan
 # The die is twice as wide as it is tall. Its size follows from the
-# partitions and from the utilization of the band above them, which counts
-# the top's cells and the SRAMs.
+# partitions and from the utilization of the band above them: the top's
+# cells over the rows that the SRAMs and their halos leave.
 set core_utilization 0.52
 set core_margin 2.16
+# A strip of rows runs between the south edge and the partitions. It holds
+# the link ports' buffers, the link clocks' buffers and the hold buffers on
+# the link inputs: the link budget counts from the ideal edge of lclkN at
+# the top, which reaches no register of its own, while the partitions'
+# views hold each link input some 60 ps after their clock pin. Three times
+# the margin keeps the partitions on the site grid and the M4 and M6
+# tracks.
+set south_strip 6.48
 set channel_width 4.0
 set macro_halo 2.0
 set sram_back_gap 6.0
@@ -46,9 +54,16 @@ set sram_queue_pattern {queue_?\[?([0-7])}
 set sram_half_pattern {sram_?([ab])}
 
 # ports
-# The link inputs enter the partitions at the south edge, where no rows
-# lie, so the top puts no buffers on its ports.
-set buffer_inputs 0
+# Every input and output gets a buffer of its own at its pin, because
+# sign-off asks for one where a port meets logic or a partition pin. The
+# link ports' buffers stand in the south strip.
+set buffer_inputs 1
+set buffer_outputs 1
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Hold repair may use the kit's delay cells, which the platform keeps from
+# other repairs. The link inputs need some 100 ps each at the fast corner.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 # Global routing keeps a tenth of each layer free for the detailed router.
@@ -59,6 +74,11 @@ set max_routing_layer M7
 
 # placement
 set place_density 0.62
+
+# Slew and capacitance are repaired at placement with a fifth of each limit
+# in hand for the routes to come, and not again on the global routes.
+set slew_margin 20
+set route_repair_design 0
 
 # picture width in pixels
 set picture_pixels 1100
