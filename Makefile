@@ -120,9 +120,15 @@ $(eval $(call layout_rules,ord_port,abstract,$(B)/ord_port/layout/$(ABSTRACT_FRO
 $(wordlist 2,4,$(PARTITION_VIEWS)): $(word 1,$(PARTITION_VIEWS))
 $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 
-# build the hand-off views of both levels
+# The top's views for the chip are written from its finished layout.
+TOP_VIEWS := $(addprefix $(B)/sitar_ord/layout/abstract/sitar_ord,.lef _slow.lib _typical.lib _fast.lib)
+$(eval $(call layout_rules,sitar_ord,abstract,$(B)/sitar_ord/layout/finish.odb,$(word 1,$(TOP_VIEWS))))
+$(wordlist 2,4,$(TOP_VIEWS)): $(word 1,$(TOP_VIEWS))
+
+# build the hand-off views of both levels: GDS, LEF, Liberty for each
+# corner, netlist, SPEF and SDC
 .PHONY: views
-views: finish-sitar_ord $(PARTITION_VIEWS)
+views: finish-sitar_ord $(PARTITION_VIEWS) $(TOP_VIEWS)
 
 # check the placed partition against the floorplan and scan targets
 .PHONY: check-floorplan-ord_port
