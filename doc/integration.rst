@@ -34,11 +34,18 @@ only in cycle t+1. Both rules are checked by the block's testbench on its
 own models of the fabric and the scheduler, so a neighbour that breaks
 them is not covered by any test of the block.
 
-Port budgets are referred to the mean clock arrival at the port registers:
-400 ps on the link buses, 500 ps on the fabric buses, 650 ps on the
-scheduler bus and 4.5 ns on APB, each for input and for output. Every
-input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output to
-see 10 fF.
+Port budgets are 400 ps on the link buses, 500 ps on the fabric buses,
+650 ps on the scheduler bus and 4.5 ns on APB, each for input and for
+output. The fabric, scheduler and APB budgets are referred to the mean
+clock arrival at the block's own port registers. The link port registers
+sit inside the partitions, so at the block's pins the link buses are timed
+from the edge of ``lclkN`` at its pin: link data may change from that edge
+on and must be stable 400 ps after it. The block meets hold against that
+edge with delay on each link input in the strip under the partitions. If
+you balance ``lclkN`` against the partitions' registers instead, the link
+inputs miss setup at the slow corner by up to 36 ps (flat timing of the
+finished layouts). Every input is assumed to be driven by
+``BUFx4_ASAP7_75t_R`` and every output to see 10 fF.
 
 Scan
 ----
@@ -53,9 +60,21 @@ chain, and the pattern tool must use the chain's netlist order.
 Views
 -----
 
-``make`` builds the views for each level under ``build/LEVEL/``. The
-partition's LEF and Liberty are written from its own layout. The top's
-views and the full hand-off set (GDS, LEF, Liberty per corner, netlist,
-SPEF and the SDC of both modes) follow once the block is routed. The
-SRAM macros have only a typical timing view, so every figure on an SRAM
-path is an estimate.
+``make views`` builds the hand-off set of each level under
+``build/LEVEL/layout``:
+
+=======================  ===================================================
+file                     contents
+=======================  ===================================================
+``finish.gds``           the layout, the partitions' layouts streamed in
+``abstract/LEVEL.lef``   the abstract, pins on M4 to M7 at the top
+``abstract/LEVEL_*.lib`` timing views at the slow, typical and fast corners,
+                         each written in a session of its own
+``finish.v``             the netlist without fill and taps
+``finish.spef``          parasitics from the layout's extraction
+``finish.sdc``           the functional constraints as the flow read them
+=======================  ===================================================
+
+The constraints of both modes are ``constraints/LEVEL_func.sdc`` and
+``constraints/LEVEL_shift.sdc``. The SRAM macros have only a typical
+timing view, so every figure on an SRAM path is an estimate.

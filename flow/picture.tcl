@@ -21,7 +21,11 @@ set die [$block getDieArea]
 set long_side [expr {double(max([$die dx], [$die dy])) / [$block getDbUnitsPerMicron]}]
 set pixels $picture_pixels
 file mkdir [file dirname $image]
-save_image -resolution [expr {$long_side / $pixels}] \
+
+# The renderer leaves out cells under about a pixel tall, so a pixel is at
+# most 0.15 um.
+set resolution [expr {min($long_side / $pixels, 0.15)}]
+save_image -resolution $resolution \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     -display_option {{Misc/Instances/Names} false} \

@@ -104,5 +104,12 @@ reports it; the repair covers both corners. Route-7 after the finish stage:
 setup +0.6 ps, hold +28.8 ps at SS. Its cells take 6,841 um2, of which hold
 cells 396 um2 (5.8%).
 
-Not checked here: the sign-off's own timing, DRC and LVS of these runs,
-which the whole sign-off of the top covers.
+Sign-off's routing, LVS, electrical, clocks and slack checks, run alone on
+route-7 before the ECO, passed but for setup at SS: -1.7 ps on two
+endpoints from ``sched_gnt[4]`` to ``u_queue4.gnt_err``. The finish stage
+now runs the top's ECO (``flow/sitar_ord/eco.tcl``), which lets setup
+repair swap thresholds only, so that every cell keeps its outline and the
+routing stands. One swap took the flow's figure from +0.6 ps to +8.3 ps.
+
+Not checked here: sign-off's DRC of these runs and any sign-off check of
+route-2 to route-6, which were judged by the flow's own reports.

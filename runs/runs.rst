@@ -216,3 +216,63 @@ column says what was run, what failed and what followed.
      - 0
      - 4,831
      - ``2026-12-20-ord_port-signoff.rst``
+   * - route-2
+     - sitar_ord
+     - detailed route, stopped
+     - -270 (est.)
+     - n/a
+     - n/a
+     - 25 tracks
+     - 36,238
+     - 6,603
+     - ``2026-12-20-sitar_ord-route-closure.rst``
+   * - route-3
+     - sitar_ord
+     - detailed route, stopped
+     - -176 (est.)
+     - n/a
+     - n/a
+     - 10 tracks
+     - 40,074
+     - 6,455
+     - ``2026-12-20-sitar_ord-route-closure.rst``
+   * - route-4
+     - sitar_ord
+     - GDS
+     - +1.7 (est.)
+     - 0
+     - +14.4
+     - 10 tracks
+     - 74
+     - n/a
+     - ``2026-12-20-sitar_ord-route-closure.rst``
+   * - route-5
+     - sitar_ord
+     - detailed route
+     - -38.3
+     - -1,041
+     - +12.0
+     - 10 tracks
+     - 0
+     - n/a
+     - ``2026-12-20-sitar_ord-route-closure.rst``
+   * - route-6
+     - sitar_ord
+     - detailed route
+     - -45.6
+     - -635
+     - +12.6
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-20-sitar_ord-route-closure.rst``
+   * - route-7
+     - sitar_ord
+     - GDS, ECO
+     - +8.3
+     - 0
+     - +28.8
+     - 30 tracks
+     - 0
+     - 6,841
+     - ``2026-12-20-sitar_ord-route-closure.rst``
