@@ -46,12 +46,13 @@ Figures
 -------
 
 Measured by sign-off's mutant and coverage checks on the RTL of commit
-``f329f24``:
+``491850b``, at which the RTL is frozen (the partition in its whole run,
+the station in CI):
 
 ======================================  ==========  ==========
 figure                                  station     partition
 ======================================  ==========  ==========
-mutants caught, all (26 of 30 needed)   28 of 30    27 of 30
+mutants caught, all (26 of 30 needed)   28 of 30    28 of 30
 mutants caught, control (14 of 20)      19 of 20    18 of 20
 lines covered                           100%        100%
 branches covered                        100%        100%
@@ -89,13 +90,13 @@ they cannot stand in ``signoff/pending``, and they are listed here.
      - reset synchronizer's first flop stuck at 1
      - the readies rise a cycle earlier, which is allowed
    * - partition
-     - stored barrier-valid bit stuck at 1
-     - the stored bit is redundant: an entry without a barrier is released when written
-   * - partition
      - one pair of the wait queue's age matrix masked
      - needs a slot-reuse test for that pair; none was kept
 
-A draw with another seed adds three more: the per-pair token check (not
+The draw on the RTL of commit ``f329f24`` also left the stored
+barrier-valid bit of the wait entries stuck at 1, which nothing could
+catch, since the bit was redundant. The bit was then removed. A draw with
+another seed adds three more: the per-pair token check (not
 reachable from the pins in functional use), an inverted clock of a
 wait-queue clock gate (invisible in zero-delay simulation) and the queue
 room flag at 127 words (not visible at the pins).
