@@ -243,16 +243,19 @@ early: synth
 	$(SIGNOFF_RUN) signoff/sitar_ord.toml --early $(B)/sitar_ord/synth/synth.v
 
 # The partition signs off first, because the top's check of levels reads its
-# report. The own checks then run on the finished layouts, each even after
-# a failure of another. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# report. The own checks then run on the finished layouts. Every step runs
+# even after a failure of another, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing
 
 signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
-	$(SIGNOFF_RUN) signoff/ord_port.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF_RUN) signoff/sitar_ord.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/ord_port.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/sitar_ord.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 .PHONY: own-checks
 own-checks:
