@@ -43,7 +43,7 @@ from the edge of ``lclkN`` at its pin: link data may change from that edge
 on and must be stable 400 ps after it. The block meets hold against that
 edge with delay on each link input in the strip under the partitions. If
 you balance ``lclkN`` against the partitions' registers instead, the link
-inputs miss setup at the slow corner by up to 36 ps (flat timing of the
+inputs miss setup at the slow corner by up to 24 ps (flat timing of the
 finished layouts). Every input is assumed to be driven by
 ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF.
 

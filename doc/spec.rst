@@ -28,7 +28,8 @@ The partition is hardened once and placed four times (``u_port0`` to
 ``u_port3``). Its wait-queue depth ``WAIT_DEPTH`` is its only sizing
 parameter, set in ``ord_port`` and never overridden by the top. The first
 synthesis gave 13,309 cells at the planned depth of 16, 18,700 at 28 and
-19,694 at 30 (each entry adds about 500 cells). ``WAIT_DEPTH`` is 30 (15
+19,694 at 30 (each entry adds about 500 cells), and 19,606 at 30 once the
+redundant barrier-valid bit of the wait entries was dropped. ``WAIT_DEPTH`` is 30 (15
 credits per class), which brings the partition nearest 20,000 cells. That
 is well above the floor that the credit loop sets for the uniform workload
 (a quarter of a descriptor per cycle per class needs 4 credits at 14
@@ -361,32 +362,46 @@ Floorplan
 ---------
 
 The plan's estimate (4,800 flops a partition, 3,850 um2 of partition cells,
-a 292 x 146 um die) was redone from the first synthesis at full size. The
-partition has 7,535 flops at 30 wait entries, and the top 7,106.
+a 292 x 146 um die) was redone from the synthesis at full size. The
+partition has 7,505 flops at 30 wait entries, and the top 7,106.
 
 ====================================================  =====================
 item                                                  from the netlists
 ====================================================  =====================
-partition cells at the floorplan                      4,185 um2
-partition core at 58%                                 69.8 x 103.4 um
-partition die                                         72.0 x 105.6 um
-top cells and SRAMs                                   4,535 + 4,494 um2
-band above the partitions at 52%                      17,354 um2, 47.8 um
-die, 2:1                                              315.7 x 157.7 um
+partition core at 58%                                 69.8 x 103.1 um
+partition die                                         72.0 x 105.3 um
+top cells after the scan swap                         4,565 um2
+SRAMs with their 2 um halos                           7,040 um2
+band above the partitions, cells at 52% of its rows   50.2 um
+strip of rows under the partitions                    6.48 um
+die, 2:1                                              332.6 x 166.3 um
 ====================================================  =====================
 
-The top's 52% counts the SRAMs with its cells, as the plan does. The four
-partitions sit side by side on the south edge with channels of 4 um (12 um
-at most). Their link pins face south and every other pin faces north. The
-top is the band above them. The macros stand upright (33.6 um tall, pins
-on M4 along one long edge). The eight queue pairs sit along the north edge
-under their scheduler lanes' pins, each pair mirrored so that both pin
-edges face the queue logic between them, with 2 um halos. The crossbar is
-one module, placed by timing without a region: a region for its
-arbitration loop was tried and cost slack once setup repair ran at
+The top's 52% counts its cells over the band's rows outside the SRAMs and
+their halos, as the plan reckons it. The four partitions sit side by side
+on the south edge with channels of 4 um (12 um at most), above a strip of
+rows for the link ports' buffers, the link clocks' buffers and the hold
+delay on the link inputs. Their link pins face south and every other pin
+faces north. The top is the band above them. The macros stand upright
+(33.6 um tall, pins on M4 along one long edge). The eight queue pairs sit
+along the north edge under their scheduler lanes' pins, each pair mirrored
+so that both pin edges face the queue logic between them, with 2 um halos.
+The crossbar is one module, placed by timing without a region: a region
+for its arbitration loop was tried and cost slack once setup repair ran at
 placement. The APB pins are on the west edge. Partitions route on M1 to
 M5 and the top on M1 to M7. The partition's width is set so that four of
-them fill the south edge of the 2:1 die that both levels' areas give.
+them fill the south edge of the top.
+
+The link buses are timed at the top from the edge of ``lclkN`` at its
+pin, since the link port registers lie inside the partitions. Each
+partition's view holds a link input some 60 ps after its clock pin, so
+the top delays every link input by about 100 ps at the fast corner in the
+strip. Each partition's clock pin is clocked ahead of the top's registers
+by the partition's own insertion delay (200 ps at the slow corner, from
+its view), so that the registers of both levels line up.
 
 Static IR drop is limited to 3% per rail, shared as 1% in the partition and
-2% at the top. Each SRAM counts 3 mW.
+2% at the top. Each SRAM counts 3 mW. The top's M5 straps stand 5.4 um
+apart, which left an SRAM 8.36 um wide with one or two pairs over its M4
+supply bars and 14.5 mV of drop (2.07%). Each SRAM therefore has M5 straps
+of its own every 1.08 um, joined to the M6 straps above.

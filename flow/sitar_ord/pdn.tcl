@@ -25,6 +25,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name partitions -macro -cells ord_port -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-# join the SRAMs' M4 supply bars from the M5 straps
+# join the SRAMs' M4 supply bars from M5 straps of their own
+# With the core's 5.4 um pitch a macro 8.36 um wide met one or two pairs
+# of straps and dropped 14 mV, so each gets M5 straps of its own every
+# 1.08 um, joined to the M6 straps above.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
