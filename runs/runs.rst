@@ -276,3 +276,33 @@ column says what was run, what failed and what followed.
      - 0
      - 6,841
      - ``2026-12-20-sitar_ord-route-closure.rst``
+   * - signoff-2
+     - ord_port
+     - sign-off, pass
+     - +22.0
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 4,757
+     - ``2026-12-21-signoff-2.rst``
+   * - signoff-2
+     - sitar_ord
+     - sign-off, IR 2.07%
+     - +6.1
+     - 0
+     - +12.8
+     - n/a
+     - 0
+     - 6,841
+     - ``2026-12-21-signoff-2.rst``
+   * - signoff-3
+     - sitar_ord
+     - sign-off, pass
+     - +56.3
+     - 0
+     - +11.5
+     - n/a
+     - 0
+     - 6,639
+     - ``2026-12-21-signoff-2.rst``

@@ -1,0 +1,39 @@
+name,figure,value
+ord_port,bench_completion_burst_per_cycle,0.999
+ord_port,bench_cycles,8345
+ord_port,bench_descriptors_per_cycle,3.93
+ord_port,bench_request_burst_per_cycle,1
+ord_port,bench_workload_end_ns,6083
+ord_port,bench_workload_start_ns,3083
+ord_port,cell_area_um2,4756.97
+ord_port,core_area_um2,7201.44
+ord_port,die_area_um2,7579.7
+ord_port,excepted_endpoints,572
+ord_port,exceptions,16
+ord_port,hold_slack_ns,0.011031
+ord_port,max_delays_ns,0.8
+ord_port,period_ns,1
+ord_port,power_mw,4.67186
+ord_port,setup_slack_ns,0.022021
+ord_port,synth_cells,19606
+ord_port,timed_endpoints,30682
+ord_port,wire_length_um,167937
+sitar_ord,bench_completion_burst_per_cycle,0.999
+sitar_ord,bench_cycles,8345
+sitar_ord,bench_descriptors_per_cycle,3.93
+sitar_ord,bench_request_burst_per_cycle,1
+sitar_ord,bench_workload_end_ns,6083
+sitar_ord,bench_workload_start_ns,3083
+sitar_ord,cell_area_um2,6638.81
+sitar_ord,core_area_um2,53187.8
+sitar_ord,die_area_um2,55324.7
+sitar_ord,excepted_endpoints,4044
+sitar_ord,exceptions,16
+sitar_ord,hold_slack_ns,0.011526
+sitar_ord,max_delays_ns,0.8
+sitar_ord,period_ns,1
+sitar_ord,power_mw,170.66
+sitar_ord,setup_slack_ns,0.056266
+sitar_ord,synth_cells,27467
+sitar_ord,timed_endpoints,36040
+sitar_ord,wire_length_um,748469

@@ -10,52 +10,68 @@ left, and then go out on the port's fabric bus. The block is a top,
 `sitar_ord`, holding four copies of one hardened partition, `ord_port`, and
 16 `fakeregfile_128x64` macros.
 
-**The design is not signed off.** Both levels have been taken through
-clock tree, routing and GDS, and the whole sign-off has run once on each.
-The partition is clean but for two items; the top fails on hold at the
-link ports, missing port buffers, slew, and router shorts at the SRAM pin
-edges. Every open item stands in `signoff/pending` with its figure. The RTL
-is not frozen yet.
+**Both levels pass the whole sign-off.** The partition `ord_port` and the
+top `sitar_ord` each ended `SIGNOFF PASS` (`runs/2026-12-21-signoff-2.rst`).
+The project's own checks pass the scan shift through every chain of both
+levels, the four-state check and every target of the partition. They miss
+on flat setup of the link inputs across both levels (-23.7 ps at the slow
+corner) and on single scoreboard registers beyond 20 ps of their planned
+offset. These misses and the locked cell counts stand in `signoff/pending`
+with their figures.
 
-![Placed partition](doc/images/ord_port_place.png)
+The RTL is frozen at commit `491850b`. A later change to `rtl/` carries its
+reason in its commit message and in `doc/spec.rst`.
 
-*The partition `ord_port` after placement (72.0 x 105.6 um), link pins on
-the south edge and everything else north. `doc/images/sitar_ord_place.png`
-shows the top's floorplan: four partitions on the south edge and the 16
-SRAMs in mirrored pairs along the north edge.*
+![Placed top](doc/images/sitar_ord_place.png)
+
+*The top `sitar_ord` after placement (332.6 x 166.3 um): the four
+partitions on the south edge above the strip of rows for the link ports'
+buffers, the band with the top's cells above them, and the 16 SRAMs in
+mirrored pairs along the north edge. `doc/images/ord_port_place.png` shows
+the partition (72.0 x 105.3 um), link pins south and everything else
+north. Both pictures are drawn by `flow/picture.tcl` from the placed
+layouts of the sign-off build.*
 
 ## Targets and results
 
-Each figure names its run. "Sign-off" is the first whole `signoff run` of
-the level (`runs/2026-12-20-ord_port-signoff.rst` and
-`runs/2026-12-20-sitar_ord-signoff.rst`), made on layouts built just before
-commit `7a257f7`: the top still held its crossbar in a region, and the
-partition had not yet got its input buffers. "Bench" is the top-level
-testbench on RTL at the same commit. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% derate and 3% uncertainty, hold at the fast corner. SRAM
-path figures rest on the macros' typical view and are estimates.
+Each figure names its run. "Sign-off" is the whole `signoff run` of the
+level with `--record` (`runs/2026-12-21-signoff-2.rst`). The partition's
+comes from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit `4f58ec9`. That run's top failed only on IR drop, so commit
+`14c175d` gave the SRAMs straps of their own, the top was rebuilt from its
+grid stage on the same build, and its whole sign-off was run again. "Own"
+is `make own-checks` on that final build. "Bench" is the top-level
+testbench on RTL. Setup slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derate and 3% uncertainty, hold at the fast corner. Figures
+on SRAM paths rest on the macros' typical view and are estimates.
 
 | target | limit | partition `ord_port` | top `sitar_ord` | run |
 |---|---|---|---|---|
 | Throughput, uniform workload | at least 3.0 descriptors per cycle | | 3.93 | bench `+test=workload` |
 | Grant to descriptor at the pins | at most 4 cycles | | 2 | bench, every run |
-| Size | about 20,000 and 17,000 cells | 19,694 at 30 wait entries | 27,459 (61% over) | `runs/2026-12-20-sizing.rst` |
-| Setup slack | at least 0 | +21.0 ps | +7.5 ps | sign-off |
-| Hold slack at FF | at least 0 | +12.0 ps | **-99.2 ps** (link inputs) | sign-off |
-| Skew | 80 ps in a level, 100 across | 25.7 ps | 101.2 ps over all registers, the +40 ps group among them; without it not measured | sign-off |
-| Port registers from their mean | 30 ps (sign-off), 25 ps planned | 15.0 ps | 29.0 ps | sign-off |
-| Insertion delay | 350 ps partition, 600 ps block | 212.5 ps | 336.9 ps | sign-off |
-| Planned offsets | within 150 ps; achieved within 20 ps | | SRAM clocks -85.2 ps (plan -80), scoreboard +37.8 ps (plan +40) at SS | `runs/2026-12-20-sitar_ord-cts.rst` |
-| Hold buffers | under 10% of cell area | about 7% | not measured | `runs/2026-12-20-ord_port-route.rst` |
-| SLVT cells | at most 25% | 3.2% | 7.6% | placement, targets report |
-| Static IR drop | 1% partition, 2% top | 0.08% | 1.94% | sign-off |
-| Starting utilization | 58% partition, 52% top | 58.0% | 52.2% | targets report |
+| Size | about 20,000 and 17,000 cells | 19,606 at 30 wait entries | 27,459 (61% over) | synthesis, `runs/2026-12-20-sizing.rst` |
+| Setup slack | at least 0 | +22.0 ps | +56.3 ps | sign-off |
+| Hold slack | at least 0 | +11.0 ps | +11.5 ps | sign-off |
+| Skew, sign-off's figure | | 19.3 ps | 62.9 ps over all registers, the +40 ps group among them | sign-off |
+| Skew without the offset groups | 80 ps in a level, 100 ps across | 22.1 ps | 32.5 ps in the top, 53.7 ps flat over all 30,227 registers | own |
+| Port registers from their mean | 30 ps (sign-off), 25 ps planned | 9.9 ps; link, fabric, enqueue, scoreboard and control groups within 11 ps | 13.5 ps; scheduler group -15.8 to +7.4 ps | sign-off, own |
+| Insertion delay | 350 ps partition, 600 ps block | 240.1 ps | 373.0 ps in the top, 394.2 ps flat | own |
+| Planned offsets | SRAM clocks -80 ps, scoreboard +40 ps, each within 20 ps | | SRAM -81.2 ps (-93.5 to -75.4), scoreboard +33.4 ps (**+11.3 to +48.4**) (means; single pins beyond 20 ps) | own |
+| Flat timing, both levels | setup and hold met | | setup **-23.7 ps** at SS on the link inputs, hold +11.3 ps at FF | own |
+| Hold buffers | under 10% of cell area | 5.95% | 4.32% | own |
+| SLVT cells | at most 25% | 4.0% | 9.3% | own |
+| Static IR drop | 1% partition, 2% top | 0.09% | 1.44% | sign-off |
+| Starting utilization | 58% partition, 52% top | 57.9% | 52.2% of the band's rows | own |
 | Channels between partitions | at most 12 um | | 4 um | floorplan |
-| Router and DRC markers | none | 0 and 0 | **2,880 and 162** | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | 93%, 95% | sign-off |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 90% | 93%, 95% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
 
-Die outlines: partition 72.0 x 105.6 um, top 315.7 x 157.7 um (2:1).
+Outlines from the sign-off build: the partition's die is 71.982 x 105.300 um
+with a core of 69.822 x 103.140 um; the top's die is 332.640 x 166.320 um
+(2:1) with a core of 328.320 x 162.000 um. The supplies enter the partition
+on its 32 VDD and 33 VSS M5 straps, which sign-off feeds as ideal sources,
+and the top on its M7 straps.
 
 ## What is here
 
@@ -69,7 +85,7 @@ Die outlines: partition 72.0 x 105.6 um, top 315.7 x 157.7 um (2:1).
 | `flow/` | the layout flow, with per-level settings (`flow/README.rst`) |
 | `scripts/` | the floorplan, scan, target and flat timing checks, and the model runs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something and `signoff.csv`, the figures of the last recorded sign-off |
 | `tools/` | everything that names the installed tools, with their versions (`tools/README.rst`) |
 | `tests/cases/` | bad inputs that the project's own checks must fail on |
 
@@ -82,22 +98,31 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform under
 | command | what it does |
 |---|---|
 | `make ci` | the landing test: sign-off's lock, design, bench, mutant and coverage checks, synthesis, the partition through placement, equivalence of that netlist, the early checks of both levels and the floorplan check |
+| `make signoff` | both levels from the RTL to GDS and views, the whole sign-off of the partition and then of the top, then the own checks on the finished layouts (about an hour and a half on 8 cores) |
+| `make views` | the hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make own-checks` | scan shift through every chain of both levels, the four-state check, the target reports and flat timing, on the finished layouts |
 | `make bench` | every bench run on RTL in both simulators |
 | `make model` | the Murphi models (about five minutes, outside CI) |
 | `make synth` | both levels' netlists |
-| `make place-ord_port`, `make place-sitar_ord` | each level through placement |
-| `make scan-shift-ord_port`, `make xcheck`, `make targets-ord_port`, `make flat-timing` | the project's own checks |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs.
 
-## State
+## Open items
 
-The specification, reference model, RTL and testbench are complete at full
-size, and the bench passes all twelve runs. `doc/verification.rst` lists
-the mutants that survive and the bench's known gaps. The RTL is not frozen:
-the redundant barrier-valid bit of the wait entries is to be removed first,
-and the top's layout faults may call for RTL changes. The next work is the
-top's floorplan along the south edge (rows for the link port buffers and
-hold buffers) and around the SRAM pin edges, then a second whole sign-off
-of both levels with `--record`.
+`signoff/pending` lists what is open, each with its figure:
+
+- Flat timing of both levels misses setup on the link inputs by up to
+  23.7 ps at the slow corner. Sign-off at the top times the link buses from
+  the edge at the `lclkN` pin and calls for about 100 ps of hold delay at
+  the fast corner on each link input. Flat timing counts the same budget
+  from the partitions' registers, and there the delay costs setup.
+  `doc/integration.rst` states the contract that sign-off holds.
+- Single scoreboard registers lie up to 28.7 ps from their planned +40 ps
+  offset, while the group's mean (+33.4 ps) is within 20 ps.
+- The locked planned sizes are twice the requirements' estimates, and the
+  top has 27,461 logic cells against the estimate of 17,000. Both levels
+  together place 105,861 cells.
+
+The known gaps of the testbench and the mutants that survive are listed in
+`doc/verification.rst`.
