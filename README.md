@@ -49,14 +49,14 @@ on SRAM paths rest on the macros' typical view and are estimates.
 |---|---|---|---|---|
 | Throughput, uniform workload | at least 3.0 descriptors per cycle | | 3.93 | bench `+test=workload` |
 | Grant to descriptor at the pins | at most 4 cycles | | 2 | bench, every run |
-| Size | about 20,000 and 17,000 cells | 19,606 at 30 wait entries | 27,459 (61% over) | synthesis, `runs/2026-12-20-sizing.rst` |
+| Size | about 20,000 and 17,000 cells | 19,606 at 30 wait entries | 27,467 (62% over) | synthesis of the sign-off build, `runs/2026-12-20-sizing.rst` |
 | Setup slack | at least 0 | +22.0 ps | +56.3 ps | sign-off |
 | Hold slack | at least 0 | +11.0 ps | +11.5 ps | sign-off |
 | Skew, sign-off's figure | | 19.3 ps | 62.9 ps over all registers, the +40 ps group among them | sign-off |
 | Skew without the offset groups | 80 ps in a level, 100 ps across | 22.1 ps | 32.5 ps in the top, 53.7 ps flat over all 30,227 registers | own |
 | Port registers from their mean | 30 ps (sign-off), 25 ps planned | 9.9 ps; link, fabric, enqueue, scoreboard and control groups within 11 ps | 13.5 ps; scheduler group -15.8 to +7.4 ps | sign-off, own |
 | Insertion delay | 350 ps partition, 600 ps block | 240.1 ps | 373.0 ps in the top, 394.2 ps flat | own |
-| Planned offsets | SRAM clocks -80 ps, scoreboard +40 ps, each within 20 ps | | SRAM -81.2 ps (-93.5 to -75.4), scoreboard +33.4 ps (**+11.3 to +48.4**) (means; single pins beyond 20 ps) | own |
+| Planned offsets | SRAM clocks -80 ps, scoreboard +40 ps, each within 20 ps | | SRAM clocks -81.2 ps, pins -93.5 to -75.4; scoreboard +33.4 ps on average, single registers **+11.3 to +48.4** | own |
 | Flat timing, both levels | setup and hold met | | setup **-23.7 ps** at SS on the link inputs, hold +11.3 ps at FF | own |
 | Hold buffers | under 10% of cell area | 5.95% | 4.32% | own |
 | SLVT cells | at most 25% | 4.0% | 9.3% | own |
@@ -71,7 +71,7 @@ Outlines from the sign-off build: the partition's die is 71.982 x 105.300 um
 with a core of 69.822 x 103.140 um; the top's die is 332.640 x 166.320 um
 (2:1) with a core of 328.320 x 162.000 um. The supplies enter the partition
 on its 32 VDD and 33 VSS M5 straps, which sign-off feeds as ideal sources,
-and the top on its M7 straps.
+and the top on its 31 VDD and 31 VSS M7 straps.
 
 ## What is here
 
@@ -121,7 +121,7 @@ it needs.
 - Single scoreboard registers lie up to 28.7 ps from their planned +40 ps
   offset, while the group's mean (+33.4 ps) is within 20 ps.
 - The locked planned sizes are twice the requirements' estimates, and the
-  top has 27,461 logic cells against the estimate of 17,000. Both levels
+  top has 27,467 cells after synthesis against the estimate of 17,000. Both levels
   together place 105,861 cells.
 
 The known gaps of the testbench and the mutants that survive are listed in
