@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline of the partition from 58% starting utilization of the frozen RTL
+# (71.982 x 105.300 um); a later change keeps within it.
+[[goal]]
+figure = "die_area_um2"
+max = 7580

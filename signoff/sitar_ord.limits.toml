@@ -77,3 +77,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_descriptors_per_cycle"
 min = 3.0
+
+# Outline of the station from 52% starting utilization of the top's frozen
+# RTL around four partitions (332.640 x 166.320 um, 2:1); a later change
+# keeps within it.
+[[goal]]
+figure = "die_area_um2"
+max = 55325
