@@ -80,13 +80,14 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # that ABSTRACT_FROM names, the finished one unless the top is to start
 # early from the placed one. The top streams the partition's GDS into its
 # own.
-PARTITION_VIEWS := $(addprefix $(B)/ord_port/layout/abstract/ord_port,.lef _slow.lib _typical.lib _fast.lib)
+PARTITION_VIEWS := $(addprefix $(B)/ord_port/layout/abstract/ord_port,.lef _slow.lib _typical.lib _fast.lib \
+    _slow.insertion _typical.insertion _fast.insertion)
 ABSTRACT_FROM ?= finish
 export ABSTRACT_FROM
 
-# A stage hashes its own script, the shared scripts and the level's files
-# that it reads, so that a new or edited later stage leaves the earlier ones
-# standing.
+# A stage hashes its own script, the shared scripts, the level's files and
+# the hooks that it reads, so that a new or edited later stage leaves the
+# earlier ones standing.
 STAGE_SETTINGS_floorplan := setup floorplan
 STAGE_SETTINGS_pdn := setup pdn
 STAGE_SETTINGS_place := setup clock
@@ -95,7 +96,7 @@ STAGE_SETTINGS_route := setup
 STAGE_SETTINGS_finish := setup eco
 STAGE_SETTINGS_abstract := setup
 stage_inputs = flow/stage_$(2).tcl $(sort $(filter-out flow/stage_%,$(wildcard flow/*.tcl)) \
-    $(wildcard $(foreach name,$(STAGE_SETTINGS_$(2)),flow/$(1)/$(name).tcl)))
+    $(wildcard $(foreach name,$(STAGE_SETTINGS_$(2)),flow/$(1)/$(name).tcl)) $(wildcard tools/hooks/$(2)*.tcl))
 
 define layout_rules
 $(B)/$(1)/layout/$(2).sha256: $(3) FORCE
@@ -117,13 +118,14 @@ layout_input = $(B)/$(1)/$(word 2,$(subst :, ,$(2))) \
 $(foreach level,$(LEVELS),$(foreach link,$(LAYOUT_CHAIN), \
     $(eval $(call layout_rules,$(level),$(word 1,$(subst :, ,$(link))),$(call layout_input,$(level),$(link)),$(B)/$(level)/layout/$(word 1,$(subst :, ,$(link))).odb))))
 $(eval $(call layout_rules,ord_port,abstract,$(B)/ord_port/layout/$(ABSTRACT_FROM).odb,$(word 1,$(PARTITION_VIEWS))))
-$(wordlist 2,4,$(PARTITION_VIEWS)): $(word 1,$(PARTITION_VIEWS))
+$(wordlist 2,$(words $(PARTITION_VIEWS)),$(PARTITION_VIEWS)): $(word 1,$(PARTITION_VIEWS))
 $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 
 # The top's views for the chip are written from its finished layout.
-TOP_VIEWS := $(addprefix $(B)/sitar_ord/layout/abstract/sitar_ord,.lef _slow.lib _typical.lib _fast.lib)
+TOP_VIEWS := $(addprefix $(B)/sitar_ord/layout/abstract/sitar_ord,.lef _slow.lib _typical.lib _fast.lib \
+    _slow.insertion _typical.insertion _fast.insertion)
 $(eval $(call layout_rules,sitar_ord,abstract,$(B)/sitar_ord/layout/finish.odb,$(word 1,$(TOP_VIEWS))))
-$(wordlist 2,4,$(TOP_VIEWS)): $(word 1,$(TOP_VIEWS))
+$(wordlist 2,$(words $(TOP_VIEWS)),$(TOP_VIEWS)): $(word 1,$(TOP_VIEWS))
 
 # build the hand-off views of both levels: GDS, LEF, Liberty for each
 # corner, netlist, SPEF and SDC

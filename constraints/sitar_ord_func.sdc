@@ -45,15 +45,50 @@ set_timing_derate -late 1.10 -cell_check $sram
 set core_clock [at_mean_arrival core_clk]
 set apb_clock [at_mean_arrival pclk]
 
+# mean clock insertion behind a partition's clock pin, in ps
+# A partition's timing view shows its registers' clock only as the spread
+# of its clock tree paths, so the mean arrival that the view writer
+# measured is read from beside each loaded view. With several corners
+# loaded, the least and the most are returned; with the partition read as
+# a netlist, nothing.
+proc partition_insertion {design clock} {
+    set times {}
+    foreach library [get_libs -quiet ${design}_*] {
+        set file [file rootname [get_property $library filename]].insertion
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line "^$clock (\\S+)\$" $text -> time] || ![string is double -strict $time]} {
+            error "no insertion of $clock in $file"
+        }
+        lappend times $time
+    }
+    if {$times eq {}} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 # constrain the link buses
+# The budgets count from the clock at the partitions' link registers. Where
+# a partition is read as its timing view, that clock lags the view's lclk
+# pin by the view's insertion delay, which setup takes at its latest and
+# hold at its earliest.
+set link_insertion [partition_insertion ord_port lclk]
 foreach port {0 1 2 3} {
-    set link_clock [at_mean_arrival lclk$port]
+    if {$link_insertion eq {}} {
+        set link_clock [at_mean_arrival lclk$port]
+        lassign {0 0} early late
+    } else {
+        set link_clock [list -clock lclk$port -reference_pin [get_pins u_port$port/lclk]]
+        lassign $link_insertion early late
+    }
     set link_in [get_ports "link${port}_valid link${port}_data\[*\]"]
     set link_out [get_ports "link${port}_ready link${port}_np_ready link${port}_cpl_ready"]
-    set_input_delay {*}$link_clock -max 400 $link_in
-    set_input_delay {*}$link_clock -min 0 $link_in
-    set_output_delay {*}$link_clock -max 400 $link_out
-    set_output_delay {*}$link_clock -min 0 $link_out
+    set_input_delay {*}$link_clock -max [expr {400 + $late}] $link_in
+    set_input_delay {*}$link_clock -min [expr {0 + $early}] $link_in
+    set_output_delay {*}$link_clock -max [expr {400 - $early}] $link_out
+    set_output_delay {*}$link_clock -min [expr {0 - $late}] $link_out
 }
 
 # constrain the fabric buses

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show. A second
-review of the plan and requirements added cases S1 to S4. Each row gives
+review of the plan and requirements added cases S1 to S4. Cases C1 and C2
+were found while the layout was closed. Each row gives
 the failing case, its severity, the fix that the specification adopted,
 and the test or run that covers it. Bench runs are named by the
 ``+test=NAME`` argument of ``sitar_ord_tb``. The README's results table
@@ -114,3 +115,13 @@ gives the state of each run.
      - Counting only the shown head word toward ``sched_req`` limits a lane to one descriptor in three cycles.
      - Every word in the write stage or the macro counts, and the read address is the next head pointer.
      - Bench ``queues`` (one port streaming to one egress at one descriptor per cycle).
+   * - C1
+     - serious
+     - At the top the link registers lie inside the partitions' timing views, so a link budget counted from the mean arrival of ``lclkN`` at the top's own registers starts at the ``lclkN`` pin edge. The top then puts about 100 ps of hold delay on every link input at the fast corner, and flat timing, which counts from the partitions' registers, misses setup by 23.7 ps on ``link3_data[110]``.
+     - The top's constraints refer each link bus to the partition's ``lclk`` pin plus the partition's mean insertion delay at that corner, which the view writer records beside each timing view. The hold delay on the link inputs goes.
+     - Flat timing of the link inputs in both modes at SS and FF, and the top's timing sign-off. Figures in the closing run's record.
+   * - C2
+     - minor
+     - The scoreboard's offset was built by delaying the registers leaf net by leaf net after balancing, so single registers lay from +11.3 to +48.4 ps against the +40 ps plan.
+     - The registers keep their planned latency through the clock tree stage, and the tree builder builds it as skew, balanced among the group.
+     - The targets report of the finished top (each register within 20 ps of plan). Figures in the closing run's record.

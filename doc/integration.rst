@@ -36,15 +36,14 @@ them is not covered by any test of the block.
 
 Port budgets are 400 ps on the link buses, 500 ps on the fabric buses,
 650 ps on the scheduler bus and 4.5 ns on APB, each for input and for
-output. The fabric, scheduler and APB budgets are referred to the mean
-clock arrival at the block's own port registers. The link port registers
-sit inside the partitions, so at the block's pins the link buses are timed
-from the edge of ``lclkN`` at its pin: link data may change from that edge
-on and must be stable 400 ps after it. The block meets hold against that
-edge with delay on each link input in the strip under the partitions. If
-you balance ``lclkN`` against the partitions' registers instead, the link
-inputs miss setup at the slow corner by up to 24 ps (flat timing of the
-finished layouts). Every input is assumed to be driven by
+output. Each budget is referred to the mean clock arrival at the block's
+registers on that port. Link data may change from the edge of ``lclkN`` at
+the partition's link registers on, and must be stable 400 ps after it. The
+link registers sit inside the partitions, so at the top the budget counts
+from the edge at the partition's ``lclk`` pin plus the partition's mean
+insertion delay at that corner, which the view writer records beside each
+timing view (``ord_port_CORNER.insertion``: 80.5 ps at the fast corner,
+101.2 ps at the typical one and 138.5 ps at the slow one). Every input is assumed to be driven by
 ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF.
 
 Scan

@@ -380,8 +380,7 @@ die, 2:1                                              332.6 x 166.3 um
 The top's 52% counts its cells over the band's rows outside the SRAMs and
 their halos, as the plan reckons it. The four partitions sit side by side
 on the south edge with channels of 4 um (12 um at most), above a strip of
-rows for the link ports' buffers, the link clocks' buffers and the hold
-delay on the link inputs. Their link pins face south and every other pin
+rows for the link ports' buffers and the link clocks' buffers. Their link pins face south and every other pin
 faces north. The top is the band above them. The macros stand upright
 (33.6 um tall, pins on M4 along one long edge). The eight queue pairs sit
 along the north edge under their scheduler lanes' pins, each pair mirrored
@@ -392,13 +391,15 @@ placement. The APB pins are on the west edge. Partitions route on M1 to
 M5 and the top on M1 to M7. The partition's width is set so that four of
 them fill the south edge of the top.
 
-The link buses are timed at the top from the edge of ``lclkN`` at its
-pin, since the link port registers lie inside the partitions. Each
-partition's view holds a link input some 60 ps after its clock pin, so
-the top delays every link input by about 100 ps at the fast corner in the
-strip. Each partition's clock pin is clocked ahead of the top's registers
-by the partition's own insertion delay (200 ps at the slow corner, from
-its view), so that the registers of both levels line up.
+The link budgets count from the mean clock arrival at the partitions' link
+registers, as every port budget does. At the top those registers lie
+inside the partitions' timing views, so the top's constraints refer each
+link bus to the partition's ``lclk`` pin and add the partition's mean
+insertion delay behind it, which the view writer records for each corner
+(80.5 ps at FF and 138.5 ps at SS). Each partition's clock pin is clocked
+ahead of the top's registers by the partition's own ``core_clk`` insertion
+delay (199.7 ps at the slow corner), so that the registers of both levels
+line up.
 
 Static IR drop is limited to 3% per rail, shared as 1% in the partition and
 2% at the top. Each SRAM counts 3 mW. The top's M5 straps stand 5.4 um

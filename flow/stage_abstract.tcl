@@ -29,6 +29,17 @@ if {[info exists ::env(VIEW_CORNER)]} {
         estimate_parasitics -placement
     }
     write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+
+    # record the mean clock arrival at the registers behind each clock pin
+    # The top refers its port budgets to these registers, which the timing
+    # view shows only as the spread of its clock tree paths.
+    if {$built} {
+        set channel [open $build/abstract/${design}_$corner.insertion w]
+        foreach clock [all_clocks] {
+            puts $channel [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+        }
+        close $channel
+    }
     puts "abstract: $corner view of $design from the $source_stage stage"
 } else {
     # write the layout view
@@ -39,12 +50,15 @@ if {[info exists ::env(VIEW_CORNER)]} {
     foreach corner $corners {
         set ::env(VIEW_CORNER) $corner
         set view_log $build/reports/abstract_$corner.log
-        file delete $build/abstract/${design}_$corner.lib
+        file delete $build/abstract/${design}_$corner.lib $build/abstract/${design}_$corner.insertion
         if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $threads [info script] >& $view_log} result]} {
             error "abstract: the $corner view failed, see $view_log: $result"
         }
         if {![file exists $build/abstract/${design}_$corner.lib]} {
             error "abstract: no $corner view written, see $view_log"
+        }
+        if {$built && ![file exists $build/abstract/${design}_$corner.insertion]} {
+            error "abstract: no $corner clock insertion written, see $view_log"
         }
         puts "abstract: $corner view written"
     }

@@ -92,7 +92,9 @@ foreach {group clock patterns} $port_groups {
 set offset_pins {}
 foreach {group offset kind clusters} $offset_groups {
     set pins [concat {*}$clusters]
-    unset_clock_latency [get_pins $pins]
+    if {$kind ne "skew"} {
+        unset_clock_latency [get_pins $pins]
+    }
     lappend offset_pins {*}$pins
 }
 
@@ -123,8 +125,14 @@ if {$port_branches} {
 }
 
 # build the trees
+# Groups of the kind skew keep their planned latency on their registers'
+# clock pins. The router's hook adds the option that has its tree builder
+# build that latency as skew. Without it the builder ignores the latency,
+# and the report below shows the group at the tree's mean.
+set tree_options {}
+run_hook cts_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_sink_cluster
+    -sink_clustering_size $clock_sink_cluster {*}$tree_options
 run_hook cts_tree
 
 # time the tree and read the port budgets against it
@@ -300,7 +308,7 @@ foreach {group offset kind clusters} $offset_groups {
             dict set tap_chains ${group}_$index [list $offset $pins [hang_on_tap ${group}_$index $pins $target $tap_buffer $offset_buffer]]
             incr index
         }
-    } else {
+    } elseif {$kind eq "leaf"} {
         delay_leaves $group [concat {*}$clusters] $target $offset_buffer
     }
 }

@@ -31,6 +31,15 @@ set offset_limit 20
 set sram_offset -80
 set scoreboard_offset 40
 
+# Let an analysis build try other offsets. Its folder must be its own, since
+# the stages' stamps do not hold these variables.
+foreach {name variable} {SRAM_OFFSET sram_offset SCOREBOARD_OFFSET scoreboard_offset} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+        puts "clock plan: $variable set to [set $variable] ps by $name"
+    }
+}
+
 # find the SRAM clock pins, one pair for each macro
 set sram_clusters {}
 foreach sram [get_cells -filter "ref_name == fakeregfile_128x64" *] {
@@ -47,44 +56,25 @@ if {[llength $scoreboard_clock_pins] == 0} {
     error "clock plan: no scoreboard count or departed-token registers"
 }
 
-# read a block's mean insertion delay at a clock pin from its slow view
-# The view gives it as clock tree paths, early and late, at each input
-# slew. The first entries, at the sharpest edge, are taken.
-proc view_insertion {view pin} {
-    set channel [open $view]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "clock plan: no pin $pin in $view"
-    }
-    set times {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind;" $text $start]
-        if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\) *\{\s*values\("([0-9.]+)} $text -> time]} {
-            error "clock plan: no $kind of $pin in $view"
-        }
-        lappend times $time
-    }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-}
-
 # The partitions' registers lag their clock pins by the partitions' own
 # insertion delay, so each pin is clocked that much ahead of the top's
 # registers.
-set partition_insertion [view_insertion [string map {CORNER slow} [lindex $block_libs 1]] core_clk]
+set partition_insertion [lindex [partition_insertion ord_port core_clk] end]
+if {$partition_insertion eq {}} {
+    error "clock plan: no timing view of ord_port is loaded"
+}
 set partition_offset [expr {-round($partition_insertion)}]
 set partition_clusters [lmap pin [get_pins u_port*/core_clk] {list $pin}]
 if {[llength $partition_clusters] != 4} {
     error "clock plan: found [llength $partition_clusters] partition clock pins, not 4"
 }
 
-# Each SRAM and partition is moved up its branch of the tree to a tap of its own. The scoreboard registers stay in the tree and
-# are delayed leaf net by leaf net once it is balanced.
+# Each SRAM and partition is moved up its branch of the tree to a tap of its own once the tree is built. The tree builder
+# builds the scoreboard registers' offset itself, as skew.
 set offset_groups [list \
     partition $partition_offset tap $partition_clusters \
     sram $sram_offset tap $sram_clusters \
-    scoreboard $scoreboard_offset leaf [list $scoreboard_clock_pins]]
+    scoreboard $scoreboard_offset skew [list $scoreboard_clock_pins]]
 
 # Until the tree is built the offsets stand as ideal latencies.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
