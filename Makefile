@@ -127,10 +127,121 @@ TOP_VIEWS := $(addprefix $(B)/sitar_ord/layout/abstract/sitar_ord,.lef _slow.lib
 $(eval $(call layout_rules,sitar_ord,abstract,$(B)/sitar_ord/layout/finish.odb,$(word 1,$(TOP_VIEWS))))
 $(wordlist 2,$(words $(TOP_VIEWS)),$(TOP_VIEWS)): $(word 1,$(TOP_VIEWS))
 
-# build the hand-off views of both levels: GDS, LEF, Liberty for each
-# corner, netlist, SPEF and SDC
+# build the hand-off views of both levels
+# Each level's folder holds its GDS, LEF and netlist, the Liberty and SPEF
+# of each corner, the constraints of each mode, the scan chains and the pin
+# order of each edge, and the mean clock insertion behind each clock pin
+# at each corner, all from the finished layout. The kit has one set of
+# extraction rules, so the three SPEF files carry the same wires. Each is
+# the one that its corner's Liberty view was timed on.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+view_files = $(addprefix $(B)/$(1)/views/$(1),.gds .lef .v _scan_chains.txt _pins.txt \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).insertion) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+ifneq ($(filter views check-views%,$(MAKECMDGOALS)),)
+ifneq ($(ABSTRACT_FROM),finish)
+$(error the hand-off views come from the finished layouts, so ABSTRACT_FROM must be finish)
+endif
+endif
+
+define copy_view
+	@mkdir -p $(@D)
+	@test -s $(1) || { echo "views: $(1) is missing or empty"; exit 1; }
+	cp $(1) $@
+endef
+
+define view_corner_rules
+$(B)/$(1)/views/$(1)_$(2).lib: $(B)/$(1)/layout/abstract/$(1)_$(2).lib
+	$$(call copy_view,$$<)
+
+$(B)/$(1)/views/$(1)_$(2).spef: $(B)/$(1)/layout/abstract/$(1).lef
+	$$(call copy_view,$(B)/$(1)/layout/abstract_$(2).spef)
+
+$(B)/$(1)/views/$(1)_$(2).insertion: $(B)/$(1)/layout/abstract/$(1)_$(2).insertion
+	$$(call copy_view,$$<)
+endef
+
+define view_mode_rules
+$(B)/$(1)/views/$(1)_$(2).sdc: export STAGE := finish
+$(B)/$(1)/views/$(1)_$(2).sdc: export MODE := $(2)
+$(B)/$(1)/views/$(1)_$(2).sdc: export OUT := $(B)/$(1)/views
+$(B)/$(1)/views/$(1)_$(2).sdc: $(B)/$(1)/layout/finish.odb constraints/$(1)_$(2).sdc scripts/handoff_sdc.tcl
+	$$(call layout_stage,scripts/handoff_sdc.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/reports/views_$(2)_sdc.log)
+endef
+
+define view_rules
+$(B)/$(1)/views/$(1).gds: $(B)/$(1)/layout/finish.odb
+	$$(call copy_view,$(B)/$(1)/layout/finish.gds)
+
+$(B)/$(1)/views/$(1).v: $(B)/$(1)/layout/finish.odb
+	$$(call copy_view,$(B)/$(1)/layout/finish.v)
+
+$(B)/$(1)/views/$(1).lef: $(B)/$(1)/layout/abstract/$(1).lef
+	$$(call copy_view,$$<)
+
+$(B)/$(1)/views/$(1)_pins.txt: export STAGE := finish
+$(B)/$(1)/views/$(1)_pins.txt: export OUT := $(B)/$(1)/views
+$(B)/$(1)/views/$(1)_pins.txt: $(B)/$(1)/layout/finish.odb scripts/pin_order.tcl
+	$$(call layout_stage,scripts/pin_order.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/reports/views_pins.log)
+
+$(B)/$(1)/views/$(1)_scan_chains.txt: export STAGE := finish
+$(B)/$(1)/views/$(1)_scan_chains.txt: export OUT := $(B)/$(1)/views
+$(B)/$(1)/views/$(1)_scan_chains.txt: export PARTITION_SCAN_CHAINS := $(B)/ord_port/views/ord_port_scan_chains.txt
+$(B)/$(1)/views/$(1)_scan_chains.txt: $(B)/$(1)/layout/finish.odb scripts/scan_chains.tcl
+	$$(call layout_stage,scripts/scan_chains.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/reports/views_scan_chains.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))) \
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(level),$(corner)))) \
+    $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rules,$(level),$(mode)))))
+
+# The top's chains run through the partition's.
+$(B)/sitar_ord/views/sitar_ord_scan_chains.txt: $(B)/ord_port/views/ord_port_scan_chains.txt
+
 .PHONY: views
-views: finish-sitar_ord $(PARTITION_VIEWS) $(TOP_VIEWS)
+views: $(foreach level,$(LEVELS),$(call view_files,$(level)))
+	@for level in $(LEVELS); do echo "views of $$level:"; ls -l $(B)/$$level/views; done
+
+# compare the top's Liberty views with its layout at each corner
+# Each corner's view is timed against the top's netlist and SPEF, with the
+# partitions and SRAMs as their views. LIBERTY_UNDER_TEST names another
+# Liberty file of the top for that corner.
+VIEW_CHECK := $(B)/sitar_ord/view_check
+LIBERTY_UNDER_TEST ?=
+export LIBERTY_UNDER_TEST
+
+.PHONY: check-views check-views-bad $(addprefix check-views-,$(VIEW_CORNERS))
+check-views:
+	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory -k $(addprefix check-views-,$(VIEW_CORNERS))
+
+define view_check_rules
+check-views-$(1): export CORNER := $(1)
+check-views-$(1): export VIEWS := $(CURDIR)/$(B)/sitar_ord/views
+check-views-$(1): export VIEWS_PARTITION := $(CURDIR)/$(B)/ord_port/views
+check-views-$(1): export OUT := $(VIEW_CHECK)$(if $(LIBERTY_UNDER_TEST),/edited)
+check-views-$(1):
+	@mkdir -p $$(OUT)
+	$$(call layout_stage,scripts/check_view_arcs.tcl,sitar_ord,$(B)/sitar_ord/layout,$$(OUT)/check_$(1).log)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_rules,$(corner))))
+
+# Compare a copy of the slow view with one setup table scaled by a fifth.
+# It must fail on that arc.
+check-views-bad:
+	@$(MAKE) --no-print-directory views
+	@mkdir -p $(VIEW_CHECK)/edited
+	tclsh tests/cases/liberty_scale_arc.tcl $(B)/sitar_ord/views/sitar_ord_slow.lib $(VIEW_CHECK)/edited/sitar_ord_slow.lib
+	@if LIBERTY_UNDER_TEST=$(CURDIR)/$(VIEW_CHECK)/edited/sitar_ord_slow.lib \
+	    $(MAKE) --no-print-directory check-views-slow > $(VIEW_CHECK)/bad.log 2>&1; then \
+	    echo "the view check passed a view with a scaled setup table"; exit 1; \
+	elif grep -q '^view arcs slow: FAIL setup rise apb_paddr\[0\] pclk,' $(VIEW_CHECK)/bad.log; then \
+	    grep '^view arcs slow: FAIL' $(VIEW_CHECK)/bad.log; \
+	    echo "the view check failed on the scaled setup table, as it must"; \
+	else \
+	    tail -20 $(VIEW_CHECK)/bad.log; \
+	    echo "the view check failed on the scaled setup table for another reason"; exit 1; \
+	fi
 
 # check the placed partition against the floorplan and scan targets
 .PHONY: check-floorplan-ord_port
@@ -141,6 +252,37 @@ check-floorplan-ord_port: $(B)/ord_port/layout/place.odb
 .PHONY: offset-slack-sitar_ord
 offset-slack-sitar_ord: $(B)/sitar_ord/layout/place.odb
 	$(call layout_stage,scripts/offset_slack.tcl,sitar_ord,$(B)/sitar_ord/layout,$(B)/sitar_ord/layout/offset_slack.log)
+
+# analyse the planned offset groups of the top at a stage with a tree
+# OFFSET_STAGE names the stage: cts, route or finish. A build made with
+# SRAM_OFFSET or SCOREBOARD_OFFSET set needs them set here too.
+OFFSET_STAGE ?= finish
+
+.PHONY: offset-analysis-sitar_ord offset-analysis-bad-sitar_ord clock-picture-sitar_ord
+offset-analysis-sitar_ord: export STAGE := $(OFFSET_STAGE)
+offset-analysis-sitar_ord: $(B)/sitar_ord/layout/$(OFFSET_STAGE).odb
+	$(call layout_stage,scripts/offset_analysis.tcl,sitar_ord,$(B)/sitar_ord/layout,$(B)/sitar_ord/layout/offset_analysis_$(OFFSET_STAGE).log)
+
+# Run the analysis on the placed top, which has no clock tree. It must
+# fail on that.
+offset-analysis-bad-sitar_ord: $(B)/sitar_ord/layout/place.odb
+	@if $(MAKE) --no-print-directory offset-analysis-sitar_ord OFFSET_STAGE=place \
+	    > $(B)/sitar_ord/layout/offset_analysis_bad.log 2>&1; then \
+	    echo "the offset analysis passed a top without a clock tree"; exit 1; \
+	elif grep -q 'has no clock tree' $(B)/sitar_ord/layout/offset_analysis_bad.log; then \
+	    grep 'has no clock tree' $(B)/sitar_ord/layout/offset_analysis_bad.log; \
+	    echo "the offset analysis failed on the placed top, as it must"; \
+	else \
+	    tail -20 $(B)/sitar_ord/layout/offset_analysis_bad.log; \
+	    echo "the offset analysis failed on the placed top for another reason"; exit 1; \
+	fi
+
+# draw the top's clock tree with the offset groups marked
+# The renderer reads the stage's DEF and draws highlights only in its own
+# window, which runs offscreen.
+clock-picture-sitar_ord: $(B)/sitar_ord/layout/$(OFFSET_STAGE).odb
+	LEVEL=sitar_ord BUILD='$(B)/sitar_ord/layout' PICTURE_STAGE='$(OFFSET_STAGE)' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash scripts/clock_picture.tcl
 
 # Run the same check with a pin plan that puts the link bus on the north
 # edge. It must fail on the pin sides, which shows that it reads them.
@@ -249,7 +391,7 @@ early: synth
 # even after a failure of another, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing
+OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views
 
 signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
@@ -414,11 +556,17 @@ targets-bad-ord_port:
 
 # time the top flat, with the partition's netlist in each of its instances
 # The top is read from CHECK_STAGE and the partition from ABSTRACT_FROM.
-# FLAT_SETTINGS names a script that is read after the constraints.
+# Each mode runs at each corner in a session of its own, with its log and
+# paths in FLAT_OUT. FLAT_SETTINGS names a script that is read after the
+# constraints.
 FLAT_TOP := $(B)/sitar_ord/flat/$(CHECK_STAGE)
 FLAT_PARTITION := $(B)/ord_port/flat/$(ABSTRACT_FROM)
+FLAT_OUT ?= $(FLAT_TOP)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow typical fast
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
-.PHONY: flat-views-ord_port flat-views-sitar_ord flat-timing flat-timing-slow flat-timing-fast flat-timing-bad
+.PHONY: flat-views-ord_port flat-views-sitar_ord flat-timing $(FLAT_RUNS) flat-timing-bad flat-timing-bad-shift
 flat-views-ord_port: export STAGE := $(ABSTRACT_FROM)
 flat-views-ord_port: export OUT := $(FLAT_PARTITION)
 flat-views-ord_port: $(B)/ord_port/layout/$(ABSTRACT_FROM).odb
@@ -431,30 +579,60 @@ flat-views-sitar_ord: $(B)/sitar_ord/layout/$(CHECK_STAGE).odb
 	@mkdir -p $(FLAT_TOP)
 	$(call layout_stage,scripts/flat_views.tcl,sitar_ord,$(B)/sitar_ord/layout,$(FLAT_TOP)/views.log)
 
-flat-timing-slow flat-timing-fast: export TOP_VIEWS := $(FLAT_TOP)
-flat-timing-slow flat-timing-fast: export PARTITION_VIEWS_FLAT := $(FLAT_PARTITION)
-flat-timing-slow flat-timing-fast: export OUT := $(FLAT_TOP)
-flat-timing-slow: export CORNER := slow
-flat-timing-fast: export CORNER := fast
-flat-timing-slow flat-timing-fast:
-	$(call layout_stage,scripts/flat_timing.tcl,sitar_ord,$(B)/sitar_ord/layout,$(FLAT_TOP)/timing_$(CORNER).log)
+$(FLAT_RUNS): export TOP_VIEWS := $(FLAT_TOP)
+$(FLAT_RUNS): export PARTITION_VIEWS_FLAT := $(FLAT_PARTITION)
+$(FLAT_RUNS): export OUT := $(FLAT_OUT)
 
-# Both corners run, even when the first fails.
+define flat_timing_run
+flat-timing-$(1)-$(2): export MODE := $(1)
+flat-timing-$(1)-$(2): export CORNER := $(2)
+flat-timing-$(1)-$(2):
+	@mkdir -p $(FLAT_OUT)
+	$$(call layout_stage,scripts/flat_timing.tcl,sitar_ord,$(B)/sitar_ord/layout,$(FLAT_OUT)/timing_$(1)_$(2).log)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run,$(mode),$(corner)))))
+
+# Every mode and corner runs, even after another has failed.
 flat-timing: flat-views-ord_port flat-views-sitar_ord
-	@$(MAKE) --no-print-directory -k flat-timing-slow flat-timing-fast
+	@passed=0; failed=0; summary=; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        if $(MAKE) --no-print-directory flat-timing-$$mode-$$corner; then \
+	            passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: flat-timing-$$mode-$$corner"; fi; \
+	        line=$$(grep -h -E "^flat $$mode $$corner( (setup|hold)[a-z_]*)?: " $(FLAT_OUT)/timing_$${mode}_$$corner.log || echo "flat $$mode $$corner: no result"); \
+	        summary="$$summary$$line"$$'\n'; \
+	    done; \
+	done; \
+	printf '%s' "$$summary"; \
+	echo "flat timing: $$passed runs passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Time the top with the cells of one partition slowed by half. It must
 # fail on setup inside that partition.
 flat-timing-bad: flat-views-ord_port flat-views-sitar_ord
 	@if FLAT_SETTINGS=$(CURDIR)/tests/cases/flat_partition_slow.tcl \
-	    $(MAKE) --no-print-directory flat-timing-slow > $(FLAT_TOP)/timing_bad.log 2>&1; then \
+	    $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_TOP)/bad_partition_slow flat-timing-func-slow > $(FLAT_TOP)/timing_bad.log 2>&1; then \
 	    echo "flat timing passed with the cells of u_port0 slowed by half"; exit 1; \
-	elif grep -q '^flat slow setup: FAIL .* to u_port0/' $(FLAT_TOP)/timing_bad.log; then \
-	    grep '^flat slow setup: FAIL' $(FLAT_TOP)/timing_bad.log; \
+	elif grep -q '^flat func slow setup: FAIL .* to u_port0/' $(FLAT_TOP)/timing_bad.log; then \
+	    grep '^flat func slow setup: FAIL' $(FLAT_TOP)/timing_bad.log; \
 	    echo "flat timing failed on setup inside u_port0, as it must"; \
 	else \
 	    tail -20 $(FLAT_TOP)/timing_bad.log; \
 	    echo "flat timing failed with the cells of u_port0 slowed by half for another reason"; exit 1; \
+	fi
+
+# Time shift with the chain from scan_in[6] into u_port0 sped up. It must
+# fail on hold along that chain at the fast corner.
+flat-timing-bad-shift: flat-views-ord_port flat-views-sitar_ord
+	@if FLAT_SETTINGS=$(CURDIR)/tests/cases/flat_chain_fast.tcl \
+	    $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_TOP)/bad_chain_fast flat-timing-shift-fast > $(FLAT_TOP)/timing_bad_shift.log 2>&1; then \
+	    echo "flat timing passed with the chain from scan_in[6] into u_port0 sped up"; exit 1; \
+	elif grep -q '^flat shift fast hold_chains: FAIL .* from scan_in\[6\] to u_port0/' $(FLAT_TOP)/timing_bad_shift.log; then \
+	    grep '^flat shift fast hold' $(FLAT_TOP)/timing_bad_shift.log; \
+	    echo "flat timing failed on hold along the chain into u_port0, as it must"; \
+	else \
+	    tail -20 $(FLAT_TOP)/timing_bad_shift.log; \
+	    echo "flat timing failed with the chain from scan_in[6] into u_port0 sped up for another reason"; exit 1; \
 	fi
 
 versions:

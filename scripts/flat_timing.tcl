@@ -2,12 +2,20 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 
-foreach name {CORNER TOP_VIEWS PARTITION_VIEWS_FLAT OUT} {
+foreach name {MODE CORNER TOP_VIEWS PARTITION_VIEWS_FLAT OUT} {
     if {![info exists ::env($name)]} {
         error "flat timing: the environment variable $name is not set"
     }
 }
+set mode $::env(MODE)
 set corner $::env(CORNER)
+if {$mode ni {func shift}} {
+    error "flat timing: no mode $mode, only func and shift"
+}
+if {$corner ni {slow typical fast}} {
+    error "flat timing: no corner $corner, only slow, typical and fast"
+}
+set require_tree [expr {[info exists ::env(REQUIRE_TREE)] && $::env(REQUIRE_TREE) eq "1"}]
 set top_views $::env(TOP_VIEWS)
 set partition_views $::env(PARTITION_VIEWS_FLAT)
 set out $::env(OUT)
@@ -39,15 +47,15 @@ proc read_views {folder} {
 set top [read_views $top_views]
 set partition [read_views $partition_views]
 set tree [expr {[dict get $top tree] && [dict get $partition tree]}]
-puts [format "flat timing: %s corner, top after %s with %s parasitics, ord_port after %s with %s parasitics, clocks %s" \
-    $corner [dict get $top stage] [dict get $top parasitics] [dict get $partition stage] [dict get $partition parasitics] \
+puts [format "flat timing: %s mode, %s corner, top after %s with %s parasitics, ord_port after %s with %s parasitics, clocks %s" \
+    $mode $corner [dict get $top stage] [dict get $top parasitics] [dict get $partition stage] [dict get $partition parasitics] \
     [expr {$tree ? "propagated through their trees" : "ideal, since a level has no clock tree yet"}]]
 if {"estimated" in [list [dict get $top parasitics] [dict get $partition parasitics]]} {
     puts "flat timing: the parasitics are estimated from placement, because a level is not routed yet"
 }
 
 # read the libraries of the corner
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 foreach tag $vt_tags {
     set vt [dict get {R RVT L LVT SL SLVT} $tag]
     set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]
@@ -76,9 +84,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts "flat timing: $unannotated drivers have no parasitics and are timed with pin loads alone"
 
-# read the top's constraints, on the tree where there is one
+# read the top's constraints of the mode, on the tree where there is one
 # Before the tree the planned offsets stand as ideal latencies, as in
 # the flow.
+set sdc_file $root/constraints/sitar_ord_$mode.sdc
 if {$tree} {
     set ::clock_tree_built 1
 }
@@ -92,7 +101,7 @@ if {$tree} {
 # bound the partitions' own crossings
 # The top's constraints see each partition through its timing model, which
 # already holds them. Flat, they are given again for each link clock, with
-# the values of the partition's constraints.
+# the values that the partition's constraints give in both modes.
 foreach instance $partition_instances {
     set link_clock [get_clocks lclk[string index $instance end]]
     set_max_delay 800 -ignore_clock_latency -from $link_clock -to [get_clocks core_clk]
@@ -112,42 +121,67 @@ set failed 0
 
 # record the outcome of one check
 proc verdict {name ok detail} {
-    global passed failed corner
+    global passed failed mode corner
     if {$ok} {
         incr passed
-        puts "flat $corner $name: ok ($detail)"
+        puts "flat $mode $corner $name: ok ($detail)"
     } else {
         incr failed
-        puts "flat $corner $name: FAIL ($detail)"
+        puts "flat $mode $corner $name: FAIL ($detail)"
     }
 }
 
-# report the worst paths, and those that cross a partition's edge
-set report $out/flat_$corner.rpt
+# find the partitions' edge pins, and the scan pins among them
 set edge_pins [get_pins -of_objects [get_cells $partition_instances]]
+set chain_pins {}
+foreach instance $partition_instances {
+    lappend chain_pins {*}[get_pins -quiet [list $instance/scan_in\[*\] $instance/scan_out\[*\]]]
+}
+if {$mode eq "shift" && [llength $chain_pins] != 4 * 2 * 4} {
+    error "flat timing: found [llength $chain_pins] scan pins on the partitions, not 32"
+}
+
+# report the worst paths, those that cross a partition's edge and, in
+# shift, those along the chains that cross it
+set report $out/flat_${mode}_$corner.rpt
+set crossings [list $edge_pins]
+if {$mode eq "shift"} {
+    lappend crossings $chain_pins
+}
 tee -file $report -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1}
-tee -file $report -append -quiet [list report_checks -path_delay max -through $edge_pins -format full_clock_expanded -digits 1]
-tee -file $report -append -quiet [list report_checks -path_delay min -through $edge_pins -format full_clock_expanded -digits 1]
+foreach pins $crossings {
+    tee -file $report -append -quiet [list report_checks -path_delay max -through $pins -format full_clock_expanded -digits 1]
+    tee -file $report -append -quiet [list report_checks -path_delay min -through $pins -format full_clock_expanded -digits 1]
+}
+
+# link bus pins, counted from the partitions' link registers
+set link_inputs [get_ports {link?_valid link?_data[*]}]
+set link_outputs [get_ports {link?_ready link?_np_ready link?_cpl_ready}]
+if {[llength $link_inputs] != 4 * 113 || [llength $link_outputs] != 12} {
+    error "flat timing: found [llength $link_inputs] link inputs and [llength $link_outputs] link outputs"
+}
 
 # worst endpoint of a kind of check, with its slack
 proc worst_path {delay through} {
     set paths [find_timing_paths -path_delay $delay {*}$through -group_path_count 1]
     if {$paths eq {}} {
-        error "flat timing: no $delay path found"
+        error "flat timing: no $delay path found[expr {$through eq {} ? {} : { through the pins asked for}}]"
     }
     set path [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
     return [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
         [get_full_name [get_property $path startpoint]]]
 }
 
-# setup at the slow corner, hold at both once the trees stand
-set checks {}
-if {$corner eq "slow"} {
-    lappend checks max setup
-}
+# judge setup at every corner, and hold once the trees stand
+set checks {max setup}
 if {$tree} {
     lappend checks min hold
+} elseif {$require_tree} {
+    verdict hold 0 "not judged, because a level has no clock tree"
+} else {
+    puts [format "flat %s %s hold: not judged (worst slack %.1f ps on ideal clocks, before the hold repair that follows the tree)" \
+        $mode $corner [worst_slack -min]]
 }
 foreach {delay kind} $checks {
     lassign [worst_path $delay {}] slack endpoint startpoint
@@ -157,18 +191,46 @@ foreach {delay kind} $checks {
     lassign [worst_path $delay [list -through $edge_pins]] slack endpoint startpoint
     verdict ${kind}_across [expr {$slack >= 0}] \
         [format "worst slack %.1f ps across a partition edge, from %s to %s" $slack $startpoint $endpoint]
-}
-if {!$tree} {
-    puts [format "flat %s hold: not judged (worst slack %.1f ps on ideal clocks, before the hold repair that follows the tree)" \
-        $corner [worst_slack -min]]
-}
-if {$corner eq "fast"} {
-    puts [format "flat fast setup: not judged (worst slack %.1f ps)" [worst_slack -max]]
+
+    # time the link buses from and to their pins
+    set links_in [worst_path $delay [list -from $link_inputs]]
+    set links_out [worst_path $delay [list -to $link_outputs]]
+    lassign [expr {[lindex $links_in 0] <= [lindex $links_out 0] ? $links_in : $links_out}] slack endpoint startpoint
+    verdict ${kind}_links [expr {$slack >= 0}] [format \
+        "worst slack %.1f ps on the link buses (in %.1f, out %.1f), from %s to %s" \
+        $slack [lindex $links_in 0] [lindex $links_out 0] $startpoint $endpoint]
+    if {$mode ne "shift"} {
+        continue
+    }
+
+    # time each chain's way in and out of each partition on its own
+    # A pin that no path passes is a chain that shift does not time, so it
+    # fails the check.
+    set worst {}
+    set untimed {}
+    foreach pin $chain_pins {
+        if {[find_timing_paths -path_delay $delay -through $pin] eq {}} {
+            lappend untimed [get_full_name $pin]
+            continue
+        }
+        set found [worst_path $delay [list -through $pin]]
+        if {$worst eq {} || [lindex $found 0] < [lindex $worst 0]} {
+            set worst $found
+        }
+    }
+    if {$untimed ne {}} {
+        verdict ${kind}_chains 0 "no $kind path through [join $untimed {, }]"
+    } else {
+        lassign $worst slack endpoint startpoint
+        verdict ${kind}_chains [expr {$slack >= 0}] [format \
+            "worst slack %.1f ps on the %d scan pins of the partitions, from %s to %s" \
+            $slack [llength $chain_pins] $startpoint $endpoint]
+    }
 }
 
 # skew and insertion delay over the whole hierarchy
 # Planned offset groups are left out of the skew. At the slow corner both
-# are judged against the specification's limits.
+# are judged against the specification's limits, in either mode.
 if {$tree} {
     set planned [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "lib_pin_name =~ *clk"]
     foreach pattern $scoreboard_registers {
@@ -193,13 +255,13 @@ if {$tree} {
             verdict insertion_[get_name $clock] [expr {$most <= $insertion_limit}] \
                 [format "%.1f ps at most, at most %.0f" $most $insertion_limit]
         } else {
-            puts "flat $corner skew_[get_name $clock]: $detail"
+            puts "flat $mode $corner skew_[get_name $clock]: $detail"
         }
     }
 }
 
 # sum up
-puts "flat $corner: $passed passed, $failed failed, paths in $report"
+puts "flat $mode $corner: $passed passed, $failed failed, paths in $report"
 if {$failed > 0} {
     exit 1
 }
