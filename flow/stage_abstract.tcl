@@ -32,11 +32,34 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
     # record the mean clock arrival at the registers behind each clock pin
     # The top refers its port budgets to these registers, which the timing
-    # view shows only as the spread of its clock tree paths.
+    # view shows only as the spread of its clock tree paths. A clock that
+    # reaches registers only inside blocks is measured at the blocks' clock
+    # pins, plus the insertion that each block's own record gives.
     if {$built} {
         set channel [open $build/abstract/${design}_$corner.insertion w]
         foreach clock [all_clocks] {
-            puts $channel [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+            set name [get_name $clock]
+            set mean [mean_clock_arrival $name]
+            if {$mean == 0.0} {
+                set times {}
+                foreach pin [all_registers -clock $clock -clock_pins] {
+                    set cell [get_cells -of_objects $pin]
+                    if {![get_property $cell is_macro] || $name ni [get_name [get_property $pin clocks]]} continue
+                    set library [get_property [get_lib_cells -of_objects $cell] library]
+                    set record [file rootname [get_property $library filename]].insertion
+                    if {![file exists $record]} continue
+                    set text [read [set file [open $record]]]
+                    close $file
+                    if {![regexp -line "^[get_property $pin lib_pin_name] (\\S+)\$" $text -> inside]} {
+                        error "abstract: no insertion of [get_full_name $pin] in $record"
+                    }
+                    lappend times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 + $inside}]
+                }
+                if {$times ne {}} {
+                    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                }
+            }
+            puts $channel [format "%s %.1f" $name $mean]
         }
         close $channel
     }
