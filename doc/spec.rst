@@ -17,12 +17,21 @@ plan and the floorplan.
 Levels
 ------
 
-===========  ==============================  ===========  ==================
-level        module                          instances    planned cells
-===========  ==============================  ===========  ==================
-partition    ``ord_port``                    4            20,000 each
-top          ``sitar_ord``                   1            17,000 of its own
-===========  ==============================  ===========  ==================
+===========  ==============  =========  ==========  ===========  ==========
+level        module          instances  estimate    planned      ceiling
+===========  ==============  =========  ==========  ===========  ==========
+partition    ``ord_port``    4          20,000      19,600 each  40,000
+top          ``sitar_ord``   1          17,000      27,500       34,000
+===========  ==============  =========  ==========  ===========  ==========
+
+The estimates are the requirements'. The planned sizes are the synthesized
+netlists (19,606 and 27,487 cells), and the ceilings are the locked limits,
+twice each estimate, which a change of synthesis settings alone must not
+reach. The top is 62% over its estimate because of two units. The
+crossbar holds about 10,400 cells in its four two-entry skid buffers and
+eight winner word registers, each a 128-bit word with its multiplexers.
+The scoreboard holds about 4,000 cells, since each of its 32 ingress and
+egress pairs keeps a count, a departed token and the next token.
 
 The partition is hardened once and placed four times (``u_port0`` to
 ``u_port3``). Its wait-queue depth ``WAIT_DEPTH`` is its only sizing
