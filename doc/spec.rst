@@ -134,6 +134,20 @@ Crossing FIFO
   seen free again. With 12 rows the link is never throttled by the
   crossing itself.
 
+Link intake
+  ``link_ready`` is high while the crossing FIFO has a free row, the
+  descriptor in the port register counting as one. When the core side is
+  held (``enq_ready`` low holds C1 to C4, and nothing more is read from the
+  FIFO) the link still takes one descriptor per cycle until all 12 rows are
+  taken. The ready falls after the take that fills the last row, and rises
+  again only once the link side sees a row read. A port whose posted
+  writes all go to one egress that is granted nothing therefore takes 146
+  of them before its ready falls: 128 in the queue, 2 in its skid buffer
+  (the pair's ``SB`` count then reads 130), one in each of C1 to C4 and 12
+  in the FIFO. A stall keeps an empty stage empty, and a link clock slower
+  than ``core_clk`` leaves C1 empty about once in 3,300 cycles at 300 ppm,
+  so such a port may take one fewer.
+
 Credits
   Each class has ``WAIT_DEPTH``/2 credits. The link side counts descriptors
   taken, and the core side counts entries freed, sent back as a Gray count.

@@ -13,7 +13,10 @@ Runs
 ----
 
 Each run is named by its ``+test`` argument and ends with ``BENCH PASS``.
-All twelve pass on the RTL in both simulators.
+All eleven pass on the RTL in both simulators. Together they take about
+27 s in Verilator on an idle machine and 35 s in the sign-off run below,
+10 to 14 s of it in ``registers``, because a 16-bit count needs 65,536
+misses.
 
 =============  ==============================================================
 run            what it drives and checks
@@ -32,31 +35,63 @@ routing        own and neighbour windows on every port, both edges of
 queues         full queues by grants held off, writes into empty and
                draining queues, back-to-back grants, one port streaming to
                one egress at one descriptor per cycle, all queues filled
+               with the link intake of the specification (146 writes, its
+               ready falling once, after the last, and ``SB`` at 130), and
+               round-robin order over 200 contended words on every lane
 credits        credit exhaustion in each class, requests held off while
-               completions flow, single-class burst rates
+               completions flow, single-class burst rates, and slot reuse
+               over all 435 pairs of wait entries
 parity         injection in each SRAM word: ``sched_perr``, ``STATUS``,
                ``FATAL``, lane stop, no early release
 protocol       a grant without a request, fabric readies alternating
                within the ready rule
-registers      every register, W1C, unmapped addresses
-random         two seeds of mixed traffic with every check on
+registers      every register, W1C, unmapped addresses, and every
+               ``MISS_COUNT`` driven past 16 bits
+random         mixed traffic with every check on, seed 1
 =============  ==============================================================
+
+In ``queues`` each link fills one held queue with posted writes, and the
+bench counts the writes the link takes and the cycle in which
+``linkN_ready`` falls. A link clocked slower than ``core_clk`` may take 145,
+as the specification allows. For the round-robin order four links stream
+to one lane under random grants, so every skid always has a word for it,
+and between two words of one link each other link must have exactly one.
+Lanes 4 to 7 are checked at station 0 and lanes 0 to 3 at station 4.
+
+The slot-reuse sweep in ``credits`` places two entries in slots A and B of
+the wait queue, with fillers held behind a posted write in every other
+slot below B, and then writes a third into A once A is free, so that the
+entry in B is the older. Link 0 checks the request order in both
+directions, link 1 the completion order, and links 2 and 3 the choice
+between an older completion and a younger request with both readies
+raised. Over the four copies this reaches every pair of the age matrix in
+each of the three selections.
+
+``tb/unit/ord_apb_tb.sv`` also drives every ``MISS_COUNT`` past 16 bits and
+every ``DESC_COUNT`` past 32 bits, the latter from a value loaded into the
+counter, because 2^32 descriptors are out of reach of any run.
 
 Figures
 -------
 
-Measured by sign-off's mutant and coverage checks on the RTL of commit
-``491850b``, at which the RTL is frozen (the partition in its whole run,
-the station in CI):
+Measured on the frozen RTL of commit ``491850b`` with the bench above, by
+``signoff run signoff/sitar_ord.toml --only design,bench,coverage,mutants
+-j 4`` and the same run of ``signoff/ord_port.toml``. The earlier figures
+are those of the record "Second whole sign-off of both levels", with the
+bench before these checks.
 
-======================================  ==========  ==========
-figure                                  station     partition
-======================================  ==========  ==========
-mutants caught, all (26 of 30 needed)   28 of 30    28 of 30
-mutants caught, control (14 of 20)      19 of 20    18 of 20
-lines covered                           100%        100%
-branches covered                        100%        100%
-======================================  ==========  ==========
+======================================  ==========  ==========  ==========  ==========
+figure                                  station     station     partition   partition
+                                        before      now         before      now
+======================================  ==========  ==========  ==========  ==========
+mutants caught, all (26 of 30 needed)   28 of 30    29 of 30    28 of 30    29 of 30
+mutants caught, control (14 of 20)      19 of 20    19 of 20    18 of 20    18 of 20
+lines covered                           100%        100%        100%        100%
+branches covered                        100%        100%        100%        100%
+======================================  ==========  ==========  ==========  ==========
+
+The ``link_ready`` threshold one row low is now caught by ``queues``, and
+the masked pair of the age matrix by ``credits``.
 
 The coverage leaves out only the scan branch of the reset synchronizer,
 since ``scan_en`` is 0 in the functional mode.
@@ -64,8 +99,10 @@ since ``scan_en`` is 0 in the functional mode.
 Surviving mutants
 -----------------
 
-These mutants are not caught by any run. Sign-off's bars allow them, so
-they cannot stand in ``signoff/pending``, and they are listed here.
+These mutants are not caught by any run. Each changes only behaviour that
+the specification leaves free or that no pin shows in zero-delay
+simulation. Sign-off's bars allow them, so they cannot stand in
+``signoff/pending``, and they are listed here.
 
 .. list-table::
    :header-rows: 1
@@ -75,23 +112,27 @@ they cannot stand in ``signoff/pending``, and they are listed here.
      - mutant
      - why no run catches it
    * - station
-     - ``link_ready`` threshold one row low
-     - costs throughput only; the intake while the core is held is not specified
-   * - station
      - round-robin pointer's reset value
-     - changes only the first tie after reset, whose order is free
+     - changes only the first tie after each core reset, whose order is free
    * - station
      - ``apb_prdata`` loaded while ``apb_pready`` is low
      - ``apb_prdata`` is defined only at a read's answer
    * - partition
-     - closure count stuck, or clear forced early
-     - the hazard it guards against needs metastability to show; no proof was run
+     - link closure count stuck, so the link side clears only as the
+       resets end
+     - the clear still falls inside the core side's closed window, so no
+       pin changes; no proof decided it within its minute
+   * - partition
+     - link closure clear forced early
+     - the cleared pointer reaches the core side no sooner than the reset
+       that closes it, so only a metastable or delayed synchronizer shows
+       the hazard
    * - partition
      - reset synchronizer's first flop stuck at 1
      - the readies rise a cycle earlier, which is allowed
-   * - partition
-     - one pair of the wait queue's age matrix masked
-     - needs a slot-reuse test for that pair; none was kept
+
+Both closure mutants were also simulated by hand in ``reset_link``,
+``reset_core`` and three seeds of ``random``, and every run passed.
 
 The draw on the RTL of commit ``f329f24`` also left the stored
 barrier-valid bit of the wait entries stuck at 1, which nothing could
@@ -104,10 +145,24 @@ room flag at 127 words (not visible at the pins).
 Weaknesses
 ----------
 
-* The intake of a link while the core side is held is not specified, so
-  no run checks that a posted queue holds exactly 128 words at the pins.
-* The bench does not check round-robin fairness, the wrap of
-  ``MISS_COUNT`` and ``DESC_COUNT``, or that ``linkN_ready`` stays high
-  while the FIFO has room.
+* The held intake is exact only on the links clocked no slower than
+  ``core_clk`` (0 and 2). On links 1 and 3 the bench accepts 145 or 146,
+  since a gap in C1 to C3 cannot be seen at the pins.
+* Round-robin order is checked only with all four links contending for one
+  lane and every skid full. Lanes shared by links that also write elsewhere
+  are checked for queue order, not for fairness.
+* The slot-reuse sweep covers the request order in copy 0, the completion
+  order in copy 1 and the class choice in copies 2 and 3, one direction
+  each. A mutant at the partition level is in all four copies, but at the
+  station a masked pair in another copy's selection is left to random
+  traffic.
+* ``DESC_COUNT`` is driven past 32 bits only in the unit bench, from a
+  loaded value. At the pins it passes 16 bits in ``registers``.
+* The interface calls the ``SB`` count and ``DESC_COUNT`` counts of
+  descriptors taken. The bench compares them with the link's count only
+  once traffic has settled, and in a held queue with the specification's
+  figure (the ``SB`` count from the skid on).
 * Scan and ``test_mode`` are not exercised by the bench; the scan shift
   check covers the chains on the netlists.
+* No second mutant draw (``--seed``) and no gate-level run were made with
+  these checks.

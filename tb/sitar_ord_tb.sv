@@ -31,6 +31,18 @@ module sitar_ord_tb;
   // Descriptors a link reset may lose: the port register and 12 FIFO rows
   localparam int LINK_LOSS_LIMIT = 13;
 
+  // Posted writes to one lane that a link takes while the lane is granted nothing:
+  // the queue's words, two in the skid, one in each of C1 to C4 and 12 FIFO rows.
+  // A link clock slower than core_clk can leave a gap in C1 to C3, about once in
+  // 3,300 cycles at 300 ppm, which then holds one write fewer.
+  localparam int QUEUE_WORDS = 128;
+  localparam int SKID_WORDS = 2;
+  localparam int HELD_INTAKE = QUEUE_WORDS + SKID_WORDS + 4 + 12;
+
+  // Core cycles from a link take until its wait entry can surely be chosen, which
+  // takes 8 at most in the RTL
+  localparam int WAIT_ENTRY_CYCLES = 12;
+
   // Run settings
   string test_name = "workload";
   int seed = 1;
@@ -200,6 +212,11 @@ module sitar_ord_tb;
   bit rise_credit [PORTS];
   bit first_take_pending [PORTS];
   int short_edges [PORTS][2];
+  bit intake_watch [PORTS];
+  longint intake_start [PORTS];
+  longint intake_at_fall [PORTS];
+  int intake_reopened [PORTS];
+  bit intake_ready_before [PORTS];
 
   // Core side state
   longint core_cycle = 0;
@@ -215,6 +232,9 @@ module sitar_ord_tb;
   longint lane_stop_from [LANES];
   int ready_mode [PORTS][2];
   int ready_pct = 40;
+  bit ready_raise [PORTS][2];
+  int order_lane = -1;
+  int order_sources [$];
   bit [3:0] np_ready_before = 0;
   bit [3:0] cpl_ready_before = 0;
   bit [3:0] fab_valid_before = 0;
@@ -239,6 +259,10 @@ module sitar_ord_tb;
       KIND_REQUEST: return np_ready;
       default: return cpl_ready;
     endcase
+  endfunction
+
+  function automatic longint link_taken(int n);
+    return taken_kind[n][KIND_POSTED] + taken_kind[n][KIND_REQUEST] + taken_kind[n][KIND_COMPLETION];
   endfunction
 
   task automatic link_sample(int n);
@@ -284,6 +308,13 @@ module sitar_ord_tb;
     end else begin
       short_edges[n][0] = 0;
       short_edges[n][1] = 0;
+    end
+
+    // Watch the ready fall once while the core side holds the link
+    if (intake_watch[n]) begin
+      if (!ready && intake_at_fall[n] < 0) intake_at_fall[n] = link_taken(n) - intake_start[n];
+      if (ready && !intake_ready_before[n] && intake_at_fall[n] >= 0) intake_reopened[n]++;
+      intake_ready_before[n] = ready;
     end
 
     // Take
@@ -395,6 +426,7 @@ module sitar_ord_tb;
       if (!valid[e] || !open || !checks_on) continue;
       check(model.sched_out(e, sched_data[112 * e +: 112], sched_src[3 * e +: 3], perr[e], core_cycle));
       sched_count++;
+      if (e == order_lane) order_sources.push_back(int'(sched_src[3 * e +: 3]));
       if (perr[e] && model.fatal[e] && lane_stop_from[e] == 0) lane_stop_from[e] = core_cycle + 1;
     end
     for (int e = 0; e < LANES; e++) begin
@@ -473,8 +505,10 @@ module sitar_ord_tb;
 
     // Fabric readies rise freely and stay high until a transfer of their class
     for (int n = 0; n < PORTS; n++) begin
-      fab_np_ready[n] = next_ready(ready_mode[n][0], fab_np_ready[n], np_transfer[n]);
-      fab_cpl_ready[n] = next_ready(ready_mode[n][1], fab_cpl_ready[n], cpl_transfer[n]);
+      fab_np_ready[n] = next_ready(ready_mode[n][0], fab_np_ready[n], np_transfer[n]) || ready_raise[n][0];
+      fab_cpl_ready[n] = next_ready(ready_mode[n][1], fab_cpl_ready[n], cpl_transfer[n]) || ready_raise[n][1];
+      ready_raise[n][0] = 0;
+      ready_raise[n][1] = 0;
     end
   endtask
 
@@ -1318,6 +1352,35 @@ module sitar_ord_tb;
     reg_check_status("at station 6", 1);
   endtask
 
+  // Four links stream posted writes to one lane under random grants, so every skid
+  // always holds a word for it. Round robin then gives each link exactly one word
+  // between two words of any other.
+  task automatic arbitration_order(int lane, int words);
+    int warm = 32;
+    int limit = 20 * words;
+    bit [7:0] seen;
+    order_sources.delete();
+    order_lane = lane;
+    lane_mode[lane] = GRANT_RANDOM;
+    for (int n = 0; n < PORTS; n++) traffic[n].only(KIND_POSTED, lane);
+    for (int cycle = 0; cycle < limit && order_sources.size() < warm + words; cycle++) @(posedge core_clk);
+    stop_traffic();
+    order_lane = -1;
+    if (order_sources.size() < warm + words)
+      fail($sformatf("rr_order: lane %0d gave %0d words in %0d cycles", lane, order_sources.size(), limit));
+    for (int i = warm; i < order_sources.size() && i < warm + words; i++) begin
+      seen = 0;
+      for (int k = 0; k < PORTS; k++) seen[order_sources[i - k]] = 1;
+      if ($countones(seen) != PORTS) begin
+        fail($sformatf("rr_order: lane %0d words %0d to %0d came from ingress ports %0d %0d %0d %0d",
+                       lane, i - 3, i, order_sources[i - 3], order_sources[i - 2], order_sources[i - 1], order_sources[i]));
+        break;
+      end
+    end
+    lane_mode[lane] = GRANT_FULL;
+    wait_quiet(3000);
+  endtask
+
   task automatic test_queues();
     int lane;
     desc_t first;
@@ -1325,6 +1388,7 @@ module sitar_ord_tb;
     int run_length;
     int longest;
     longint start;
+    bit [31:0] data;
     configure(0, 0);
     set_lanes(GRANT_FULL);
     set_readies(READY_ON);
@@ -1388,23 +1452,52 @@ module sitar_ord_tb;
     stop_traffic();
     wait_quiet(2000);
 
-    // Fill every queue, four at a time, each from its own link
+    // Fill every queue, four at a time, each from its own link. With its lane granted
+    // nothing, each link takes the held intake, and its ready falls only after the last
+    // of them, since the FIFO has room until then.
     for (int half = 0; half < 2; half++) begin
       for (int n = 0; n < PORTS; n++) begin
         lane = half * 4 + (n + 1 - half) % PORTS;
         lane_mode[lane] = GRANT_OFF;
+        intake_start[n] = link_taken(n);
+        intake_at_fall[n] = -1;
+        intake_reopened[n] = 0;
+        intake_ready_before[n] = 1;
+        intake_watch[n] = 1;
         for (int i = 0; i < 170; i++) send(n, stimulus.make(n, KIND_POSTED, lane, 0, 0));
       end
       wait_cycles(300);
       for (int n = 0; n < PORTS; n++) begin
         lane = half * 4 + (n + 1 - half) % PORTS;
+        intake_watch[n] = 0;
         if (link_ready[n] || model.lane_backlog[lane] < 128)
           fail($sformatf("queue_full: link %0d ready %b with %0d words for queue %0d", n, link_ready[n], model.lane_backlog[lane], lane));
+        $display("%0.3f ns   link %0d took %0d writes for held queue %0d, its ready fell after %0d and rose again %0d times",
+                 $realtime, n, link_taken(n) - intake_start[n], lane, intake_at_fall[n], intake_reopened[n]);
+        if (link_taken(n) - intake_start[n] > HELD_INTAKE || link_taken(n) - intake_start[n] < HELD_INTAKE - int'(link_period[n] > core_period))
+          fail($sformatf("held_intake: link %0d took %0d writes for held queue %0d, expected %0d",
+                         n, link_taken(n) - intake_start[n], lane, HELD_INTAKE));
+        if (intake_at_fall[n] != link_taken(n) - intake_start[n] || intake_reopened[n] != 0)
+          fail($sformatf("link_ready_room: link %0d ready fell after %0d of %0d writes and rose again %0d times with nothing granted",
+                         n, intake_at_fall[n], link_taken(n) - intake_start[n], intake_reopened[n]));
+        reg_read(REG_SB + 12'(4 * (8 * n + lane)), data);
+        if (data[7:0] != QUEUE_WORDS + SKID_WORDS)
+          fail($sformatf("queue_depth: SB of link %0d and lane %0d counts %0d words, expected %0d in the queue and skid",
+                         n, lane, data[7:0], QUEUE_WORDS + SKID_WORDS));
       end
       $display("%0.3f ns   queues %0d to %0d full", $realtime, half * 4, half * 4 + 3);
       set_lanes(GRANT_FULL);
       wait_quiet(2000);
     end
+
+    // Round-robin order on every lane, at station 0 for lanes 4 to 7 and at station 4
+    // for lanes 0 to 3, so that no link writes to its own egress
+    for (int round = 0; round < 2; round++) begin
+      reg_write(REG_CTRL, round == 0 ? 32'h0 : 32'h4);
+      for (int k = 0; k < 4; k++) arbitration_order(round == 0 ? 4 + k : k, 200);
+      $display("%0.3f ns   round-robin order held on lanes %0d to %0d", $realtime, round == 0 ? 4 : 0, round == 0 ? 7 : 3);
+    end
+    reg_write(REG_CTRL, 32'h0);
 
     // Two links share lane 4 under random grants
     lane_mode[4] = GRANT_RANDOM;
@@ -1497,7 +1590,132 @@ module sitar_ord_tb;
     stop_traffic();
     wait_quiet(2000);
     wait_queue_fill();
+    fork
+      slot_pairs(0);
+      slot_pairs(1);
+      slot_pairs(2);
+      slot_pairs(3);
+    join
     reg_check_status("after the credit runs", 0);
+  endtask
+
+  // Let a class ready fall: a ready that is high stays so until a transfer of its class
+  task automatic lower_readies(int n, int lane);
+    desc_t probe;
+    ready_mode[n][0] = READY_OFF;
+    ready_mode[n][1] = READY_OFF;
+    wait_cycles(2);
+    for (int k = 0; k < 2; k++) begin
+      if (!(k == 0 ? fab_np_ready[n] : fab_cpl_ready[n])) continue;
+      probe = stimulus.make(n, k == 0 ? KIND_REQUEST : KIND_COMPLETION, lane, 0, 0);
+      send(n, probe);
+      wait_delivered(probe, 200, "slot_pairs");
+    end
+  endtask
+
+  task automatic wait_entry(int n, desc_t desc);
+    wait_taken(n, desc, 400);
+    wait_cycles(WAIT_ENTRY_CYCLES);
+  endtask
+
+  // Give up the held fillers: grant the lane of their write, drain them, then let the
+  // readies fall again
+  task automatic drain_fillers(int n, int filler_lane, int test_lane);
+    int cycles = 0;
+    lane_mode[filler_lane] = GRANT_FULL;
+    ready_mode[n][0] = READY_ON;
+    ready_mode[n][1] = READY_ON;
+    while (model.held_count[n][0] + model.held_count[n][1] > 0 && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= 2000) fail($sformatf("slot_pairs: link %0d fillers still held after %0d cycles", n, cycles));
+    lane_mode[filler_lane] = GRANT_OFF;
+    lower_readies(n, test_lane);
+  endtask
+
+  // Slot reuse over every pair A < B of wait entries. Entries take the lowest free
+  // slot, so with fillers held behind a posted write in every other slot below B, two
+  // entries written together land in A and B, and an entry written once A is free
+  // lands in A again, younger than the one in B. Link 0 checks the request order in
+  // both directions, link 1 the completion order, link 2 a completion in B ahead of a
+  // request reusing A, and link 3 a completion in A ahead of a request in B, the last
+  // two with both readies raised together.
+  task automatic slot_pairs(int n);
+    int depth = 2 * model.credit;
+    int filler_lane = 4 + n;
+    int test_lane = (n + 1) % PORTS;
+    int held [2];
+    int room [2];
+    kind_e first_kind = (n == 1 || n == 3) ? KIND_COMPLETION : KIND_REQUEST;
+    kind_e second_kind = (n == 0 || n == 3) ? KIND_REQUEST : KIND_COMPLETION;
+    desc_t older;
+    desc_t younger;
+    desc_t reuse;
+    int class_index = (n == 1) ? 1 : 0;
+    lane_mode[filler_lane] = GRANT_OFF;
+    lower_readies(n, test_lane);
+
+    // Credits left for fillers once the pair's own entries have theirs
+    room[0] = model.credit - ((n == 0) ? 2 : (n == 1) ? 0 : 1);
+    room[1] = model.credit - ((n == 1) ? 2 : (n == 0) ? 0 : 1);
+    for (int a = 0; a < depth - 1; a++) begin
+      // hold the fillers behind a posted write
+      send(n, stimulus.make(n, KIND_POSTED, filler_lane, 0, 0));
+      held = '{0, 0};
+      for (int slot = 0; slot < a; slot++) add_filler(n, filler_lane, room, held);
+      for (int b = a + 1; b < depth; b++) begin
+        // write A, the filler of the slot below B, then B
+        older = stimulus.make(n, first_kind, test_lane, 0, 0);
+        send(n, older);
+        if (b > a + 1) add_filler(n, filler_lane, room, held);
+        younger = stimulus.make(n, second_kind, test_lane, 0, 0);
+        send(n, younger);
+        wait_entry(n, younger);
+
+        // check the order of the pair, then free both slots
+        case (n)
+          0, 1: begin
+            ready_raise[n][class_index] = 1;
+            reuse = stimulus.make(n, first_kind, test_lane, 0, 0);
+            send(n, reuse);
+            wait_delivered(older, 200, "slot_pairs");
+            wait_entry(n, reuse);
+            ready_raise[n][class_index] = 1;
+            wait_delivered(younger, 200, "slot_pairs");
+            ready_raise[n][class_index] = 1;
+            wait_delivered(reuse, 200, "slot_pairs");
+          end
+          2: begin
+            ready_raise[n][0] = 1;
+            reuse = stimulus.make(n, KIND_REQUEST, test_lane, 0, 0);
+            send(n, reuse);
+            wait_delivered(older, 200, "slot_pairs");
+            wait_entry(n, reuse);
+            ready_raise[n][0] = 1;
+            ready_raise[n][1] = 1;
+            wait_delivered(younger, 200, "slot_pairs");
+            wait_delivered(reuse, 200, "slot_pairs");
+          end
+          default: begin
+            ready_raise[n][0] = 1;
+            ready_raise[n][1] = 1;
+            wait_delivered(older, 200, "slot_pairs");
+            wait_delivered(younger, 200, "slot_pairs");
+          end
+        endcase
+      end
+      drain_fillers(n, filler_lane, test_lane);
+    end
+    $display("%0.3f ns   link %0d: slot reuse over all %0d pairs of wait entries", $realtime, n, depth * (depth - 1) / 2);
+  endtask
+
+  // Send a filler of the class with more credit to spare
+  task automatic add_filler(int n, int lane, int room [2], ref int held [2]);
+    int k = (room[1] - held[1] >= room[0] - held[0]) ? 1 : 0;
+    if (room[k] - held[k] <= 0) fail($sformatf("slot_pairs: link %0d has no credit for another filler", n));
+    held[k]++;
+    send(n, stimulus.make(n, k == 0 ? KIND_REQUEST : KIND_COMPLETION, lane, 0, 0));
   endtask
 
   // Fill every wait queue with both classes in random order, then drain it, first with
@@ -1745,6 +1963,52 @@ module sitar_ord_tb;
     stop_traffic();
     wait_quiet(3000);
     reg_check_status("after counted misses", 0);
+    counter_wrap();
+  endtask
+
+  // Drive every MISS_COUNT past its 16 bits with nothing routed. Link 0 sends posted
+  // writes, which all go to the DEFAULT lane, and links 1 to 3 send requests and
+  // completions, each on its own fabric bus, so all four miss in nearly every cycle.
+  task automatic counter_wrap();
+    int target = 65536 + 64;
+    int limit = 100000;
+    int cycles = 0;
+    bit [31:0] data;
+    ord_apb_request last;
+    last = apb_post(APB_WRITE, 1, REG_CTRL, 32'h0000_0050);
+    for (int w = 0; w < WINDOWS; w++) begin
+      last = apb_post(APB_WRITE, 1, REG_WIN + 12'(16 * w + 4), 32'h0);
+      last = apb_post(APB_WRITE, 1, REG_BUS + 12'(4 * w), 32'h0);
+    end
+    apb_wait(last);
+    wait_cycles(8);
+    set_lanes(GRANT_FULL);
+    set_readies(READY_ON);
+    for (int n = 0; n < PORTS; n++) begin
+      traffic[n].uniform();
+      traffic[n].miss_pct = 100;
+      traffic[n].gaps = 0;
+      traffic[n].posted_pct = (n == 0) ? 100 : 0;
+      traffic[n].request_pct = (n == 0) ? 0 : 50;
+      present_style[n] = (n == 0) ? STYLE_WAIT : STYLE_AWARE;
+    end
+    $display("%0.3f ns   misses on every link until each count passes %0d", $realtime, target);
+    while (cycles < limit && (model.misses_since_reset[0] < target || model.misses_since_reset[1] < target ||
+                              model.misses_since_reset[2] < target || model.misses_since_reset[3] < target)) begin
+      wait_cycles(256);
+      cycles += 256;
+    end
+    stop_traffic();
+    for (int n = 0; n < PORTS; n++) present_style[n] = STYLE_WAIT;
+    wait_quiet(3000);
+    for (int n = 0; n < PORTS; n++) begin
+      reg_read(REG_MISS + 12'(4 * n), data);
+      $display("%0.3f ns   MISS_COUNT %0d reads %0d after %0d misses, DESC_COUNT %0d counts %0d", $realtime, n, data,
+               model.misses_since_reset[n], n, model.taken_since_reset[n]);
+      if (model.misses_since_reset[n] < 65536 || data != 32'(16'(model.misses_since_reset[n])))
+        fail($sformatf("miss_wrap: MISS_COUNT %0d reads %0d after %0d misses", n, data, model.misses_since_reset[n]));
+    end
+    reg_check_status("after the miss counts wrapped", 0);
   endtask
 
   task automatic random_segment(int cycles);
@@ -1852,10 +2116,12 @@ module sitar_ord_tb;
       rise_wait[n] = 0;
       rise_credit[n] = 0;
       first_take_pending[n] = 0;
+      intake_watch[n] = 0;
       for (int k = 0; k < 3; k++) taken_kind[n][k] = 0;
       for (int k = 0; k < 2; k++) begin
         short_edges[n][k] = 0;
         ready_mode[n][k] = READY_OFF;
+        ready_raise[n][k] = 0;
         fab_kind_count[n][k] = 0;
       end
     end

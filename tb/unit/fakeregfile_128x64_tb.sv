@@ -2,6 +2,9 @@
 
 module fakeregfile_128x64_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic        clk;
   logic        clk_late;
   logic        clk_later;

@@ -474,6 +474,35 @@ module ord_apb_tb;
     read_expect(12'h008, 32'h0000_0000);
   endtask
 
+  // Drive MISS_COUNT past 16 bits, and DESC_COUNT past 32 bits from a value loaded
+  // near the top, since 2^32 descriptors are out of reach of any run
+  task automatic test_counter_wrap();
+    logic [31:0] misses [4];
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    $display("test counter_wrap");
+    for (int port = 0; port < 4; port++) begin
+      transfer(1'b0, 12'h010 + 12'(4 * port), 32'd0, rdata, error, done);
+      misses[port] = rdata;
+    end
+    @(negedge core_clk);
+    for (int port = 0; port < 4; port++) begin
+      u_regs.desc_count[port] = 32'hFFFF_FFFF - 32'(port);
+    end
+    for (int count = 0; count < 65536 + 9; count++) begin
+      stat_miss = 4'b1111;
+      stat_desc = (count < 6) ? 4'b1111 : 4'b0000;
+      @(negedge core_clk);
+    end
+    stat_miss = '0;
+    stat_desc = '0;
+    for (int port = 0; port < 4; port++) begin
+      read_expect(12'h010 + 12'(4 * port), 32'(16'(misses[port] + 32'd9)));
+      read_expect(12'h020 + 12'(4 * port), 32'd5 - 32'(port));
+    end
+  endtask
+
   task automatic test_inject();
     logic [31:0] rdata;
     bit error;
@@ -704,6 +733,7 @@ module ord_apb_tb;
     test_registers();
     test_unmapped();
     test_status();
+    test_counter_wrap();
     test_inject();
     test_apb_reset_between();
     test_core_reset_between();
