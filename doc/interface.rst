@@ -231,7 +231,8 @@ address      name            access  bits
                                      per lane
 0x00C        FATAL           RO      7:0 lane stopped after PERR_B
 0x010+4N     MISS_COUNT N    RO      15:0 decode misses of port N, wrapping
-0x020+4N     DESC_COUNT N    RO      31:0 descriptors taken by port N,
+0x020+4N     DESC_COUNT N    RO      31:0 descriptors of port N that
+                                     entered its core pipeline (C1),
                                      wrapping
 0x100+16W    WIN_BASE_LO W   RW      31:0 base address bits 51:20
 0x104+16W    WIN_BASE_HI W   RW      11:0 base address bits 63:52;
@@ -241,7 +242,8 @@ address      name            access  bits
 0x180+4W     BUS_RANGE W     RW      7:0 base bus; 15:8 limit bus;
                                      31 enable
 0x200+4K     SB K            RO      K = 8N+E. 7:0 posted writes from
-                                     port N to E taken and not yet
+                                     port N to E taken into the
+                                     crossbar's skid and not yet
                                      granted; 27:16 departed token;
                                      31 departed token valid
 ===========  ==============  ======  ====================================
