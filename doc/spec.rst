@@ -335,8 +335,8 @@ the LEF's pins: ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]``,
 
 The wrapper ties ``wmask_in`` high and drives both clocks from one net.
 
-Timing budget and planned offsets
----------------------------------
+Timing budget
+-------------
 
 Slow corner (SS, 0.63 V, 100 C), 1,000 ps, 30 ps setup uncertainty, 5%
 derate, 10% on the macros, which have a typical view only. Figures on an
@@ -355,31 +355,89 @@ departed token to wait-queue release                         650 ps
 port register to output pin (``sched_*``)                    320 ps
 ===========================================================  ============
 
-Two register groups get planned clock offsets, each within 150 ps. Their
-values were set from the trial placements, which measured the worst setup
-slack on each side of each group with the first plan of -80 ps and +80 ps
-in place as ideal latencies (``make offset-slack-sitar_ord``). The figures
-moved by up to 100 ps between two placements of the same design, so both
-are given:
+Clock offsets
+-------------
 
-================  ===========================  ===========  ==========  ========
-group             members                      into group   out of      plan
-================  ===========================  ===========  ==========  ========
-SRAM clocks       ``rclk`` and ``wclk`` of     220.6 and    135.2 and   -80 ps
-                  the 16 macros                130.8 ps     75.2 ps
-scoreboard        count, departed-token and    174.2 and    47.6 and    +40 ps
-                  next-token registers         75.2 ps      107.4 ps
-================  ===========================  ===========  ==========  ========
+Two register groups get planned clock offsets against the mean arrival of
+the top's other ``core_clk`` registers at SS, each within 150 ps:
 
-The SRAM clocks keep -80 ps. Both sides stayed positive in both runs, and
-an earlier clock would cost more hold on the 16 macro interfaces at the
-fast corner. The scoreboard's two sides average 125 ps in and 78 ps out at
-+80 ps, so its plan moves to +40 ps, which leaves about 85 and 118 ps on
-average and halves its hold cost. Achieved offsets must be within 20 ps of plan. Other registers are
-balanced to 80 ps within a level and 100 ps across the hierarchy. The port
-registers of each interface are held within 25 ps of their own mean by a
-branch of their own. Insertion delay is at most 350 ps from a partition
-clock pin and 600 ps from the block's pin.
+================  =========================================  ========
+group             members                                    plan
+================  =========================================  ========
+SRAM clocks       ``rclk`` and ``wclk`` of the 16 macros     -80 ps
+scoreboard        the 672 count and departed-token registers  +40 ps
+================  =========================================  ========
+
+Each achieved offset must lie within 20 ps of its plan at SS, for every
+member. Each SRAM's clock pins hang on a tap of their own, moved up the
+balanced tree. The scoreboard's registers keep their planned latency
+through the clock tree stage, and the tree builder builds it as skew,
+balanced among the group. Each partition's ``core_clk`` pin leads by the
+partition's own insertion delay, so that its registers line up with the
+top's. Other registers are balanced to 80 ps within a level and 100 ps
+across the hierarchy. The port registers of each interface are held
+within 25 ps of their own mean by a branch of their own. Insertion delay
+is at most 350 ps from a partition clock pin and 600 ps from the block's
+pin. At FF the offsets shrink with the buffer delays that build them.
+
+The values were first set from two trial placements, which measured the
+worst setup slack on each side with a plan of -80 ps and +80 ps as ideal
+latencies (``make offset-slack-sitar_ord``). The SRAM side kept -80 ps.
+The scoreboard's two sides averaged 125 ps in and 78 ps out at +80 ps, so
+it moved to +40 ps, which left about 85 and 118 ps and halved its hold
+cost. Each offset costs hold at FF where a register or macro clocked
+earlier feeds one clocked later.
+
+The finished top was then analysed at the chosen offsets and at 0 ps
+(``make offset-analysis-sitar_ord``; ``runs/2026-12-21-offsets.rst``). The
+0 ps top was built from the same placement, which had been made with the
+planned offsets as ideal latencies, through the clock tree, routing and
+finish with ``SRAM_OFFSET=0`` and ``SCOREBOARD_OFFSET=0``. Setup is at SS,
+hold at FF, in ps, after the flow's hold repair, and no endpoint fails in
+either:
+
+=============================  ===========  ===========  ===========  ===========
+side                           setup,       setup,       hold,        hold,
+                               planned      0 ps         planned      0 ps
+=============================  ===========  ===========  ===========  ===========
+into the SRAMs                 176.5        185.3        19.4         19.9
+out of the SRAMs               34.8         21.5         112.5        164.2
+into the scoreboard            34.8         21.5         17.9         15.4
+out of the scoreboard          80.6         74.8         17.9         15.4
+=============================  ===========  ===========  ===========  ===========
+
+=============================  ====================  ====================
+hold cells                     planned               0 ps
+=============================  ====================  ====================
+on the 16 SRAM interfaces      39, 2.8 um2           1,453, 123.9 um2
+on the scoreboard's inputs     1,346, 120.1 um2      36, 2.8 um2
+whole top                      3,800, 324.8 um2      2,705, 223.6 um2
+share of the top's cell area   4.84%                 3.34%
+=============================  ====================  ====================
+
+Achieved offsets of the planned build, against the mean of the top's other
+registers (338.6 ps at SS, 203.3 ps at FF):
+
+==================  ========  ===========================  ===========================
+group               plan      SS: mean, least to most      FF: mean, least to most
+==================  ========  ===========================  ===========================
+SRAM clocks         -80       -78.6, -86.0 to -67.7        -48.2, -55.0 to -41.1
+scoreboard          +40       +41.6, +38.8 to +52.0        +24.7, +21.1 to +34.8
+partition 0 to 3    -200      -197.8 to -185.5             -119.3 to -108.2
+scheduler ports     0         +8.6, -5.3 to +20.5          +1.1, -7.4 to +12.9
+APB ports           0         -0.1, -0.9 to +1.0           -0.1, -1.0 to +1.1
+==================  ========  ===========================  ===========================
+
+Both values stand. The requirements expected the SRAM offset to cost hold
+at FF on the 16 macro interfaces, but with this SRAM model it saves hold:
+the macros' inputs need more hold than the registers that drive them, and
+an early macro clock gives it. At 0 ps the same interfaces took 1,453
+hold cells. The scoreboard's +40 ps costs 1,310 hold cells (117 um2, 1.7%
+of the top's cell area) on its inputs. Together the two offsets add 13 ps
+of setup slack on the tightest loop, the SRAMs' read data into the
+scoreboard. Without either offset that loop still closes at 21.5 ps, so
+the offsets are margin, not a condition of closure. The SRAM figures rest
+on a typical-only view.
 
 Floorplan
 ---------
