@@ -277,6 +277,15 @@ offset-analysis-bad-sitar_ord: $(B)/sitar_ord/layout/place.odb
 	    echo "the offset analysis failed on the placed top for another reason"; exit 1; \
 	fi
 
+# draw both finished layouts and the top's clock tree into doc/images
+.PHONY: pictures
+pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb
+	for level in $(LEVELS); do \
+	    LEVEL=$$level BUILD='$(B)/'$$level/layout PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen \
+	        openroad -exit -no_init -no_splash flow/picture.tcl; \
+	done
+	$(MAKE) --no-print-directory OFFSET_STAGE=finish PICTURE=$(CURDIR)/doc/images/sitar_ord_clock.png clock-picture-sitar_ord
+
 # draw the top's clock tree with the offset groups marked
 # The renderer reads the stage's DEF and draws highlights only in its own
 # window, which runs offscreen.
