@@ -24,12 +24,9 @@ set block_gds [list [file normalize $partition_views/../finish.gds]]
 set core_utilization 0.52
 set core_margin 2.16
 # A strip of rows runs between the south edge and the partitions. It holds
-# the link ports' buffers, the link clocks' buffers and the hold buffers on
-# the link inputs: the link budget counts from the ideal edge of lclkN at
-# the top, which reaches no register of its own, while the partitions'
-# views hold each link input some 60 ps after their clock pin. Three times
-# the margin keeps the partitions on the site grid and the M4 and M6
-# tracks.
+# the link ports' buffers and the link clocks' buffers, next to the link
+# pins. Three times the margin keeps the partitions on the site grid and
+# the M4 and M6 tracks.
 set south_strip 6.48
 set channel_width 4.0
 set macro_halo 2.0
@@ -62,7 +59,7 @@ set buffer_outputs 1
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Hold repair may use the kit's delay cells, which the platform keeps from
-# other repairs. The link inputs need some 100 ps each at the fast corner.
+# other repairs, for the misses that a few buffers can't mend.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
