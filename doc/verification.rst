@@ -158,10 +158,10 @@ Weaknesses
   traffic.
 * ``DESC_COUNT`` is driven past 32 bits only in the unit bench, from a
   loaded value. At the pins it passes 16 bits in ``registers``.
-* The interface calls the ``SB`` count and ``DESC_COUNT`` counts of
-  descriptors taken. The bench compares them with the link's count only
-  once traffic has settled, and in a held queue with the specification's
-  figure (the ``SB`` count from the skid on).
+* ``SB`` counts from the crossbar's skid and ``DESC_COUNT`` from the core
+  pipeline's first stage, as the interface gives them. The bench compares
+  them with the link's count only once traffic has settled, and in a held
+  queue with the specification's figure (``SB`` at 130).
 * Scan and ``test_mode`` are not exercised by the bench; the scan shift
   check covers the chains on the netlists.
 * No second mutant draw (``--seed``) and no gate-level run were made with
