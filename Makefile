@@ -398,7 +398,8 @@ early: synth
 # The partition signs off first, because the top's check of levels reads its
 # report. The own checks then run on the finished layouts. Every step runs
 # even after a failure of another, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
+# release bars. Sign-off takes the two only in runs of their own.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views
 

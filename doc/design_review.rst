@@ -119,9 +119,9 @@ gives the state of each run.
      - serious
      - At the top the link registers lie inside the partitions' timing views, so a link budget counted from the mean arrival of ``lclkN`` at the top's own registers starts at the ``lclkN`` pin edge. The top then puts about 100 ps of hold delay on every link input at the fast corner, and flat timing, which counts from the partitions' registers, misses setup by 23.7 ps on ``link3_data[110]``.
      - The top's constraints refer each link bus to the partition's ``lclk`` pin plus the partition's mean insertion delay at that corner, which the view writer records beside each timing view. The hold delay on the link inputs goes.
-     - Flat timing of the link inputs in both modes at SS and FF, and the top's timing sign-off. Figures in the closing run's record.
+     - Flat timing of the link buses in both modes at SS, TT and FF (``make flat-timing``), and the top's timing sign-off. Closed in the release run (``runs/2026-12-21-release.rst``): link setup +151.6 ps at SS, link hold +30.1 ps at FF, flat setup +15.5 ps and hold +11.4 ps over both levels; sign-off's slack check +29.9 ps and +11.6 ps. The sdc check can't read the new reference and stays open with a ``tool:`` reason (``runs/2026-12-21-closure.rst``).
    * - C2
      - minor
      - The scoreboard's offset was built by delaying the registers leaf net by leaf net after balancing, so single registers lay from +11.3 to +48.4 ps against the +40 ps plan.
      - The registers keep their planned latency through the clock tree stage, and the tree builder builds it as skew, balanced among the group.
-     - The targets report of the finished top (each register within 20 ps of plan). Figures in the closing run's record.
+     - The targets report of the finished top (each register within 20 ps of plan). Closed in the release run: +43.8 ps on average, +40.9 to +54.4 ps (``runs/2026-12-21-release.rst``; the three tree builds compared in ``runs/2026-12-21-closure.rst``).

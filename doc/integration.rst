@@ -2,30 +2,78 @@ Integration notes
 =================
 
 Sitar-ORD is delivered as one hard block, ``sitar_ord``, that holds four
-copies of the hardened partition ``ord_port``. You place it with its
-scheduler and fabric edge toward the middle of the die and its link edge
-toward the data link layers of the station's four ports. This page lists
-what you must provide around the block and what you get from it. The
-pins, bus rules and registers are in ``interface.rst``.
+copies of the hardened partition ``ord_port`` and 16 ``fakeregfile_128x64``
+SRAMs. You place it with its scheduler and fabric edge toward the middle
+of the station and its link edge toward the data link layers of the
+station's four ports. This page lists what you must provide around the
+block and what you get from it. The pins, bus rules and registers are in
+``interface.rst``. Figures are those of the closing run
+(``runs/2026-12-21-release.rst``) unless another run is named.
 
 Clocks and resets
 -----------------
 
-Provide ``core_clk`` from the switch PLL at 1.0 GHz, one ``lclkN`` from
-each port's PHY at 1.0 GHz within 300 ppm, and ``pclk`` at 100 MHz. The
-three kinds of clock are asynchronous to each other, and the block
+=============  ======================  ==========================================
+clock          frequency               reaches
+=============  ======================  ==========================================
+``core_clk``   1.0 GHz, switch PLL     the top's logic, the SRAMs, every partition
+``lclkN``      1.0 GHz within 300 ppm  the link side of partition N
+``pclk``       100 MHz                 the request side of the APB bridge
+=============  ======================  ==========================================
+
+The three kinds of clock are asynchronous to each other, and the block
 synchronizes every crossing itself. Each reset may be asserted at any
 time, must stay low for at least 16 cycles of every clock it reaches, and
 is released without any ordering between domains. ``lclkN`` must run while
 ``lrstN_n`` is high and for 16 cycles before it rises, so assert
 ``lrstN_n`` before you stop a link clock.
 
-The block's own clock trees start at its clock pins. The planned clock
-offsets (SRAM clocks early, scoreboard registers late) are inside the
-block and need nothing from you.
+The block's clock trees start at its clock pins. You see the block's
+insertion delay in the timing views as clock tree paths, and as a mean
+arrival at the registers behind each clock pin in the file
+``sitar_ord_CORNER.insertion`` beside each view:
 
-Neighbours
-----------
+=============  ==========  ==========  ==========
+clock          FF          TT          SS
+=============  ==========  ==========  ==========
+``core_clk``   199.9 ps    246.1 ps    329.6 ps
+``lclkN``      90.8 ps     113.4 ps    154.5 ps
+``pclk``       38.4 ps     46.1 ps     60.2 ps
+=============  ==========  ==========  ==========
+
+The figures are measured with an ideal edge at the pin, as the views are
+written. ``core_clk`` counts the top's own registers, and ``lclkN`` the
+partition's link registers behind the top's link clock buffer (up to
+0.1 ps apart over the four ports).
+
+Budgets
+-------
+
+Every budget is referred to the mean clock arrival at the block's
+registers on that port, as the requirements give it. An input may change
+from that edge on and must be stable the budget after it. An output is
+valid the budget before the next edge at those registers.
+
+==================  ===========  ====================================  ==============
+interface           budget       reference                             bus rules
+==================  ===========  ====================================  ==============
+link N              400 ps       ``lclkN`` at partition N's link       valid/ready,
+                                 registers                             credits
+fabric N            500 ps       ``core_clk`` at the port registers    class readies
+scheduler           650 ps       ``core_clk`` at the port registers    grant in t+1
+APB                 4.5 ns       ``pclk`` at the bridge's registers    APB3
+scan                4.0 ns       each chain's clock at its registers   shift only
+==================  ===========  ====================================  ==============
+
+The link registers sit inside the partitions. At the top the link
+budgets therefore count from the partition's ``lclk`` pin plus the
+partition's mean insertion delay at that corner, which the partition's
+view writer records (80.5 ps at FF, 101.2 ps at TT, 138.5 ps at SS). The
+block's own sign-off can't read a budget so referred and lists the link
+budgets as open with a ``tool:`` reason. Flat timing of both levels' layouts
+times the link buses from the link registers themselves and meets them in
+both modes at every corner (``make flat-timing``). Every input is assumed
+to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF.
 
 The fabric must keep to the ready rule of ``interface.rst``: a class ready
 rises without waiting for ``fabN_valid`` and stays high until a descriptor
@@ -34,46 +82,114 @@ only in cycle t+1. Both rules are checked by the block's testbench on its
 own models of the fabric and the scheduler, so a neighbour that breaks
 them is not covered by any test of the block.
 
-Port budgets are 400 ps on the link buses, 500 ps on the fabric buses,
-650 ps on the scheduler bus and 4.5 ns on APB, each for input and for
-output. Each budget is referred to the mean clock arrival at the block's
-registers on that port. Link data may change from the edge of ``lclkN`` at
-the partition's link registers on, and must be stable 400 ps after it. The
-link registers sit inside the partitions, so at the top the budget counts
-from the edge at the partition's ``lclk`` pin plus the partition's mean
-insertion delay at that corner, which the view writer records beside each
-timing view (``ord_port_CORNER.insertion``: 80.5 ps at the fast corner,
-101.2 ps at the typical one and 138.5 ps at the slow one). Every input is assumed to be driven by
-``BUFx4_ASAP7_75t_R`` and every output to see 10 fF.
+Clock offsets
+-------------
+
+Two register groups inside the block are clocked apart on purpose. The
+16 SRAMs' clock pins lead the top's other ``core_clk`` registers by 80 ps
+at SS, and the scoreboard's 672 count and departed-token registers lag
+them by 40 ps. Each partition's ``core_clk`` pin leads by the partition's
+own insertion delay, so that its registers line up with the top's. The
+offsets are built inside the block's clock tree from its ``core_clk`` pin.
+They ask nothing of you: no port register belongs to an offset group, and
+the port budgets above already count from the registers as built. Their
+figures are in ``spec.rst`` under "Clock offsets".
 
 Scan
 ----
 
 The block has 20 scan chains. Chains 0 to 3 are the top's own (chain 0 on
 ``pclk``, 1 to 3 on ``core_clk``). Port N owns chains 4+4N to 7+4N (the
-first on ``lclkN``, the others on ``core_clk``). Drive ``test_mode`` and
-``scan_en`` high and every clock at up to 100 MHz to shift. The kit's scan
-flop has only an inverted output, so data is inverted at every flop of a
-chain, and the pattern tool must use the chain's netlist order.
+first on ``lclkN``, the others on ``core_clk``), which pass through the top
+between the block's scan pins and the partition's.
+
+==========  ============  =======================  =========
+chains      clock         flops each               inverted
+==========  ============  =======================  =========
+0           ``pclk``      95                       yes
+1 to 3      ``core_clk``  2,337                    yes
+4+4N        ``lclkN``     1,533                    yes
+5+4N, 6+4N  ``core_clk``  1,990                    no
+7+4N        ``core_clk``  1,992                    no
+==========  ============  =======================  =========
+
+To shift, drive ``test_mode`` and ``scan_en`` high and every clock at up to
+100 MHz. ``test_mode`` opens every clock gate and holds the synchronized
+resets inactive. The kit's scan flop has only an inverted output, so data
+is inverted at every flop of a chain. The pattern tool must use the order
+in ``sitar_ord_scan_chains.txt``, which gives each flop's place from the
+scan input and the inversion before its own scan input. In the functional
+mode ``test_mode`` and ``scan_en`` must be held low.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.7 V, and ``VSS``. Its supply pins are
+the M7 straps, 0.544 um wide on a 10.8 um pitch across the whole die (31
+of each net). Connect your grid to every one of them from M8. Below them
+the top's grid runs M6 straps at 5.4 um, which cross the partitions and
+join their M5 straps, M5 straps at 5.4 um over the top's rows and at
+1.08 um over each SRAM, and the M1 and M2 rails.
+
+Sign-off feeds every M7 strap as an ideal source, and every SRAM counts
+3 mW. At the uniform workload (``+test=workload``, TT, 1 GHz) the static
+drop was 0.09% (0.64 mV) inside the partition and 1.55% (10.9 mV) at the
+top, against 1% and 2%. Sign-off's power at that workload is 4.67 mW for
+one partition and 170.9 mW for the top with its SRAMs, 155.0 mW of it in
+the SRAMs as their Liberty gives it. The partitions' timing views carry
+no power, so the block draws about 190 mW in all. A grid that feeds the M7 straps from
+fewer points than every strap will drop more.
+
+Die, pins and placement
+-----------------------
+
+==========  ======================  ====================================
+level       die                     pins
+==========  ======================  ====================================
+top         332.640 x 166.320 um    link pins south, fabric, scheduler,
+                                    clock and partition scan pins north,
+                                    APB west, test east
+partition   71.982 x 105.300 um     link pins south, every other pin
+                                    north
+==========  ======================  ====================================
+
+The link pins of port N lie on the south edge under partition N, from
+west to east. The fabric and scheduler pins of each port and lane lie on
+the north edge above their logic. ``sitar_ord_pins.txt`` gives every pin
+in order along each edge with its layer and position. Pins stand on M4
+to M7, so keep your wires to them on those layers and leave the block's
+area free of other routing below M8.
+
+Place the block with its south edge facing the data link layers, since
+each link bus carries 113 inputs with a 400 ps budget, and its north edge
+facing the fabric and the scheduler. Keep ``core_clk`` short into the
+clock pin on the north edge, which lies in its middle.
 
 Views
 -----
 
 ``make views`` builds the hand-off set of each level under
-``build/LEVEL/layout``:
+``build/LEVEL/views`` from the finished layout:
 
-=======================  ===================================================
-file                     contents
-=======================  ===================================================
-``finish.gds``           the layout, the partitions' layouts streamed in
-``abstract/LEVEL.lef``   the abstract, pins on M4 to M7 at the top
-``abstract/LEVEL_*.lib`` timing views at the slow, typical and fast corners,
-                         each written in a session of its own
-``finish.v``             the netlist without fill and taps
-``finish.spef``          parasitics from the layout's extraction
-``finish.sdc``           the functional constraints as the flow read them
-=======================  ===================================================
+============================  ================================================
+file                          contents and how it was made
+============================  ================================================
+``LEVEL.gds``                 the layout, the partitions' layouts streamed in
+``LEVEL.lef``                 the abstract, written by the router
+``LEVEL.v``                   the netlist without fill and taps
+``LEVEL_CORNER.lib``          timing view at SS, TT or FF, each written in a
+                              session of its own from constraints without
+                              port drivers, after an extraction
+``LEVEL_CORNER.spef``         that extraction (the kit has one set of rules,
+                              so the three carry the same wires)
+``LEVEL_CORNER.insertion``    mean clock arrival behind each clock pin
+``LEVEL_MODE.sdc``            the functional and shift constraints, with each
+                              port delay resolved to its reference pin
+``LEVEL_scan_chains.txt``     the chains in shift order
+``LEVEL_pins.txt``            the pin order of each edge
+============================  ================================================
 
-The constraints of both modes are ``constraints/LEVEL_func.sdc`` and
-``constraints/LEVEL_shift.sdc``. The SRAM macros have only a typical
-timing view, so every figure on an SRAM path is an estimate.
+``make check-views`` times the top's Liberty views against its layout at
+every corner and fails on any arc more than 3 ps apart. The SRAMs have
+only a typical timing view, so every figure on an SRAM path is an
+estimate.

@@ -306,3 +306,53 @@ column says what was run, what failed and what followed.
      - 0
      - 6,639
      - ``2026-12-21-signoff-2.rst``
+   * - cts-branch
+     - sitar_ord
+     - clock tree
+     - +33.3
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-21-closure.rst``
+   * - cts-skew
+     - sitar_ord
+     - clock tree
+     - +37.7
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-21-closure.rst``
+   * - offsets-0
+     - sitar_ord
+     - finish, 0 ps offsets
+     - +21.5
+     - 0
+     - +11.3
+     - n/a
+     - 0
+     - 6,690
+     - ``2026-12-21-offsets.rst``
+   * - release
+     - ord_port
+     - sign-off, pass under the release bars
+     - +22.0
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 4,757
+     - ``2026-12-21-release.rst``
+   * - release
+     - sitar_ord
+     - sign-off, sdc open
+     - +29.9
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,717
+     - ``2026-12-21-release.rst``
