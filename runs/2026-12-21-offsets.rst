@@ -1,11 +1,14 @@
 Clock offsets at the planned values and at 0 ps
 ===============================================
 
-The finished top of the closing build was analysed with ``make
-offset-analysis-sitar_ord`` (``scripts/offset_analysis.tcl``), which times
+The finished top was analysed with ``make offset-analysis-sitar_ord`` (``scripts/offset_analysis.tcl``), which times
 both sides of each offset group, counts the hold cells in front of the
 SRAMs and the scoreboard registers, and gives every register group's
-achieved offset at SS and FF.
+achieved offset at SS and FF. It was run on the release build
+(``runs/2026-12-21-release.rst``) and, before that, on an earlier build of
+the same flow, whose finished DEF and netlist of both levels the release
+build repeats byte for byte. Both reports are equal past their first two
+lines.
 
 For the 0 ps case the placed top of the same build was copied into a
 build folder of its own, and the clock tree, route and finish stages were

@@ -24,16 +24,16 @@ sitar_ord,bench_descriptors_per_cycle,3.93
 sitar_ord,bench_request_burst_per_cycle,1
 sitar_ord,bench_workload_end_ns,6083
 sitar_ord,bench_workload_start_ns,3083
-sitar_ord,cell_area_um2,6638.81
+sitar_ord,cell_area_um2,6717.37
 sitar_ord,core_area_um2,53187.8
 sitar_ord,die_area_um2,55324.7
 sitar_ord,excepted_endpoints,4044
 sitar_ord,exceptions,16
-sitar_ord,hold_slack_ns,0.011526
+sitar_ord,hold_slack_ns,0.01159
 sitar_ord,max_delays_ns,0.8
 sitar_ord,period_ns,1
-sitar_ord,power_mw,170.66
-sitar_ord,setup_slack_ns,0.056266
+sitar_ord,power_mw,170.909
+sitar_ord,setup_slack_ns,0.029872
 sitar_ord,synth_cells,27467
 sitar_ord,timed_endpoints,36040
-sitar_ord,wire_length_um,748469
+sitar_ord,wire_length_um,788917

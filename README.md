@@ -75,7 +75,7 @@ and are estimates.
 | Channels between partitions | at most 12 um | | 4 um | floorplan |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off |
 | Timing views against the layout | within 3 ps | | 1.99 ps at most | own `check-views` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 90% | 93%, 95% | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% | 97%, 95% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
 
 Outlines: the partition's die is 71.982 x 105.300 um with a core of
