@@ -89,7 +89,7 @@ gives the state of each run.
      - serious
      - Port registers spread over 292 um at 80 ps of skew sit 60 ps from their mean, beyond sign-off's 30 ps.
      - A branch of their own per interface holds the port registers within 25 ps of their mean.
-     - The targets report per port group and sign-off's clocks check. In the second whole sign-off (``runs/2026-12-21-signoff-2.rst``) sign-off found 9.9 ps in the partition and 13.5 ps at the top, and the own report -15.8 to +7.4 ps in the top's scheduler group, with every partition group within 11 ps.
+     - The targets report per port group and sign-off's clocks check. In the release run (``runs/2026-12-21-release.rst``) sign-off found 9.9 ps in the partition and 13.9 ps at the top, and the own report -16.4 to +12.8 ps in the top's scheduler group, with every partition group within 11 ps.
    * - R15
      - minor
      - The partition estimate counts about 4,190 flops, while its structures hold 4,800.

@@ -39,9 +39,10 @@ level       verdict
 ==========  ==============================================================
 partition   ``SIGNOFF PASS``, under the release bars
 top         every check passes but ``sdc``, open on the link budgets in
-            both modes for the reason below; ``SIGNOFF OPEN`` with
-            ``--record``, and the release bars, which allow nothing open,
-            are not met
+            both modes for the reason below: ``SIGNOFF OPEN`` with
+            ``--record`` (28 passed), and ``SIGNOFF FAIL`` under the
+            release bars, which allow nothing open (29 passed, ``sdc``
+            failed)
 ==========  ==============================================================
 
 Every own check passes on the release build: scan shift through all
