@@ -15,7 +15,7 @@ with `make signoff`, which also ran the own checks, and both levels were
 signed off on that build (`runs/2026-12-21-release.rst`).
 The partition `ord_port` ends `SIGNOFF PASS`, also under the release bars.
 The top `sitar_ord` passes every check but one, `sdc`, which is open on
-four items: the check can't read a link budget that counts from the
+four items (`SIGNOFF OPEN`, and `SIGNOFF FAIL` under the release bars): the check can't read a link budget that counts from the
 partitions' link registers, as the requirements give it, and the pending
 rows say why. Flat timing of both levels' layouts stands in for those
 budgets and meets them in both modes at every corner. Every own check
@@ -135,8 +135,8 @@ it needs.
   [0.1385, 0.5385] ns in place of [0, 0.4] ns. The constraints keep the
   requirements' reference, and flat timing meets the link budgets at every
   corner in both modes. These rows begin with `tool:`. For the same
-  reason the top can't pass `signoff run --release`, which allows nothing
-  open.
+  reason the top's `signoff run --release`, which allows nothing open,
+  ended `SIGNOFF FAIL` with 29 checks passed and only `sdc` failed.
 
 Nothing else is open. The size of the top, 27,467 cells against the
 requirements' estimate of 17,000, is within the locked ceiling and is
