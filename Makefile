@@ -16,14 +16,17 @@ include tools/tools.mk
 # read the design descriptions
 json_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
 
+# BENCH_DESIGN names the design whose RTL and bench the bench targets run.
+BENCH_DESIGN ?= design.json
 TOP_FILES := $(call json_field,design.json,files)
 PORT_FILES := $(call json_field,designs/ord_port.json,files)
-BENCH_TOP := $(call json_field,design.json,bench top)
-BENCH_FILES := $(call json_field,design.json,bench files)
+BENCH_RTL := $(call json_field,$(BENCH_DESIGN),files)
+BENCH_TOP := $(call json_field,$(BENCH_DESIGN),bench top)
+BENCH_FILES := $(call json_field,$(BENCH_DESIGN),bench files)
 MODEL_FILES := model/fakeregfile_128x64.sv
 $(if $(TOP_FILES),,$(error no RTL files read from design.json))
 $(if $(PORT_FILES),,$(error no RTL files read from designs/ord_port.json))
-$(if $(BENCH_TOP),,$(error no bench top read from design.json))
+$(if $(BENCH_TOP),,$(error no bench top read from $(BENCH_DESIGN)))
 
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -329,13 +332,14 @@ $(B)/ord_port/equivalence/report.json: $(B)/ord_port/equivalence/inputs.sha256 $
 equivalence-ord_port: $(B)/ord_port/equivalence/report.json
 
 # run the bench on RTL
-BENCH_RUNS := $(B)/bench/runs.txt
+BENCH_DIR ?= $(B)/bench
+BENCH_RUNS := $(BENCH_DIR)/runs.txt
 CELL_MODELS := $(B)/bench/cells.sv
-BENCH_SOURCES := $(CELL_MODELS) $(TOP_FILES) $(MODEL_FILES) $(BENCH_FILES)
+BENCH_SOURCES := $(CELL_MODELS) $(BENCH_RTL) $(MODEL_FILES) $(BENCH_FILES)
 
-$(BENCH_RUNS): design.json
+$(BENCH_RUNS): $(BENCH_DESIGN)
 	@mkdir -p $(@D)
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $@
+	python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $< > $@
 
 # The kit's clock gate model is built on a primitive that neither simulator
 # runs, so the bench gets a latch of its own with the same function.
@@ -370,18 +374,42 @@ define count_runs
 endef
 
 bench-verilator: $(BENCH_RUNS) $(CELL_MODELS)
-	@rm -rf $(B)/bench/verilator && mkdir -p $(B)/bench/verilator
+	@rm -rf $(BENCH_DIR)/verilator && mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
-	    -Mdir $(B)/bench/verilator/obj -o bench $(BENCH_SOURCES) > $(B)/bench/verilator/build.log 2>&1 \
-	    || { tail -30 $(B)/bench/verilator/build.log; exit 1; }
-	@$(call count_runs,$(B)/bench/verilator,verilator,$(B)/bench/verilator/obj/bench +verilator+quiet $$run +period_ns=1)
+	    -Mdir $(BENCH_DIR)/verilator/obj -o bench $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
+	@$(call count_runs,$(BENCH_DIR)/verilator,verilator,$(BENCH_DIR)/verilator/obj/bench +verilator+quiet $$run +period_ns=1)
 
 bench-four-state: $(BENCH_RUNS) $(CELL_MODELS)
-	@rm -rf $(B)/bench/four-state && mkdir -p $(B)/bench/four-state
-	@$(call count_runs,$(B)/bench/four-state,four-state,$(call simulate,$(BENCH_SOURCES),$(BENCH_TOP),1,$$run +period_ns=1))
+	@rm -rf $(BENCH_DIR)/four-state && mkdir -p $(BENCH_DIR)/four-state
+	@$(call count_runs,$(BENCH_DIR)/four-state,four-state,$(call simulate,$(BENCH_SOURCES),$(BENCH_TOP),1,$$run +period_ns=1))
 
 bench: bench-verilator bench-four-state
+
+# apply the release 1.1 change to a copy of the RTL, model and bench
+# The patches in eco/ apply in name order to a copy in build/eco/src,
+# which eco/design.json describes, so the release 1.0 files stay as they
+# are and still rebuild the 1.0 layout.
+ECO := $(B)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := eco/design.json
+
+$(ECO)/source.sha256: FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv)),eco source)
+
+$(ECO_SRC)/applied: $(ECO)/source.sha256
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+.PHONY: eco-source eco-bench
+eco-source: $(ECO_SRC)/applied
+
+eco-bench: eco-source
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO_DESIGN) BENCH_DIR=$(ECO)/bench bench
 
 # check the ordering models
 model:

@@ -164,6 +164,40 @@ descriptors in the order in which they entered it.
 it after every earlier grant, including those that may still arrive for
 requests of cycle t-1.
 
+Lane hold
+---------
+
+Bit E of ``LANE_HOLD`` stops lane E from asking for grants, for example
+while the far side of the fabric retrains, without a core reset and
+without losing or reordering a descriptor. The core side makes an APB
+write before it acknowledges it, and ``sched_req[E]`` follows the bit two
+core cycles after the write, well before the acknowledge has crossed back
+to ``pclk``. The hold therefore takes effect N = 0 core cycles after the
+end of the APB write that sets the bit: in every core cycle from then on,
+and for as long as the bit is 1, ``sched_req[E]`` is low. Clearing the bit
+takes effect in the same way. From the end of the clearing write the lane
+asks again by the rules above, unless ``FATAL[E]`` has stopped it, which
+only a core reset ends.
+
+A request that was made before the hold took effect is still honoured: a
+grant in the cycle after it delivers its descriptor two cycles later, as
+for any request. A grant that follows a cycle with ``sched_req[E]`` low is
+a protocol error that sets ``GNT_ERR[E]``, whether the lane is held or
+not.
+
+Nothing else changes while a lane is held. Posted writes keep entering
+queue E. Once it is full, every port that has a posted write for E waits,
+on all of its egresses, as for any full queue, and through those ports the
+lanes that they feed get no new writes. Non-posted requests and
+completions that wait for a port's writes to E stay held and keep the
+port's credits, so the port's ``linkN_np_ready`` and ``linkN_cpl_ready``
+fall once its credits are used up. A port that never writes to E runs on.
+Queue order, tokens, the scoreboard, ``SB`` and the other registers behave
+as without the hold.
+
+A core reset clears every hold, so software must set ``LANE_HOLD`` again
+after one. ``prst_n`` keeps it, as it keeps every register.
+
 Posted queues
 -------------
 
@@ -234,6 +268,8 @@ address      name            access  bits
 0x020+4N     DESC_COUNT N    RO      31:0 descriptors of port N that
                                      entered its core pipeline (C1),
                                      wrapping
+0x030        LANE_HOLD       RW      7:0 one bit per lane E; 1 holds
+                                     ``sched_req[E]`` low (Lane hold)
 0x100+16W    WIN_BASE_LO W   RW      31:0 base address bits 51:20
 0x104+16W    WIN_BASE_HI W   RW      11:0 base address bits 63:52;
                                      31 enable
@@ -248,7 +284,8 @@ address      name            access  bits
                                      31 departed token valid
 ===========  ==============  ======  ====================================
 
-Every register resets to 0 with ``core_rst_n``. A status bit that is set
+``LANE_HOLD`` is new in release 1.1. In release 1.0, address 0x030 is
+unlisted. Every register resets to 0 with ``core_rst_n``. A status bit that is set
 and written with 1 in the same cycle stays set. A window write reaches the
 ports within four core cycles of the end of its APB transfer. Descriptors
 already past the window compare keep their old route.
