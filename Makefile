@@ -388,12 +388,12 @@ bench-four-state: $(BENCH_RUNS) $(CELL_MODELS)
 bench: bench-verilator bench-four-state
 
 # apply the release 1.1 change to a copy of the RTL, model and bench
-# The patches in eco/ apply in name order to a copy in build/eco/src,
+# The patches in eco/ apply in this order to a copy in build/eco/src,
 # which eco/design.json describes, so the release 1.0 files stay as they
 # are and still rebuild the 1.0 layout.
 ECO := $(B)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/lane_hold_rtl.patch eco/lane_hold_bench.patch
 ECO_DESIGN := eco/design.json
 
 $(ECO)/source.sha256: FORCE
@@ -410,6 +410,39 @@ eco-source: $(ECO_SRC)/applied
 
 eco-bench: eco-source
 	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO_DESIGN) BENCH_DIR=$(ECO)/bench bench
+
+# synthesize the patched top
+# Its netlist is the reference of the ECO's equivalence check and names the
+# registers that the ECO adds to the 1.0 layout.
+ECO_TOP_FILES := $(call json_field,$(ECO_DESIGN),files)
+
+$(ECO)/synth/inputs.sha256: $(ECO_SRC)/applied FORCE
+	$(call content_stamp,$(ECO_TOP_FILES) constraints/sitar_ord_func.sdc tools/synth.tcl $(SRAM_LIB),sitar_ord $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_DONT_USE) ord_port)
+
+$(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha256
+	$(call synthesize,sitar_ord,$(ECO)/synth,constraints/sitar_ord_func.sdc,$(ECO_TOP_FILES),ord_port,$(SRAM_LIB),$(SRAM_LEF),$(sitar_ord_RESETS))
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/synth.v
+
+# apply the ECO to the routed 1.0 top
+# The stage reads the finished 1.0 database and writes its own in a folder
+# of its own, so no file that the 1.0 sign-off reads is written again.
+STAGE_SETTINGS_lane_hold := setup clock lane_hold
+ECO_LAYOUT := $(B)/sitar_ord/eco
+
+$(ECO_LAYOUT)/lane_hold.sha256: $(B)/sitar_ord/layout/finish.odb $(ECO)/synth/synth.v FORCE
+	$(call content_stamp,$(call stage_inputs,sitar_ord,lane_hold) constraints/sitar_ord_func.sdc \
+	    $(B)/sitar_ord/layout/finish.odb $(ECO)/synth/synth.v $(PARTITION_VIEWS),sitar_ord lane_hold)
+
+$(ECO_LAYOUT)/lane_hold.odb: export START_DATABASE := $(B)/sitar_ord/layout/finish.odb
+$(ECO_LAYOUT)/lane_hold.odb: export PATCHED_NETLIST := $(ECO)/synth/synth.v
+$(ECO_LAYOUT)/lane_hold.odb: $(ECO_LAYOUT)/lane_hold.sha256
+	$(call layout_stage,flow/stage_lane_hold.tcl,sitar_ord,$(ECO_LAYOUT),$(ECO_LAYOUT)/lane_hold.log)
+	@test -s $@ || { echo "the lane hold stage left no $@"; exit 1; }
+
+.PHONY: lane-hold
+lane-hold: $(ECO_LAYOUT)/lane_hold.odb
 
 # check the ordering models
 model:

@@ -169,15 +169,16 @@ Lane hold
 
 Bit E of ``LANE_HOLD`` stops lane E from asking for grants, for example
 while the far side of the fabric retrains, without a core reset and
-without losing or reordering a descriptor. The core side makes an APB
-write before it acknowledges it, and ``sched_req[E]`` follows the bit two
-core cycles after the write, well before the acknowledge has crossed back
-to ``pclk``. The hold therefore takes effect N = 0 core cycles after the
-end of the APB write that sets the bit: in every core cycle from then on,
-and for as long as the bit is 1, ``sched_req[E]`` is low. Clearing the bit
-takes effect in the same way. From the end of the clearing write the lane
-asks again by the rules above, unless ``FATAL[E]`` has stopped it, which
-only a core reset ends.
+without losing or reordering a descriptor. The hold takes effect N = 0
+core cycles after the end of the APB write that sets the bit (the
+``pclk`` edge at which ``apb_pready`` ends it): in every core cycle that
+begins at or after that edge, and for as long as the bit is 1,
+``sched_req[E]`` is low. The core side performs a write before it
+acknowledges it, so the lane may stop asking some cycles before the write
+ends. Clearing the bit takes effect in the same way, and the lane may ask
+again before the clearing write ends. From the end of the clearing write
+it asks by the rules above, unless ``FATAL[E]`` has stopped it, which only
+a core reset ends.
 
 A request that was made before the hold took effect is still honoured: a
 grant in the cycle after it delivers its descriptor two cycles later, as
@@ -325,8 +326,8 @@ reset alone               what happens
 
 After a reset is released, the crossing stays closed for a few cycles while
 both sides see the release: the link readies rise within 16 link cycles,
-and APB transfers are answered with ``apb_pslverr`` for up to 8 ``pclk``
-cycles. An APB transfer answered with ``apb_pslverr`` has no effect, with
+and after ``core_rst_n`` or ``prst_n`` APB transfers are answered with
+``apb_pslverr`` for up to 8 ``pclk`` cycles. An APB transfer answered with ``apb_pslverr`` has no effect, with
 one exception: a requester that is not reset with ``prst_n`` and holds an
 access phase through a ``prst_n`` pulse gets ``apb_pslverr`` although its
 write may already have been done. Writes to read-only registers are
