@@ -124,11 +124,46 @@ $(eval $(call layout_rules,ord_port,abstract,$(B)/ord_port/layout/$(ABSTRACT_FRO
 $(wordlist 2,$(words $(PARTITION_VIEWS)),$(PARTITION_VIEWS)): $(word 1,$(PARTITION_VIEWS))
 $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 
+# The finished layout of each level. The top's is the ECO of release 1.1,
+# unless TOP_RELEASE=1.0 names the 1.0 layout, whose views then go to a
+# folder of their own. A check with CHECK_STAGE=finish reads these.
+TOP_RELEASE ?= 1.1
+ECO_LAYOUT := $(B)/sitar_ord/eco
+ifeq ($(TOP_RELEASE),1.0)
+finished_layout_sitar_ord := $(B)/sitar_ord/layout
+finished_stage_sitar_ord := finish
+views_sitar_ord := $(B)/sitar_ord/views-1.0
+else ifeq ($(TOP_RELEASE),1.1)
+finished_layout_sitar_ord := $(ECO_LAYOUT)
+finished_stage_sitar_ord := lane_hold
+views_sitar_ord := $(B)/sitar_ord/views
+else
+$(error TOP_RELEASE is 1.0 or 1.1, not $(TOP_RELEASE))
+endif
+finished_layout_ord_port := $(B)/ord_port/layout
+finished_stage_ord_port := finish
+views_ord_port := $(B)/ord_port/views
+check_layout = $(if $(filter finish,$(2)),$(finished_layout_$(1)),$(B)/$(1)/layout)
+check_stage = $(if $(filter finish,$(2)),$(finished_stage_$(1)),$(2))
+
 # The top's views for the chip are written from its finished layout.
 TOP_VIEWS := $(addprefix $(B)/sitar_ord/layout/abstract/sitar_ord,.lef _slow.lib _typical.lib _fast.lib \
     _slow.insertion _typical.insertion _fast.insertion)
 $(eval $(call layout_rules,sitar_ord,abstract,$(B)/sitar_ord/layout/finish.odb,$(word 1,$(TOP_VIEWS))))
 $(wordlist 2,$(words $(TOP_VIEWS)),$(TOP_VIEWS)): $(word 1,$(TOP_VIEWS))
+
+ECO_VIEWS := $(addprefix $(ECO_LAYOUT)/abstract/sitar_ord,.lef _slow.lib _typical.lib _fast.lib \
+    _slow.insertion _typical.insertion _fast.insertion)
+
+$(ECO_LAYOUT)/abstract.sha256: $(ECO_LAYOUT)/lane_hold.odb FORCE
+	$(call content_stamp,$(call stage_inputs,sitar_ord,abstract) constraints/sitar_ord_func.sdc \
+	    constraints/sitar_ord_shift.sdc $(ECO_LAYOUT)/lane_hold.odb,sitar_ord abstract lane_hold)
+
+$(word 1,$(ECO_VIEWS)): export ABSTRACT_FROM := lane_hold
+$(word 1,$(ECO_VIEWS)): $(ECO_LAYOUT)/abstract.sha256
+	$(call layout_stage,flow/stage_abstract.tcl,sitar_ord,$(ECO_LAYOUT),$(ECO_LAYOUT)/abstract.log)
+	@test -s $@ || { echo "the abstract of the ECO top left no $@"; exit 1; }
+$(wordlist 2,$(words $(ECO_VIEWS)),$(ECO_VIEWS)): $(word 1,$(ECO_VIEWS))
 
 # build the hand-off views of both levels
 # Each level's folder holds its GDS, LEF and netlist, the Liberty and SPEF
@@ -139,7 +174,7 @@ $(wordlist 2,$(words $(TOP_VIEWS)),$(TOP_VIEWS)): $(word 1,$(TOP_VIEWS))
 # the one that its corner's Liberty view was timed on.
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-view_files = $(addprefix $(B)/$(1)/views/$(1),.gds .lef .v _scan_chains.txt _pins.txt \
+view_files = $(addprefix $(views_$(1))/$(1),.gds .lef .v _scan_chains.txt _pins.txt \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).insertion) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 ifneq ($(filter views check-views%,$(MAKECMDGOALS)),)
@@ -155,61 +190,61 @@ define copy_view
 endef
 
 define view_corner_rules
-$(B)/$(1)/views/$(1)_$(2).lib: $(B)/$(1)/layout/abstract/$(1)_$(2).lib
+$(views_$(1))/$(1)_$(2).lib: $(finished_layout_$(1))/abstract/$(1)_$(2).lib
 	$$(call copy_view,$$<)
 
-$(B)/$(1)/views/$(1)_$(2).spef: $(B)/$(1)/layout/abstract/$(1).lef
-	$$(call copy_view,$(B)/$(1)/layout/abstract_$(2).spef)
+$(views_$(1))/$(1)_$(2).spef: $(finished_layout_$(1))/abstract/$(1).lef
+	$$(call copy_view,$(finished_layout_$(1))/abstract_$(2).spef)
 
-$(B)/$(1)/views/$(1)_$(2).insertion: $(B)/$(1)/layout/abstract/$(1)_$(2).insertion
+$(views_$(1))/$(1)_$(2).insertion: $(finished_layout_$(1))/abstract/$(1)_$(2).insertion
 	$$(call copy_view,$$<)
 endef
 
 define view_mode_rules
-$(B)/$(1)/views/$(1)_$(2).sdc: export STAGE := finish
-$(B)/$(1)/views/$(1)_$(2).sdc: export MODE := $(2)
-$(B)/$(1)/views/$(1)_$(2).sdc: export OUT := $(B)/$(1)/views
-$(B)/$(1)/views/$(1)_$(2).sdc: $(B)/$(1)/layout/finish.odb constraints/$(1)_$(2).sdc scripts/handoff_sdc.tcl
-	$$(call layout_stage,scripts/handoff_sdc.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/reports/views_$(2)_sdc.log)
+$(views_$(1))/$(1)_$(2).sdc: export STAGE := $(finished_stage_$(1))
+$(views_$(1))/$(1)_$(2).sdc: export MODE := $(2)
+$(views_$(1))/$(1)_$(2).sdc: export OUT := $(views_$(1))
+$(views_$(1))/$(1)_$(2).sdc: $(finished_layout_$(1))/$(finished_stage_$(1)).odb constraints/$(1)_$(2).sdc scripts/handoff_sdc.tcl
+	$$(call layout_stage,scripts/handoff_sdc.tcl,$(1),$(finished_layout_$(1)),$(finished_layout_$(1))/reports/views_$(2)_sdc.log)
 endef
 
 define view_rules
-$(B)/$(1)/views/$(1).gds: $(B)/$(1)/layout/finish.odb
-	$$(call copy_view,$(B)/$(1)/layout/finish.gds)
+$(views_$(1))/$(1).gds: $(finished_layout_$(1))/$(finished_stage_$(1)).odb
+	$$(call copy_view,$(finished_layout_$(1))/$(finished_stage_$(1)).gds)
 
-$(B)/$(1)/views/$(1).v: $(B)/$(1)/layout/finish.odb
-	$$(call copy_view,$(B)/$(1)/layout/finish.v)
+$(views_$(1))/$(1).v: $(finished_layout_$(1))/$(finished_stage_$(1)).odb
+	$$(call copy_view,$(finished_layout_$(1))/$(finished_stage_$(1)).v)
 
-$(B)/$(1)/views/$(1).lef: $(B)/$(1)/layout/abstract/$(1).lef
+$(views_$(1))/$(1).lef: $(finished_layout_$(1))/abstract/$(1).lef
 	$$(call copy_view,$$<)
 
-$(B)/$(1)/views/$(1)_pins.txt: export STAGE := finish
-$(B)/$(1)/views/$(1)_pins.txt: export OUT := $(B)/$(1)/views
-$(B)/$(1)/views/$(1)_pins.txt: $(B)/$(1)/layout/finish.odb scripts/pin_order.tcl
-	$$(call layout_stage,scripts/pin_order.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/reports/views_pins.log)
+$(views_$(1))/$(1)_pins.txt: export STAGE := $(finished_stage_$(1))
+$(views_$(1))/$(1)_pins.txt: export OUT := $(views_$(1))
+$(views_$(1))/$(1)_pins.txt: $(finished_layout_$(1))/$(finished_stage_$(1)).odb scripts/pin_order.tcl
+	$$(call layout_stage,scripts/pin_order.tcl,$(1),$(finished_layout_$(1)),$(finished_layout_$(1))/reports/views_pins.log)
 
-$(B)/$(1)/views/$(1)_scan_chains.txt: export STAGE := finish
-$(B)/$(1)/views/$(1)_scan_chains.txt: export OUT := $(B)/$(1)/views
-$(B)/$(1)/views/$(1)_scan_chains.txt: export PARTITION_SCAN_CHAINS := $(B)/ord_port/views/ord_port_scan_chains.txt
-$(B)/$(1)/views/$(1)_scan_chains.txt: $(B)/$(1)/layout/finish.odb scripts/scan_chains.tcl
-	$$(call layout_stage,scripts/scan_chains.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/reports/views_scan_chains.log)
+$(views_$(1))/$(1)_scan_chains.txt: export STAGE := $(finished_stage_$(1))
+$(views_$(1))/$(1)_scan_chains.txt: export OUT := $(views_$(1))
+$(views_$(1))/$(1)_scan_chains.txt: export PARTITION_SCAN_CHAINS := $(views_ord_port)/ord_port_scan_chains.txt
+$(views_$(1))/$(1)_scan_chains.txt: $(finished_layout_$(1))/$(finished_stage_$(1)).odb scripts/scan_chains.tcl
+	$$(call layout_stage,scripts/scan_chains.tcl,$(1),$(finished_layout_$(1)),$(finished_layout_$(1))/reports/views_scan_chains.log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))) \
     $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(level),$(corner)))) \
     $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rules,$(level),$(mode)))))
 
 # The top's chains run through the partition's.
-$(B)/sitar_ord/views/sitar_ord_scan_chains.txt: $(B)/ord_port/views/ord_port_scan_chains.txt
+$(views_sitar_ord)/sitar_ord_scan_chains.txt: $(views_ord_port)/ord_port_scan_chains.txt
 
 .PHONY: views
 views: $(foreach level,$(LEVELS),$(call view_files,$(level)))
-	@for level in $(LEVELS); do echo "views of $$level:"; ls -l $(B)/$$level/views; done
+	@for folder in $(foreach level,$(LEVELS),$(views_$(level))); do echo "views in $$folder:"; ls -l $$folder; done
 
 # compare the top's Liberty views with its layout at each corner
 # Each corner's view is timed against the top's netlist and SPEF, with the
 # partitions and SRAMs as their views. LIBERTY_UNDER_TEST names another
 # Liberty file of the top for that corner.
-VIEW_CHECK := $(B)/sitar_ord/view_check
+VIEW_CHECK := $(views_sitar_ord)-check
 LIBERTY_UNDER_TEST ?=
 export LIBERTY_UNDER_TEST
 
@@ -220,8 +255,8 @@ check-views:
 
 define view_check_rules
 check-views-$(1): export CORNER := $(1)
-check-views-$(1): export VIEWS := $(CURDIR)/$(B)/sitar_ord/views
-check-views-$(1): export VIEWS_PARTITION := $(CURDIR)/$(B)/ord_port/views
+check-views-$(1): export VIEWS := $(CURDIR)/$(views_sitar_ord)
+check-views-$(1): export VIEWS_PARTITION := $(CURDIR)/$(views_ord_port)
 check-views-$(1): export OUT := $(VIEW_CHECK)$(if $(LIBERTY_UNDER_TEST),/edited)
 check-views-$(1):
 	@mkdir -p $$(OUT)
@@ -234,7 +269,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_rules,$(corner))))
 check-views-bad:
 	@$(MAKE) --no-print-directory views
 	@mkdir -p $(VIEW_CHECK)/edited
-	tclsh tests/cases/liberty_scale_arc.tcl $(B)/sitar_ord/views/sitar_ord_slow.lib $(VIEW_CHECK)/edited/sitar_ord_slow.lib
+	tclsh tests/cases/liberty_scale_arc.tcl $(views_sitar_ord)/sitar_ord_slow.lib $(VIEW_CHECK)/edited/sitar_ord_slow.lib
 	@if LIBERTY_UNDER_TEST=$(CURDIR)/$(VIEW_CHECK)/edited/sitar_ord_slow.lib \
 	    $(MAKE) --no-print-directory check-views-slow > $(VIEW_CHECK)/bad.log 2>&1; then \
 	    echo "the view check passed a view with a scaled setup table"; exit 1; \
@@ -260,11 +295,12 @@ offset-slack-sitar_ord: $(B)/sitar_ord/layout/place.odb
 # OFFSET_STAGE names the stage: cts, route or finish. A build made with
 # SRAM_OFFSET or SCOREBOARD_OFFSET set needs them set here too.
 OFFSET_STAGE ?= finish
+offset_layout = $(if $(filter lane_hold,$(OFFSET_STAGE)),$(ECO_LAYOUT),$(B)/sitar_ord/layout)
 
 .PHONY: offset-analysis-sitar_ord offset-analysis-bad-sitar_ord clock-picture-sitar_ord
 offset-analysis-sitar_ord: export STAGE := $(OFFSET_STAGE)
-offset-analysis-sitar_ord: $(B)/sitar_ord/layout/$(OFFSET_STAGE).odb
-	$(call layout_stage,scripts/offset_analysis.tcl,sitar_ord,$(B)/sitar_ord/layout,$(B)/sitar_ord/layout/offset_analysis_$(OFFSET_STAGE).log)
+offset-analysis-sitar_ord: $(offset_layout)/$(OFFSET_STAGE).odb
+	$(call layout_stage,scripts/offset_analysis.tcl,sitar_ord,$(offset_layout),$(offset_layout)/offset_analysis_$(OFFSET_STAGE).log)
 
 # Run the analysis on the placed top, which has no clock tree. It must
 # fail on that.
@@ -280,14 +316,23 @@ offset-analysis-bad-sitar_ord: $(B)/sitar_ord/layout/place.odb
 	    echo "the offset analysis failed on the placed top for another reason"; exit 1; \
 	fi
 
-# draw both finished layouts and the top's clock tree into doc/images
-.PHONY: pictures
-pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb
+# draw both finished layouts, the ECO top, its patch and the top's clock
+# tree into doc/images
+.PHONY: pictures eco-picture
+pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb $(ECO_LAYOUT)/lane_hold.odb
 	for level in $(LEVELS); do \
 	    LEVEL=$$level BUILD='$(B)/'$$level/layout PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen \
 	        openroad -exit -no_init -no_splash flow/picture.tcl; \
 	done
+	LEVEL=sitar_ord BUILD='$(ECO_LAYOUT)' PICTURE_STAGE=lane_hold QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl
+	$(MAKE) --no-print-directory PICTURE=$(CURDIR)/doc/images/sitar_ord_lane_hold_patch.png eco-picture
 	$(MAKE) --no-print-directory OFFSET_STAGE=finish PICTURE=$(CURDIR)/doc/images/sitar_ord_clock.png clock-picture-sitar_ord
+
+# draw the ECO top with its patch and repair buffers marked
+eco-picture: $(ECO_LAYOUT)/lane_hold.odb
+	LEVEL=sitar_ord BUILD='$(ECO_LAYOUT)' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash scripts/eco_picture.tcl
 
 # draw the top's clock tree with the offset groups marked
 # The renderer reads the stage's DEF and draws highlights only in its own
@@ -452,15 +497,18 @@ model:
 lock:
 	$(SIGNOFF) lock
 
-early: synth
+early: synth eco-synth
 	$(SIGNOFF_RUN) signoff/ord_port.toml --early $(B)/ord_port/synth/synth.v
-	$(SIGNOFF_RUN) signoff/sitar_ord.toml --early $(B)/sitar_ord/synth/synth.v
+	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(if $(filter 1.0,$(TOP_RELEASE)),$(B)/sitar_ord/synth/synth.v,$(ECO)/synth/synth.v)
 
 # The partition signs off first, because the top's check of levels reads its
-# report. The own checks then run on the finished layouts. Every step runs
-# even after a failure of another, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
-# release bars. Sign-off takes the two only in runs of their own.
+# report. The top signs off as release 1.1, the ECO on its 1.0 layout, with
+# its own configuration. The own checks then run on the finished layouts.
+# Every step runs even after a failure of another, and the target fails if
+# any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
+# applies the release bars. Sign-off takes the two only in runs of their
+# own. make signoff-1.0 does the same for the 1.0 top.
+SIGNOFF_TOP := $(if $(filter 1.0,$(TOP_RELEASE)),signoff/sitar_ord.toml,signoff/sitar_ord_lane_hold.toml)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views
 
@@ -468,9 +516,13 @@ signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ord_port.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_RUN) signoff/sitar_ord.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) --no-print-directory TOP_RELEASE=1.0 signoff
 
 .PHONY: own-checks
 own-checks:
@@ -485,14 +537,16 @@ own-checks:
 
 # run the landing checks
 # Every step runs even after a failure, so that one landing shows all faults.
+# The top's checks run on the patched design of release 1.1, which ships.
 CI_STEPS := \
-    "$(SIGNOFF_RUN) signoff/sitar_ord.toml --only lock,design,bench,mutants,coverage" \
+    "$(MAKE) --no-print-directory eco-source" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_lane_hold.toml --only lock,design,bench,mutants,coverage" \
     "$(SIGNOFF_RUN) signoff/ord_port.toml --only lock,design,coverage" \
-    "$(MAKE) --no-print-directory synth" \
+    "$(MAKE) --no-print-directory synth eco-synth" \
     "$(MAKE) --no-print-directory place-ord_port" \
     "$(MAKE) --no-print-directory equivalence-ord_port" \
     "$(SIGNOFF_RUN) signoff/ord_port.toml --early $(B)/ord_port/layout/place.def" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord.toml --early $(B)/sitar_ord/synth/synth.v" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_lane_hold.toml --early $(ECO)/synth/synth.v" \
     "$(MAKE) --no-print-directory check-floorplan-ord_port" \
     "$(MAKE) --no-print-directory check-floorplan-bad-ord_port"
 
@@ -529,21 +583,22 @@ scan_sources_sitar_ord = $(MODEL_FILES) $(call scan_folder,ord_port,$(ABSTRACT_F
 
 define scan_rules
 .PHONY: scan-trace-$(1) scan-shift-$(1)
-scan-trace-$(1): export STAGE := $(CHECK_STAGE)
-scan-trace-$(1): export OUT := $(call scan_folder,$(1),$(CHECK_STAGE))
+scan-trace-$(1): export STAGE := $(call check_stage,$(1),$(CHECK_STAGE))
+scan-trace-$(1): export OUT := $(call scan_folder,$(1),$(call check_stage,$(1),$(CHECK_STAGE)))
 scan-trace-$(1): export CLOCKS := $($(1)_CLOCKS)
 scan-trace-$(1): export RESETS := $($(1)_RESETS)
 scan-trace-$(1): export PARTITION_CHAINS := $(call scan_folder,ord_port,$(ABSTRACT_FROM))/chains.txt
-scan-trace-$(1): $(B)/$(1)/layout/$(CHECK_STAGE).odb
+scan-trace-$(1): $(call check_layout,$(1),$(CHECK_STAGE))/$(call check_stage,$(1),$(CHECK_STAGE)).odb
 	@mkdir -p $$(OUT)
-	$$(call layout_stage,scripts/scan_shift.tcl,$(1),$(B)/$(1)/layout,$$(OUT)/trace.log)
+	$$(call layout_stage,scripts/scan_shift.tcl,$(1),$(call check_layout,$(1),$(CHECK_STAGE)),$$(OUT)/trace.log)
 
+scan-shift-$(1): scan_out_folder := $(call scan_folder,$(1),$(call check_stage,$(1),$(CHECK_STAGE)))
 scan-shift-$(1): scan-trace-$(1) $(NETLIST_MODELS)
-	$$(call simulate_netlist,$(NETLIST_MODELS) $$(scan_sources_$(1)) $(call scan_folder,$(1),$(CHECK_STAGE))/netlist.v \
-	    $(call scan_folder,$(1),$(CHECK_STAGE))/scan_harness.sv tb/scan_shift_tb.sv,scan_shift_tb,1,,$(call scan_folder,$(1),$(CHECK_STAGE))) \
-	    2>&1 | tee $(call scan_folder,$(1),$(CHECK_STAGE))/shift.log
-	@grep -q '^SCAN SHIFT PASS' $(call scan_folder,$(1),$(CHECK_STAGE))/shift.log \
-	    || { echo "scan shift of $(1) after $(CHECK_STAGE) failed"; exit 1; }
+	$$(call simulate_netlist,$(NETLIST_MODELS) $$(scan_sources_$(1)) $$(scan_out_folder)/netlist.v \
+	    $$(scan_out_folder)/scan_harness.sv tb/scan_shift_tb.sv,scan_shift_tb,1,,$$(scan_out_folder)) \
+	    2>&1 | tee $$(scan_out_folder)/shift.log
+	@grep -q '^SCAN SHIFT PASS' $$(scan_out_folder)/shift.log \
+	    || { echo "scan shift of $(1) after $(call check_stage,$(1),$(CHECK_STAGE)) failed"; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
@@ -570,14 +625,16 @@ scan-shift-bad-ord_port:
 	fi
 
 # simulate the RTL in four states and look for unknown outputs after each reset
-# XCHECK_PATCH names a change to a copy of the RTL.
-XCHECK_DIR = $(B)/xcheck$(if $(XCHECK_PATCH),_patched)
-XCHECK_RTL = $(if $(XCHECK_PATCH),$(addprefix $(XCHECK_DIR)/,$(TOP_FILES)),$(TOP_FILES))
+# The RTL is that of TOP_RELEASE, the patched copy for 1.1. XCHECK_PATCH
+# names a change to a copy of it.
+XCHECK_SOURCE := $(if $(filter 1.0,$(TOP_RELEASE)),.,$(ECO_SRC))
+XCHECK_DIR = $(B)/xcheck-$(TOP_RELEASE)$(if $(XCHECK_PATCH),_patched)
+XCHECK_RTL = $(addprefix $(if $(XCHECK_PATCH),$(XCHECK_DIR),$(XCHECK_SOURCE))/,$(TOP_FILES))
 
 .PHONY: xcheck xcheck-bad
-xcheck: $(CELL_MODELS)
+xcheck: $(CELL_MODELS) $(if $(filter 1.0,$(TOP_RELEASE)),,$(ECO_SRC)/applied)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	$(if $(XCHECK_PATCH),cp -r rtl $(XCHECK_DIR)/ && patch -p1 -d $(XCHECK_DIR) < $(XCHECK_PATCH))
+	$(if $(XCHECK_PATCH),cp -r $(XCHECK_SOURCE)/rtl $(XCHECK_DIR)/ && patch -p1 -d $(XCHECK_DIR) < $(XCHECK_PATCH))
 	$(call simulate,$(CELL_MODELS) $(XCHECK_RTL) $(MODEL_FILES) tb/xcheck_tb.sv,xcheck_tb,1,) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { echo "the four-state check found unknown outputs"; exit 1; }
 
@@ -603,9 +660,9 @@ export REQUIRE_TREE
 
 define target_rules
 .PHONY: targets-$(1)
-targets-$(1): export STAGE := $(CHECK_STAGE)
-targets-$(1): $(B)/$(1)/layout/$(CHECK_STAGE).odb
-	$$(call layout_stage,scripts/report_targets.tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/targets_$(CHECK_STAGE).log)
+targets-$(1): export STAGE := $(call check_stage,$(1),$(CHECK_STAGE))
+targets-$(1): $(call check_layout,$(1),$(CHECK_STAGE))/$(call check_stage,$(1),$(CHECK_STAGE)).odb
+	$$(call layout_stage,scripts/report_targets.tcl,$(1),$(call check_layout,$(1),$(CHECK_STAGE)),$(call check_layout,$(1),$(CHECK_STAGE))/targets_$(call check_stage,$(1),$(CHECK_STAGE)).log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call target_rules,$(level))))
 
@@ -630,7 +687,7 @@ targets-bad-ord_port:
 # Each mode runs at each corner in a session of its own, with its log and
 # paths in FLAT_OUT. FLAT_SETTINGS names a script that is read after the
 # constraints.
-FLAT_TOP := $(B)/sitar_ord/flat/$(CHECK_STAGE)
+FLAT_TOP := $(B)/sitar_ord/flat/$(call check_stage,sitar_ord,$(CHECK_STAGE))
 FLAT_PARTITION := $(B)/ord_port/flat/$(ABSTRACT_FROM)
 FLAT_OUT ?= $(FLAT_TOP)
 FLAT_MODES := func shift
@@ -644,11 +701,11 @@ flat-views-ord_port: $(B)/ord_port/layout/$(ABSTRACT_FROM).odb
 	@mkdir -p $(FLAT_PARTITION)
 	$(call layout_stage,scripts/flat_views.tcl,ord_port,$(B)/ord_port/layout,$(FLAT_PARTITION)/views.log)
 
-flat-views-sitar_ord: export STAGE := $(CHECK_STAGE)
+flat-views-sitar_ord: export STAGE := $(call check_stage,sitar_ord,$(CHECK_STAGE))
 flat-views-sitar_ord: export OUT := $(FLAT_TOP)
-flat-views-sitar_ord: $(B)/sitar_ord/layout/$(CHECK_STAGE).odb
+flat-views-sitar_ord: $(call check_layout,sitar_ord,$(CHECK_STAGE))/$(call check_stage,sitar_ord,$(CHECK_STAGE)).odb
 	@mkdir -p $(FLAT_TOP)
-	$(call layout_stage,scripts/flat_views.tcl,sitar_ord,$(B)/sitar_ord/layout,$(FLAT_TOP)/views.log)
+	$(call layout_stage,scripts/flat_views.tcl,sitar_ord,$(call check_layout,sitar_ord,$(CHECK_STAGE)),$(FLAT_TOP)/views.log)
 
 $(FLAT_RUNS): export TOP_VIEWS := $(FLAT_TOP)
 $(FLAT_RUNS): export PARTITION_VIEWS_FLAT := $(FLAT_PARTITION)

@@ -125,13 +125,46 @@ set decode_near [list [register "u_apb_bridge.access_address\[2\]"] [register "u
 set regs_near [list [register u_regs.read_error]]
 
 # rebuild the synchronized core reset, high in reset
-# rst_n of the registers is the second synchronizer flop or test_mode.
-set test_mode_low [new_net lane_hold_test_mode_low]
-new_cell lane_hold_test_mode_inverter INVx1_ASAP7_75t_R [list A $test_mode] [list Y $test_mode_low] \
-    [list [register u_core_rst_sync.second]]
+# rst_n of the registers is the second synchronizer flop or test_mode. The
+# gate after that flop already reads test_mode inverted, next to it, so the
+# patch takes that net rather than a new wire from the test_mode pin.
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return {}
+}
+
+proc behind_buffers {net} {
+    while {[set driver [driver_of $net]] ne {} && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+set test_mode_low {}
+foreach load [$reset_second getITerms] {
+    set gate [$load getInst]
+    if {![$load isInputSignal] || [string match *DF* [[$gate getMaster] getName]]} continue
+    foreach input [$gate getITerms] {
+        set net [$input getNet]
+        if {![$input isInputSignal] || $net eq "NULL" || [$net getName] eq [$reset_second getName]} continue
+        set driver [driver_of $net]
+        if {$driver eq {} || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+        if {[[behind_buffers [[[$driver getInst] findITerm A] getNet]] getName] eq [$test_mode getName]} {
+            set test_mode_low $net
+            set test_mode_inverter [$driver getInst]
+        }
+    }
+}
+if {$test_mode_low eq {}} {
+    error "lane hold: no inverted test_mode beside the core reset synchronizer"
+}
 set core_reset [new_net lane_hold_core_reset]
 new_cell lane_hold_core_reset_gate AND2x2_ASAP7_75t_R [list A $reset_second B $test_mode_low] [list Y $core_reset] \
-    [list [register u_core_rst_sync.second]]
+    [list [register u_core_rst_sync.second] $test_mode_inverter]
 
 # rebuild the bridge's access strobe
 # access is high while the core side is open, 40 cycles after both resets,
@@ -196,15 +229,15 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
     # load the written bit or keep the held one, and clear in reset
     set next_low [new_net lane_hold_next_low_$lane]
-    new_cell lane_hold_next_$lane AO22x1_ASAP7_75t_R \
+    new_cell lane_hold_next_gate_$lane AO22x1_ASAP7_75t_R \
         [list A1 $write A2 $data($lane) B1 $write_low B2 $held_low] [list Y $next_low] $near
     set next [new_net lane_hold_next_$lane]
-    new_cell lane_hold_reset_$lane NOR2x1_ASAP7_75t_R [list A $core_reset B $next_low] [list Y $next] $near
+    new_cell lane_hold_reset_gate_$lane NOR2x1_ASAP7_75t_R [list A $core_reset B $next_low] [list Y $next] $near
     [$flop findITerm D] connect $next
 
     # read the bit back
     set read_bit [new_net lane_hold_read_bit_$lane]
-    new_cell lane_hold_read_bit_$lane NOR2x1_ASAP7_75t_R [list A $read_low B $held_low] [list Y $read_bit] $near
+    new_cell lane_hold_read_bit_gate_$lane NOR2x1_ASAP7_75t_R [list A $read_low B $held_low] [list Y $read_bit] $near
     gate_data_input "u_regs.read_data\[$lane\]" lane_hold_read_data_$lane OR2x2_ASAP7_75t_R A [list B $read_bit]
 
     # hold the lane's request low
@@ -233,4 +266,12 @@ foreach flop $hold_registers {
 [$error_flop findITerm SI] connect $scan_in
 
 set changed_nets [lsort -unique $changed_nets]
+
+# A netlist gives cells and nets one name space, so no new cell may share
+# a net's name.
+foreach inst $new_cells {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        error "lane hold: cell [$inst getName] has the name of a net"
+    }
+}
 puts "lane hold: [llength $new_cells] cells and [llength $new_nets] nets added, [llength $changed_nets] nets of the 1.0 layout changed"
