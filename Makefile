@@ -684,9 +684,11 @@ targets-bad-ord_port:
 
 # time the top flat, with the partition's netlist in each of its instances
 # The top is read from CHECK_STAGE and the partition from ABSTRACT_FROM.
-# Each mode runs at each corner in a session of its own, with its log and
-# paths in FLAT_OUT. FLAT_SETTINGS names a script that is read after the
-# constraints.
+# Each mode runs at each corner in a session of its own, with its log,
+# paths and list of drivers without parasitics in FLAT_OUT. FLAT_SETTINGS
+# names a script that is read after the constraints, and FLAT_INSTANCE_SPEF
+# ("INSTANCE FILE") a SPEF read for one partition instance in place of its
+# own.
 FLAT_TOP := $(B)/sitar_ord/flat/$(call check_stage,sitar_ord,$(CHECK_STAGE))
 FLAT_PARTITION := $(B)/ord_port/flat/$(ABSTRACT_FROM)
 FLAT_OUT ?= $(FLAT_TOP)
@@ -694,7 +696,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
-.PHONY: flat-views-ord_port flat-views-sitar_ord flat-timing $(FLAT_RUNS) flat-timing-bad flat-timing-bad-shift
+.PHONY: flat-views-ord_port flat-views-sitar_ord flat-timing $(FLAT_RUNS) flat-timing-bad flat-timing-bad-shift \
+    flat-timing-bad-parasitics
 flat-views-ord_port: export STAGE := $(ABSTRACT_FROM)
 flat-views-ord_port: export OUT := $(FLAT_PARTITION)
 flat-views-ord_port: $(B)/ord_port/layout/$(ABSTRACT_FROM).odb
@@ -727,7 +730,7 @@ flat-timing: flat-views-ord_port flat-views-sitar_ord
 	    for corner in $(FLAT_CORNERS); do \
 	        if $(MAKE) --no-print-directory flat-timing-$$mode-$$corner; then \
 	            passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: flat-timing-$$mode-$$corner"; fi; \
-	        line=$$(grep -h -E "^flat $$mode $$corner( (setup|hold)[a-z_]*)?: " $(FLAT_OUT)/timing_$${mode}_$$corner.log || echo "flat $$mode $$corner: no result"); \
+	        line=$$(grep -h -E "^flat $$mode $$corner( (setup|hold|parasitics)[a-z_]*)?: " $(FLAT_OUT)/timing_$${mode}_$$corner.log || echo "flat $$mode $$corner: no result"); \
 	        summary="$$summary$$line"$$'\n'; \
 	    done; \
 	done; \
@@ -761,6 +764,24 @@ flat-timing-bad-shift: flat-views-ord_port flat-views-sitar_ord
 	else \
 	    tail -20 $(FLAT_TOP)/timing_bad_shift.log; \
 	    echo "flat timing failed with the chain from scan_in[6] into u_port0 sped up for another reason"; exit 1; \
+	fi
+
+# Time the top with u_port0's part of the net at its fab_valid pin left out
+# of that instance's parasitics. It must fail on the driver of that net.
+FLAT_BAD_SPEF := $(FLAT_TOP)/bad_parasitics/ord_port.spef
+
+flat-timing-bad-parasitics: flat-views-ord_port flat-views-sitar_ord
+	@mkdir -p $(dir $(FLAT_BAD_SPEF))
+	tclsh tests/cases/spef_drop_net.tcl $$(sed -n 's/^spef //p' $(FLAT_PARTITION)/views.txt) $(FLAT_BAD_SPEF) fab_valid
+	@if FLAT_INSTANCE_SPEF="u_port0 $(CURDIR)/$(FLAT_BAD_SPEF)" \
+	    $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_TOP)/bad_parasitics flat-timing-func-slow > $(FLAT_TOP)/timing_bad_parasitics.log 2>&1; then \
+	    echo "flat timing passed without u_port0's parasitics of fab_valid"; exit 1; \
+	elif grep -q '^flat func slow parasitics: FAIL .*no parasitics of u_port0 at u_port0/fab_valid' $(FLAT_TOP)/timing_bad_parasitics.log; then \
+	    grep '^flat func slow parasitics: FAIL' $(FLAT_TOP)/timing_bad_parasitics.log; \
+	    echo "flat timing failed on the driver of u_port0's fab_valid, as it must"; \
+	else \
+	    tail -20 $(FLAT_TOP)/timing_bad_parasitics.log; \
+	    echo "flat timing failed without u_port0's parasitics of fab_valid for another reason"; exit 1; \
 	fi
 
 versions:

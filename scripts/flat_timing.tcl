@@ -46,6 +46,11 @@ proc read_views {folder} {
 }
 set top [read_views $top_views]
 set partition [read_views $partition_views]
+foreach {folder views} [list $top_views $top $partition_views $partition] {
+    if {![dict exists $views unloaded_wires]} {
+        error "flat timing: $folder/views.txt has no count of unloaded nets with wires; write the level's views again"
+    }
+}
 set tree [expr {[dict get $top tree] && [dict get $partition tree]}]
 puts [format "flat timing: %s mode, %s corner, top after %s with %s parasitics, ord_port after %s with %s parasitics, clocks %s" \
     $mode $corner [dict get $top stage] [dict get $top parasitics] [dict get $partition stage] [dict get $partition parasitics] \
@@ -70,19 +75,106 @@ read_verilog $partition_views/ord_port.v
 read_verilog $top_views/sitar_ord.v
 link_design sitar_ord
 
-# read the parasitics of each level, the partition's once per instance
-read_spef [dict get $top spef]
+# find the nets that cross a partition pin
+# Each level's SPEF holds its own part of such a net, and the timer joins
+# the two at the pin. A file that lacks a net leaves it as it was, so a
+# missing part shows only as a wire capacitance that does not grow when
+# its level is read.
+set boundary {}
 foreach instance $partition_instances {
     if {[get_cells -quiet $instance] eq {}} {
         error "flat timing: sitar_ord has no partition instance $instance"
     }
-    read_spef -path $instance [dict get $partition spef]
+    foreach pin [get_pins -of_objects [get_cells $instance]] {
+        set outer [get_nets -quiet -of_objects $pin]
+        set inner [get_nets -quiet $instance/[get_property $pin name]]
+        if {$outer eq {} || $inner eq {} || [get_pins -quiet -of_objects $inner] eq {}} {
+            continue
+        }
+        if {[llength [get_pins -of_objects $outer]] + [llength [get_ports -quiet -of_objects $outer]] < 2} {
+            continue
+        }
+        lappend boundary [list $instance [get_full_name $pin] [get_full_name $outer]]
+    }
 }
-tee -quiet -variable annotation {report_parasitic_annotation}
+
+# read the parasitics of each level, the partition's once per instance
+# A test case may give one instance a SPEF of its own.
+set instance_spef {}
+if {[info exists ::env(FLAT_INSTANCE_SPEF)] && $::env(FLAT_INSTANCE_SPEF) ne ""} {
+    set instance_spef $::env(FLAT_INSTANCE_SPEF)
+}
+proc wire_capacitances {items} {
+    lmap item $items {get_property [get_nets [lindex $item 2]] wire_capacitance}
+}
+set missing {}
+set before [wire_capacitances $boundary]
+read_spef [dict get $top spef]
+foreach item $boundary capacitance $before after [wire_capacitances $boundary] {
+    if {$after <= $capacitance} {
+        dict lappend missing [lindex $item 1] sitar_ord
+    }
+}
+foreach instance $partition_instances {
+    set spef [dict get $partition spef]
+    if {[dict exists $instance_spef $instance]} {
+        set spef [dict get $instance_spef $instance]
+        puts "flat timing: $instance has the parasitics of $spef"
+    }
+    set items [lsearch -all -inline -index 0 $boundary $instance]
+    set before [wire_capacitances $items]
+    read_spef -path $instance $spef
+    foreach item $items capacitance $before after [wire_capacitances $items] {
+        if {$after <= $capacitance} {
+            dict lappend missing [lindex $item 1] $instance
+        }
+    }
+}
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "flat timing: cannot read the count of drivers without parasitics"
 }
 puts "flat timing: $unannotated drivers have no parasitics and are timed with pin loads alone"
+
+# collect every driver that lacks parasitics on all or part of its net
+set lacking {}
+set kind {}
+foreach line [split $annotation \n] {
+    set line [string trim $line]
+    if {[regexp {^Found \d+ unannotated} $line]} {
+        set kind "no parasitics"
+    } elseif {[regexp {^Found \d+ partially unannotated} $line]} {
+        set kind "parasitics on part of its net only"
+    } elseif {$line ne {} && $kind ne {}} {
+        dict lappend lacking $line $kind
+    }
+}
+
+# name the driver of a net that crosses a partition pin
+proc boundary_driver {pin net} {
+    if {[get_property [get_pins $pin] direction] eq "output"} {
+        set net [get_nets $pin]
+    } else {
+        set net [get_nets $net]
+    }
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {![get_property $candidate is_hierarchical]} {
+            return [get_full_name $candidate]
+        }
+        if {[get_full_name $candidate] ne $pin} {
+            return [boundary_driver [get_full_name $candidate] [get_full_name $net]]
+        }
+    }
+    set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {$ports ne {}} {
+        return [get_full_name [lindex $ports 0]]
+    }
+    return $pin
+}
+dict for {pin levels} $missing {
+    set net [lindex [lsearch -inline -index 1 $boundary $pin] 2]
+    dict lappend lacking [boundary_driver $pin $net] "no parasitics of [join $levels { or }] at $pin"
+}
 
 # read the top's constraints of the mode, on the tree where there is one
 # Before the tree the planned offsets stand as ideal latencies, as in
@@ -129,6 +221,114 @@ proc verdict {name ok detail} {
         incr failed
         puts "flat $mode $corner $name: FAIL ($detail)"
     }
+}
+
+# count the loads of a driver's net on both sides of a partition pin
+proc load_count {driver} {
+    set count 0
+    set queue [list [get_nets -quiet -of_objects $driver]]
+    set seen {}
+    while {$queue ne {}} {
+        set queue [lassign $queue net]
+        if {$net eq {} || [get_full_name $net] in $seen} {
+            continue
+        }
+        lappend seen [get_full_name $net]
+        incr count [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin is_hierarchical]} {
+                lappend queue [get_nets -quiet [get_full_name $pin]]
+            } elseif {[get_property $pin direction] ne "output"} {
+                incr count
+            }
+        }
+        set edge [get_pins -quiet [get_full_name $net]]
+        if {$edge ne {} && [get_property $edge is_hierarchical]} {
+            lappend queue [get_nets -quiet -of_objects $edge]
+        }
+    }
+    return $count
+}
+
+# a count with its noun
+proc counted {count noun} {
+    return "$count $noun[expr {$count == 1 ? {} : {s}}]"
+}
+
+# judge the drivers that lack parasitics
+# A net without a load gets no wire from the router, so pin loads alone
+# (none) time its driver exactly. The views of the driver's level confirm
+# that no net of that level has a wire without a load. Every other driver
+# that a timed path passes, or that clocks registers, fails.
+set listing $out/parasitics_${mode}_$corner.txt
+set classes {}
+set failing {}
+set channel [open $listing w]
+puts $channel [format "%-48s %-9s %-8s %9s  %s" driver class paths loads reasons]
+foreach name [lsort [dict keys $lacking]] {
+    set reasons [dict get $lacking $name]
+    set driver [get_pins -quiet $name]
+    if {$driver eq {}} {
+        set driver [get_ports $name]
+        set timed [expr {[find_timing_paths -path_delay min_max -from $driver] ne {}}]
+        set function {}
+        set clocks {}
+    } else {
+        set timed [expr {[find_timing_paths -path_delay min_max -through $driver] ne {}}]
+        set function {}
+        if {![get_property $driver is_hierarchical]} {
+            set function [get_property [get_property $driver liberty_port] function]
+        }
+        set clocks [get_property $driver clocks]
+    }
+    set loads [load_count $driver]
+    if {$clocks ne {} && $loads > 0} {
+        set timed 1
+    }
+    set views [expr {[regexp {^u_port\d+/} $name] ? $partition : $top}]
+    if {[lsearch -glob $reasons "no parasitics of *"] >= 0} {
+        set class boundary
+    } elseif {$function in {0 1}} {
+        set class tie
+    } elseif {$clocks ne {}} {
+        set class clock
+    } elseif {$loads == 0} {
+        set class unloaded
+    } else {
+        set class other
+    }
+    set exact [expr {$loads == 0 && [dict get $views unloaded_wires] == 0}]
+    if {$exact} {
+        lappend reasons "no load and no wire, so exact on pin loads alone"
+    } elseif {$timed} {
+        lappend failing "$name ([join $reasons {, }])"
+    } else {
+        lappend reasons "on no timed path of $mode"
+    }
+    dict incr classes "$class [expr {$timed ? "on timed paths" : "on none"}]"
+    puts $channel [format "%-48s %-9s %-8s %9d  %s" $name $class \
+        [expr {$timed ? "timed" : "none"}] $loads [join $reasons {, }]]
+}
+close $channel
+set summary {}
+foreach class {boundary unloaded tie clock other} {
+    set noun [dict get {boundary "boundary driver" unloaded "unloaded output" tie "tie cell"
+        clock "clock driver" other "other driver"} $class]
+    foreach paths {"on timed paths" "on none"} {
+        if {[dict exists $classes "$class $paths"]} {
+            lappend summary "[counted [dict get $classes "$class $paths"] $noun] $paths"
+        }
+    }
+}
+puts "flat timing: [counted [dict size $lacking] driver] without parasitics ([expr {$summary eq {} ? "none" : [join $summary {, }]}]), listed in $listing"
+if {$failing eq {}} {
+    verdict parasitics 1 "every driver on a timed path has parasitics or has neither load nor wire, [dict size $lacking] without listed in $listing"
+} else {
+    set shown [lrange $failing 0 4]
+    if {[llength $failing] > 5} {
+        lappend shown "and [expr {[llength $failing] - 5}] more"
+    }
+    verdict parasitics 0 "[counted [llength $failing] driver] on timed paths without parasitics: [join $shown {; }]"
 }
 
 # find the partitions' edge pins, and the scan pins among them

@@ -60,6 +60,31 @@ foreach clock [all_clocks] {
     }
 }
 
+# count the nets that have a wire and no load
+# Flat timing takes a net without a load as having no wire, and times its
+# driver on no load. This count holds it to that.
+set unloaded_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        incr unloaded_wires
+        puts "flat views: [$net getName] has a wire and no load"
+    }
+}
+
 # write the netlist without cells that have no logic
 set physical {}
 foreach library [[ord::get_db] getLibs] {
@@ -76,5 +101,6 @@ puts $channel "stage $stage"
 puts $channel "parasitics $parasitics"
 puts $channel "spef $spef"
 puts $channel "tree $tree"
+puts $channel "unloaded_wires $unloaded_wires"
 close $channel
-puts "flat views: $level after $stage, $parasitics parasitics in $spef, [expr {$tree ? "with" : "without"}] a clock tree"
+puts "flat views: $level after $stage, $parasitics parasitics in $spef, [expr {$tree ? "with" : "without"}] a clock tree, $unloaded_wires unloaded nets with wires"
