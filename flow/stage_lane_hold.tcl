@@ -50,22 +50,51 @@ foreach corner {slow fast} {
 set summary [list [report_slack "1.0 layout,"]]
 
 # apply the patch
+# The fill is taken out here and put back after routing, so that the new
+# cells find the gaps. Fillers carry no logic and the frozen table leaves
+# them out.
+remove_fillers
 set start_names [dict create]
 set start_nets {}
 foreach inst [$block getInsts] {
     dict set start_names [$inst getName] [[$inst getMaster] getName]
 }
 set start_count [dict size $start_names]
+set start_places [dict create]
+foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [$inst getLocation]
+}
+
+# stop if a cell of the 1.0 layout has left its place
+proc check_unmoved {step} {
+    global block start_places
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
+            lappend moved $name
+        }
+    }
+    if {$moved ne {}} {
+        error "lane hold: [llength $moved] cells of the 1.0 layout moved in $step, among them [lrange $moved 0 4]"
+    }
+}
 set start_nets [$block getNets]
 source $flow_dir/$level/lane_hold.tcl
 
 # keep every cell and net of the 1.0 layout out of the repairs
 # Only the patch's cells and nets and the 1.0 nets whose pins it changed
 # may be sized or buffered. The clock leaves that the new registers joined
-# stay out too, so that no repair buffers a clock.
+# stay out too, so that no repair buffers a clock. The 1.0 cells are fixed
+# in place, because repair_design moves cells to legalize its buffers.
+set fixed {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_names [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    if {[dict exists $start_names [$inst getName]]} {
         $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend fixed $inst
+        }
     }
 }
 set clock_nets [lmap net [get_nets -of_objects [all_registers -clock_pins]] {get_full_name $net}]
@@ -99,54 +128,10 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# clear the fill around the cells that are to be placed
-# Fillers within a few microns and rows of each cell are taken out, and
-# the rest of the 1.0 fill stays.
-set dbu [$block getDbUnitsPerMicron]
-proc clear_fill {insts} {
-    global block dbu
-    set reach_x [expr {3 * $dbu}]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set spots [dict create]
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        for {set row -2} {$row <= 2} {incr row} {
-            dict lappend spots [expr {$y / $row_height + $row}] $x
-        }
-    }
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match FILLER* [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $row_height}]
-        if {![dict exists $spots $row]} continue
-        foreach spot_x [dict get $spots $row] {
-            if {abs($x - $spot_x) <= $reach_x} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
-    return $removed
-}
-
-# place the movable cells with every cell of the 1.0 layout locked
+# place the new cells in the gaps of the fixed 1.0 layout
 proc legalize {movable} {
-    global block start_names
-    set removed [clear_fill $movable]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     detailed_placement -max_displacement {20 4}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    puts "lane hold: [llength $movable] cells placed, $removed fillers taken out beside them"
+    puts "lane hold: [llength $movable] cells placed"
 }
 
 proc added_insts {} {
@@ -171,6 +156,7 @@ repair_timing -setup -skip_cell_moves -skip_last_gasp
 repair_hold $hold_margin
 set added [added_insts]
 legalize $added
+check_unmoved "the repairs"
 foreach net $changed_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -192,16 +178,19 @@ for {set call 1} {$call <= 3} {incr call} {
     if {$violations == 0} break
 }
 
-# fill the gaps that the patch left, under names of their own
+# fill the rows again
 set fillers {}
 foreach tag $vt_tags {
     lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
 }
-filler_placement -prefix LANE_HOLD_FILLER_ $fillers
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $build/reports/lane_hold_legality.rpt
 
 # release the marks, which no later step needs
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
@@ -224,12 +213,17 @@ foreach inst [$block getInsts] {
 }
 puts "lane hold: $resized cells of the 1.0 layout resized"
 set added [added_insts]
+set dbu [$block getDbUnitsPerMicron]
 set count_by_master [dict create]
 set channel [open $build/reports/lane_hold_added.rpt w]
+set fill 0
 foreach inst $added {
     set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} {
+        incr fill
+        continue
+    }
     dict incr count_by_master $master
-    if {[string match FILLER* $master]} continue
     set nets {}
     foreach pin [$inst getITerms] {
         if {[$pin isInputSignal] || [$pin isOutputSignal]} {
@@ -240,7 +234,7 @@ foreach inst $added {
     puts $channel [format "%s %s at %.2f %.2f: %s" [$inst getName] $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $nets]]
 }
 close $channel
-puts "lane hold: [llength $added] cells added to the $start_count of the 1.0 layout"
+puts "lane hold: [expr {[llength $added] - $fill}] cells added to the $start_count of the 1.0 layout, and $fill fillers"
 dict for {master count} $count_by_master {
     puts "lane hold:   $count $master"
 }

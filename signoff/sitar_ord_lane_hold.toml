@@ -14,14 +14,37 @@ synth = "build/eco/synth/synth.v"
 def = "$eco/lane_hold.def"
 gds = "$eco/lane_hold.gds"
 
-# The ECO changes no port, pin, outline or placed cell of 1.0. The fillers
-# around the new cells are taken out and the gaps filled again under other
-# names (LANE_HOLD_FILLER_*), which is the only exception.
+# The ECO changes no port, pin, outline or placed cell of 1.0, and lists
+# no exception.
 [frozen]
 start = "$build/layout/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]   # fill taken out where the new cells and their repair buffers are placed
-reason = "the new cells are placed in the rows only where fillers stood, and every cell of the 1.0 layout stays where it is"
+
+# The patch adds 64 cells and removes, resizes and moves none. Its 64 new
+# nets and the 1.0 nets whose pins it changes may each take up to four
+# repair buffers, which bounds the cells added at 64 + 4 x 59 = 300.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The router rewires the neighbours and trunks of the nets it routes again,
+# so the rerouted nets are bounded from the trial ECO run (1,196) with half
+# of it again in hand.
+[[goal]]
+figure = "nets_rerouted"
+max = 1800
 
 [[mode]]
 name = "func"

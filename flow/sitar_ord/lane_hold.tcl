@@ -182,15 +182,15 @@ set access [new_net lane_hold_access]
 new_cell lane_hold_access_gate AND4x1_ASAP7_75t_R \
     [list A $count_high B $count_low C $resets_gone D $toggled] [list Y $access] $bridge
 
-# decode 0x030, aligned
+# decode 0x030, aligned: address bits 5 and 4 high, every other bit low
 set upper_zero [new_net lane_hold_address_upper_zero]
 new_cell lane_hold_address_upper_gate AND4x1_ASAP7_75t_R \
     [list A $address(11) B $address(10) C $address(9) D $address(8)] [list Y $upper_zero] $decode_near
 set middle_zero [new_net lane_hold_address_middle_zero]
 new_cell lane_hold_address_middle_gate AND4x1_ASAP7_75t_R \
-    [list A $address(7) B $address(6) C $address(5) D $address(4)] [list Y $middle_zero] $decode_near
+    [list A $address(7) B $address(6) C $address(3) D $address(2)] [list Y $middle_zero] $decode_near
 set word_bits [new_net lane_hold_address_word_bits]
-new_cell lane_hold_address_word_gate NOR2x1_ASAP7_75t_R [list A $address(3) B $address(2)] [list Y $word_bits] $decode_near
+new_cell lane_hold_address_word_gate NOR2x1_ASAP7_75t_R [list A $address(5) B $address(4)] [list Y $word_bits] $decode_near
 set address_zero [new_net lane_hold_address_zero]
 new_cell lane_hold_address_zero_gate AND4x1_ASAP7_75t_R \
     [list A $upper_zero B $middle_zero C $address(1) D $address(0)] [list Y $address_zero] $decode_near
