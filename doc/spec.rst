@@ -291,6 +291,16 @@ APB
   has crossed back. The registers live in ``core_clk``, and window writes
   are broadcast on ``cfg_*`` to the partitions.
 
+Lane hold
+  Release 1.1 adds ``LANE_HOLD`` (0x030) to the registers. Its eight bits
+  are written and read like the other registers, reset with the
+  synchronized core reset, and each one is AND-ed, inverted, into the next
+  state of its lane's ``sched_req`` register. The request counting
+  (``claims``), the grant register and the queue are unchanged, so a
+  request made before the hold is still granted and a held lane keeps its
+  words in order. The change is made on the routed 1.0 top, as described
+  under "Release 1.1 ECO".
+
 Findings of the ordering models
 -------------------------------
 

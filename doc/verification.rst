@@ -13,7 +13,10 @@ Runs
 ----
 
 Each run is named by its ``+test`` argument and ends with ``BENCH PASS``.
-All eleven pass on the RTL in both simulators. Together they take about
+Release 1.1 adds ``lane_hold``, which the patch in ``eco/`` brings with the
+register, and moves the unlisted address that ``registers`` probes from
+0x030 to 0x034. All twelve pass on the patched RTL in both simulators, and
+the first eleven on the 1.0 RTL. Together they take about
 27 s in Verilator on an idle machine and 35 s in the sign-off run below,
 10 to 14 s of it in ``registers``, because a 16-bit count needs 65,536
 misses.
@@ -47,6 +50,12 @@ protocol       a grant without a request, fabric readies alternating
                within the ready rule
 registers      every register, W1C, unmapped addresses, and every
                ``MISS_COUNT`` driven past 16 bits
+lane_hold      ``LANE_HOLD`` (release 1.1): one lane and then all eight
+               held and released in mid-traffic, a hold written while a
+               request is outstanding, grants on a held and on an idle
+               lane, a full held queue with one port writing to it and
+               another not, read-back and reserved bits, and each reset
+               alone with a hold set and an APB access right after it
 random         mixed traffic with every check on, seed 1
 =============  ==============================================================
 
@@ -57,6 +66,17 @@ as the specification allows. For the round-robin order four links stream
 to one lane under random grants, so every skid always has a word for it,
 and between two words of one link each other link must have exactly one.
 Lanes 4 to 7 are checked at station 0 and lanes 0 to 3 at station 4.
+
+In ``lane_hold`` the bench watches the ``LANE_HOLD`` writes at the APB
+pins. From the ``pclk`` edge at which ``apb_pready`` ends a setting write,
+``sched_req[E]`` must be low in every core cycle that begins at or after
+it, until the clearing write starts. After the clearing write a lane with
+words must ask again within 8 core cycles, a bound of the bench's own,
+since the interface gives none. With lane 6 held and full, link 1 leaves a
+write and a full credit of requests and completions behind it, so both of
+its class readies fall, and link 2, which also writes to lane 6, takes
+nothing for 300 cycles, while link 3 keeps running on the other lanes.
+The run takes about 3 s in Verilator.
 
 The slot-reuse sweep in ``credits`` places two entries in slots A and B of
 the wait queue, with fillers held behind a posted write in every other
@@ -166,3 +186,10 @@ Weaknesses
   check covers the chains on the netlists.
 * No second mutant draw (``--seed``) and no gate-level run were made with
   these checks.
+* The core side applies a ``LANE_HOLD`` write about 36 core cycles before
+  the APB write ends, so a hold that took effect a cycle later than the
+  RTL's, or up to about 35 cycles later, passes every run: the interface's
+  N = 0 reaches only as far as the pins do. A one-cycle-late hold was tried
+  on a copy of the RTL and passed.
+* An APB reset during a ``LANE_HOLD`` write is not driven, since the
+  interface leaves open whether such a lost write may still take effect.
