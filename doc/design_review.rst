@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show. A second
 review of the plan and requirements added cases S1 to S4. Cases C1 and C2
-were found while the layout was closed. Each row gives
+were found while the layout was closed. The change request of release 1.1,
+the lane hold register as an ECO on the 1.0 top, had the same review
+before it was taken up, which gave cases E1 to E7. Each row gives
 the failing case, its severity, the fix that the specification adopted,
 and the test or run that covers it. Bench runs are named by the
 ``+test=NAME`` argument of ``sitar_ord_tb``. The README's results table
@@ -125,3 +127,38 @@ gives the state of each run.
      - The scoreboard's offset was built by delaying the registers leaf net by leaf net after balancing, so single registers lay from +11.3 to +48.4 ps against the +40 ps plan.
      - The registers keep their planned latency through the clock tree stage, and the tree builder builds it as skew, balanced among the group.
      - The targets report of the finished top (each register within 20 ps of plan). Closed in the release run: +43.8 ps on average, +40.9 to +54.4 ps (``runs/2026-12-21-release.rst``; the three tree builds compared in ``runs/2026-12-21-closure.rst``).
+   * - E1
+     - serious
+     - The patch is taken as the changed registers' whole fan-in cones. The cone of ``sched_req[E]`` reaches back through the parity B tree to SRAM B's 64 outputs, so about 500 gates are copied and 512 loads land on the SRAM-to-scoreboard loop, the top's tightest (34.8 ps), with every 1.0 cell fixed. The cone of ``read_data[7:0]`` holds about 660 register bits.
+     - The patch is made at the changed registers' inputs: an AND with the hold before each ``sched_req`` register, an OR term before ``read_data[7:0]`` and 0x030 taken out of the ``read_error`` input. Only the eight new registers get their whole next-state logic, rebuilt from the bridge's registers (``flow/sitar_ord/lane_hold.tcl``).
+     - The ECO run (``runs/2026-12-21-lane-hold.rst``): 64 patch cells and 148 repair buffers, no 1.0 cell removed, resized or moved. The SRAM-to-scoreboard loop is at 34.8 ps before and 34.9 ps after. Sign-off's ``equiv`` against the patched synthesis and ``rtl`` against the patched RTL pass on the ECO netlist.
+   * - E2
+     - serious
+     - The 1.0 configuration must still sign off 1.0, so the ECO needs its own. Under its own name the 1.0 ``tool:`` rows and early rows don't cover it, so the top fails instead of staying open, and CI's early run fails. Under the name ``sitar_ord`` it shares the report folder and record rows with 1.0.
+     - The ECO is signed off by ``signoff/sitar_ord_lane_hold.toml``, with the same locked limits. The 1.0 link-budget rows are carried over under its name with the same cause, its figures are recorded under its name, and CI's early run of the top uses it.
+     - The release run of 1.1 at both levels (``runs/2026-12-21-lane-hold.rst``) and CI.
+   * - E3
+     - serious
+     - The request blamed the top's worst setup path (``sched_gnt[6]`` to ``u_queue6.grant``, +29.9 ps) on hold buffers for the +40 ps scoreboard registers. ``sched_gnt[E]`` feeds only ``u_queueE.grant`` and ``gnt_err``, and the buffers serve the grant registers' own hold check.
+     - Dropped from the request. ``release.rst`` gives the path's cause from the timing report.
+     - ``release.rst``, from the 1.1 timing excerpt (``runs/excerpts``).
+   * - E4
+     - serious
+     - The ECO's own targets were to be set from the patch's size before any run. The count of rerouted nets depends on the router, which rewires neighbours and trunks, so a bound from the patch can be missed for reasons outside it.
+     - Before the first sign-off run only what the patch decides was bounded: cells added (the 64 patch cells and up to four repair buffers on each of the 59 nets it adds or changes, 300), none removed, resized or moved. The rerouted nets are bounded from the trial ECO run (1,196, bound 1,800).
+     - The goals in ``signoff/sitar_ord_lane_hold.toml``, and the trial and release ECO runs.
+   * - E5
+     - minor
+     - "A long hold stalls the station" is untrue: a port that never writes to lane E runs on.
+     - The interface says that a hold stalls every port with a posted write to E, and through them the lanes they feed, and that other ports run on.
+     - Bench ``lane_hold``: with lane 6 held and full, link 2, which writes to it, takes nothing for 300 cycles, and link 3, which doesn't, takes and delivers as before.
+   * - E6
+     - minor
+     - ``sched_req`` is registered, so it is still high in the cycle after the write, and "while the bit is 1, ``sched_req[E]`` stays low" fails a bench written from it.
+     - The interface gives the hold from N = 0 core cycles after the end of the APB write, which the core side performs before it acknowledges.
+     - Bench ``lane_hold``, which checks ``sched_req[E]`` from the ``pclk`` edge that ends the write.
+   * - E7
+     - minor
+     - The ordering models documentation describes the scheduler's stalls, and the hold adds one.
+     - ``models.rst`` says how a held lane maps onto the models: a lane that is never granted, which both already contain. No model changed, so ``make model`` was not run again.
+     - ``models.rst``, "Held lanes".

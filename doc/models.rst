@@ -77,6 +77,19 @@ state that does not expect it is an error: a wait-queue entry with the
 queue full, a write to a full posted queue, a departure of a write that was
 never counted, and a departure that carries an unexpected token.
 
+Held lanes
+----------
+
+A held lane (Sitar-ORD interface, Lane hold) asks for nothing, so the
+scheduler never grants it. Both models contain that case already. The
+grant set of each cycle-model rule may grant no lane at all, in every
+cycle, and a write of the message model may stay in its posted queue for
+any number of steps. A grant of a request made before the hold took
+effect is an ordinary grant. The ownership and order properties therefore
+cover a held lane without a change to either model, and ``make model`` was
+not run again for it. The drain property assumes that requests are
+granted in the end, so for a held lane it holds once the hold is cleared.
+
 Sizes
 -----
 
@@ -130,16 +143,6 @@ instead of stepping the departed token. Every token operation is a
 difference modulo the token range, so this changes no outcome, and the
 state count no longer grows with the token range. Idle fields, empty slots
 and the barriers of released entries are undefined.
-
-A held lane (Sitar-ORD interface, Lane hold) asks for nothing, so the
-scheduler never grants it. Both models contain that case already. The
-grant set of each cycle-model rule may grant no lane at all, in every
-cycle, and a write of the message model may stay in its posted queue for
-any number of steps. A grant of a request made before the hold took
-effect is an ordinary grant. The ownership and order properties therefore
-cover a held lane without a change to either model, and ``make model`` was
-not run again for it. The drain property assumes that requests are
-granted in the end, so for a held lane it holds once the hold is cleared.
 
 Neither model covers resets, parity errors and the lane stop after a
 parity B error, grants without a request, routing, the crossing FIFO, APB
