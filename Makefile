@@ -788,6 +788,6 @@ versions:
 	@$(VERSIONS)
 
 clean:
-	rm -rf $(B)/ord_port $(B)/sitar_ord $(B)/bench
+	rm -rf $(B)/ord_port $(B)/sitar_ord $(B)/bench $(B)/eco
 
 FORCE:

@@ -37,3 +37,22 @@ sitar_ord,setup_slack_ns,0.029872
 sitar_ord,synth_cells,27467
 sitar_ord,timed_endpoints,36040
 sitar_ord,wire_length_um,788917
+sitar_ord_lane_hold,bench_completion_burst_per_cycle,0.999
+sitar_ord_lane_hold,bench_cycles,8345
+sitar_ord_lane_hold,bench_descriptors_per_cycle,3.93
+sitar_ord_lane_hold,bench_request_burst_per_cycle,1
+sitar_ord_lane_hold,bench_workload_end_ns,6083
+sitar_ord_lane_hold,bench_workload_start_ns,3083
+sitar_ord_lane_hold,cell_area_um2,6738.23
+sitar_ord_lane_hold,core_area_um2,53187.8
+sitar_ord_lane_hold,die_area_um2,55324.7
+sitar_ord_lane_hold,excepted_endpoints,4076
+sitar_ord_lane_hold,exceptions,16
+sitar_ord_lane_hold,hold_slack_ns,0.011606
+sitar_ord_lane_hold,max_delays_ns,0.8
+sitar_ord_lane_hold,period_ns,1
+sitar_ord_lane_hold,power_mw,170.926
+sitar_ord_lane_hold,setup_slack_ns,0.026022
+sitar_ord_lane_hold,synth_cells,27623
+sitar_ord_lane_hold,timed_endpoints,36072
+sitar_ord_lane_hold,wire_length_um,792049
