@@ -82,6 +82,20 @@ only in cycle t+1. Both rules are checked by the block's testbench on its
 own models of the fabric and the scheduler, so a neighbour that breaks
 them is not covered by any test of the block.
 
+Lane hold
+---------
+
+Release 1.1 adds ``LANE_HOLD`` at 0x030, one bit for each scheduler lane
+(``interface.rst``, "Lane hold"). While bit E is 1, ``sched_req[E]`` is
+low, from the end of the APB write that sets it, and the grants of
+requests made before then are still served. Use it to keep a lane from
+asking while the fabric behind it retrains. A held lane's queue keeps
+filling, and once it is full every port with a posted write for that lane
+waits on all of its egresses, so hold a lane only as long as you must.
+Ports that never write to the lane run on. A core reset clears every hold,
+so set the bits again after one; ``prst_n`` keeps them. The register is
+new in 1.1, and in 1.0 the address answers with ``apb_pslverr``.
+
 Clock offsets
 -------------
 
@@ -107,7 +121,8 @@ between the block's scan pins and the partition's.
 chains      clock         flops each               inverted
 ==========  ============  =======================  =========
 0           ``pclk``      95                       yes
-1 to 3      ``core_clk``  2,337                    yes
+1           ``core_clk``  2,345                    yes
+2, 3        ``core_clk``  2,337                    yes
 4+4N        ``lclkN``     1,533                    yes
 5+4N, 6+4N  ``core_clk``  1,990                    no
 7+4N        ``core_clk``  1,992                    no
@@ -169,7 +184,8 @@ Views
 -----
 
 ``make views`` builds the hand-off set of each level under
-``build/LEVEL/views`` from the finished layout:
+``build/LEVEL/views`` from the finished layout, the top's from the ECO
+layout of release 1.1:
 
 ============================  ================================================
 file                          contents and how it was made

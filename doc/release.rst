@@ -1,5 +1,109 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Sitar-ORD is commit ``fd66ca0``. It adds the ``LANE_HOLD``
+register (``interface.rst``, "Lane hold") as an ECO on the routed top of
+release 1.0, and changes nothing else. The 1.0 RTL, flow scripts and
+database stay as they were, so ``make`` still builds the 1.0 database
+first. The RTL, model and bench change is a pair of patches in ``eco/``,
+which ``make`` applies to a copy in ``build/eco/src``. The ECO stage,
+``flow/stage_lane_hold.tcl``, writes its own database, GDS, netlist and
+extraction into ``build/sitar_ord/eco`` and overwrites no file that the
+1.0 sign-off reads. The partition is not touched: its 1.0 database, views
+and sign-off serve the 1.1 top. A clean checkout of the commit was built
+and signed off with ``make signoff`` (``runs/2026-12-21-lane-hold.rst``).
+
+==========  ==============================================================
+level       verdict
+==========  ==============================================================
+partition   ``SIGNOFF PASS``, under the release bars
+top         every check passes but ``sdc``, open on the link budgets in
+            both modes as in 1.0: ``SIGNOFF OPEN`` with ``--record`` (29
+            passed), and ``SIGNOFF FAIL`` under the release bars, which
+            allow nothing open. The top is therefore not signed off.
+==========  ==============================================================
+
+The top is signed off as the ECO with ``signoff/sitar_ord_lane_hold.toml``,
+which includes the same locked limits as 1.0. Its frozen table holds the
+ports, pins, pin order, outline and placement of the 1.0 layout, with no
+exception, and its goals bound what the patch decides: 212 cells were
+added against a bound of 300, none removed, resized or moved, and the
+router rewired 1,196 nets against 1,800. Sign-off's ``equiv`` proves the
+ECO netlist equal to the patched RTL's synthesis, register by register,
+and ``rtl`` to the patched RTL. Every own check passes on the 1.1 layouts
+with the 1.0 partition: scan shift through all 24 chains (the new
+registers on chain 1), the four-state check on the patched RTL, the
+targets of both levels with the clock offsets, flat timing in both modes
+at SS, TT and FF, and the top's views against its layout.
+
+``make views`` writes the 1.1 views of the top into
+``build/sitar_ord/views`` from the ECO database. The partition's views and
+the pin order are those of 1.0. ``doc/integration.rst`` gives the new
+register and what a user of the block must do about it.
+
+Setup slack of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of the 1.1 top at SS (+26.0 ps at sign-off) is the
+APB read path from ``u_apb_bridge.access_address[5]`` into
+``u_regs.read_data[5]``, a crossing from ``pclk`` to ``core_clk`` that the
+constraints bound at 800 ps. The ECO's read-back OR before
+``read_data[5]`` lies at its end and took 30 ps of its slack (+49.3 ps to
++19.9 ps in the flow's own timing).
+
+In 1.0 the worst path ran from ``sched_gnt[6]`` to ``u_queue6.grant``
+(+29.9 ps at sign-off), and in 1.1 it is still the worst ``core_clk`` path
+(+29.6 ps in the flow's timing at SS, and the worst of all at TT and FF).
+The scheduler's input budget of 650 ps counts from the latest derated
+clock arrival at the scheduler's port registers (366.0 ps), while the
+grant register's own clock is taken 51 ps earlier under the 5% derate.
+Of the rest of the period, the uncertainty takes 30 ps, the setup time 28
+ps, the input buffer and the AND3 before the register 106 ps, and three
+hold buffers 104 ps. Those buffers serve the grant register's own hold
+check at FF, where the input may change 0 ps after the reference edge:
+with them that check has 50.0 ps of slack, and their three delays add up
+to 49.6 ps, so without them it would stand near zero, under the flow's
+15 ps margin. ``sched_gnt[E]`` feeds only ``u_queueE.grant`` and
+``u_queueE.gnt_err``, and nothing of the scoreboard or its +40 ps offset
+is on the path.
+
+Drivers without parasitics in flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing joins the two levels' parasitics of every net that crosses a
+partition pin, and it fails if either level's part of such a net is
+missing or if any other driver on a timed path has no parasitics. On the
+layouts of both releases 388 drivers have no parasitics, and none of them
+drives a load: 352 unused carry outputs (``CON``) of full adders, 20 tie
+cells and 16 leaf buffers of the top's ``core_clk`` tree that reach no
+registers. The router draws no wire on a net without a load, and the
+views of both levels confirm that no such net has one, so the zero load
+that the timer gives these drivers is exact and the flat figures stand.
+The carry outputs lie on timed paths through the adders' sum outputs,
+while the tie cells and the empty clock buffers lie on none. Each run
+lists these drivers with their reasons in ``parasitics_MODE_CORNER.txt``
+beside its paths, and ``make flat-timing-bad-parasitics`` shows the check
+failing on a boundary net with one level's part left out.
+
+Known misses and weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top is not signed off, for the sdc check's reading of the link
+  budgets, as in 1.0 (below).
+* Six upper buffers of the top's ``core_clk`` tree drive only the 16
+  empty leaf buffers above, and 18 leaf nets have neither driver nor
+  load. They cost a little area and power and no timing. They are part of
+  the 1.0 layout, which the ECO keeps.
+* The ``LANE_HOLD`` write takes effect at the core about 36 cycles before
+  the APB write ends, so the bench can't see a hold that is a few cycles
+  late (``verification.rst``).
+* The weaknesses of 1.0 below still hold.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Sitar-ORD is commit ``9bb1e46``. Its RTL is the one frozen
 at ``491850b``. A clean checkout of the commit, with an empty build folder,
@@ -9,10 +113,11 @@ figures of the release stand in the README's targets table, each with the
 run that made it. Later commits add records and documents only.
 
 Views
------
+~~~~~
 
 ``make views`` writes the hand-off set of each level into
-``build/LEVEL/views``. ``doc/integration.rst`` says how each file was made
+``build/LEVEL/views``; for release 1.0, ``make signoff-1.0`` writes the
+top's into ``build/sitar_ord/views-1.0``. ``doc/integration.rst`` says how each file was made
 and how to use it.
 
 =============================  ==========================================
@@ -32,7 +137,7 @@ file                           contents
 =============================  ==========================================
 
 Sign-off
---------
+~~~~~~~~
 
 ==========  ==============================================================
 level       verdict
@@ -51,7 +156,7 @@ with the clock offsets, flat timing of both levels in both modes at SS, TT
 and FF, and the top's timing views against its layout.
 
 Known misses and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The top's link budgets count from the partitions' link registers, as the
   requirements give them. Sign-off's ``sdc`` check reads a budget against
@@ -78,11 +183,13 @@ locked limits beside it as sign-off expects:
 
 ::
 
-    make signoff                            # build, sign off both levels, own checks
+    make signoff                            # 1.1: build, ECO, sign off both levels, own checks
     make signoff SIGNOFF_FLAGS=--release    # the release bars, in a run of its own
+    make signoff-1.0                        # the same for release 1.0
     make views                              # the hand-off views only
 
 The layout runs at a fixed four threads a stage, and a rebuild repeats
-the release's layouts exactly: the release build's finished DEF and
+the release's layouts exactly: the 1.0 release build's finished DEF and
 netlist of each level equalled those of an earlier build of the same flow
-byte for byte.
+byte for byte, and the 1.1 build's 1.0 layouts gave the same timing as the
+1.0 release (+29.7 ps setup and +11.4 ps hold at the finishing stage).

@@ -497,3 +497,34 @@ Static IR drop is limited to 3% per rail, shared as 1% in the partition and
 apart, which left an SRAM 8.36 um wide with one or two pairs over its M4
 supply bars and 14.5 mV of drop (2.07%). Each SRAM therefore has M5 straps
 of its own every 1.08 um, joined to the M6 straps above.
+
+Release 1.1 ECO
+---------------
+
+The lane hold is added to the routed top of release 1.0, whose RTL and
+scripts stay as they are. ``make`` applies ``eco/lane_hold_rtl.patch`` and
+``eco/lane_hold_bench.patch`` to a copy of the RTL, model and bench in
+``build/eco/src`` and synthesizes the patched top as the reference of the
+equivalence check. ``flow/stage_lane_hold.tcl`` then opens the finished
+1.0 database and applies ``flow/sitar_ord/lane_hold.tcl``, which works at
+the inputs of the registers that change. Copying their whole fan-in cones
+would have duplicated the parity tree of SRAM B and put 512 loads on the
+SRAM-to-scoreboard loop, so only these cells are added:
+
+* an AND with the inverted hold before each lane's ``sched_req`` register
+  (8 cells);
+* an OR of the hold bit, read at 0x030, before ``read_data[7:0]``, and
+  an AND that takes 0x030 out of ``read_error`` (17 cells);
+* the eight ``LANE_HOLD`` registers, scan flops beside the ``read_data``
+  bits, with their next state and reset (24 cells);
+* the decode of 0x030 and the access strobe, rebuilt from the bridge's
+  registers, with the synchronized core reset from the synchronizer's
+  flop and the inverted ``test_mode`` beside it (15 cells).
+
+Every 1.0 cell is held in place and every 1.0 net but those whose pins
+changed is kept out of the repairs. The new cells are placed in the gaps
+that the fill leaves, routed incrementally, repaired, and the rows are
+filled again. The new registers are clocked from the leaf that drives the
+``read_data`` bit beside them and sit on scan chain 1 ahead of
+``read_error``. Sign-off's frozen check compares the result with the 1.0
+DEF. The figures are in ``runs/2026-12-21-lane-hold.rst``.
