@@ -40,7 +40,11 @@ Trials
 ------
 
 Four things went wrong on the way, each seen in a trial run and mended
-in the script:
+in the script. ``runs.rst`` lists the trials as ``lane-hold-1`` (stopped
+in detailed routing with 2,438 violations), ``lane-hold-2`` (extracted at
++3.1 ps with the new ``test_mode`` wire, 292 cells added) and
+``lane-hold-3`` (the first one signed off, with the wrong decode and the
+moved cells).
 
 * The decode took address bits 3:2 for 5:4. Sign-off's ``equiv`` and
   ``rtl`` found 17 registers whose next state differed (the eight new

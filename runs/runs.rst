@@ -356,3 +356,43 @@ column says what was run, what failed and what followed.
      - 0
      - 6,717
      - ``2026-12-21-release.rst``
+   * - lane-hold-1
+     - sitar_ord
+     - ECO, detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,438
+     - n/a
+     - ``2026-12-21-lane-hold.rst``
+   * - lane-hold-2
+     - sitar_ord
+     - ECO, extracted
+     - +3.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - n/a
+     - ``2026-12-21-lane-hold.rst``
+   * - lane-hold-3
+     - sitar_ord
+     - ECO, sign-off, frozen and equiv failed
+     - +16.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - n/a
+     - ``2026-12-21-lane-hold.rst``
+   * - lane-hold
+     - sitar_ord
+     - ECO, sign-off, sdc open
+     - +26.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,738
+     - ``2026-12-21-lane-hold.rst``
