@@ -113,6 +113,34 @@ branches covered                        100%        100%        100%        100%
 The ``link_ready`` threshold one row low is now caught by ``queues``, and
 the masked pair of the age matrix by ``credits``.
 
+On the patched RTL of release 1.1, the sign-off run of
+``signoff/sitar_ord_lane_hold.toml`` caught 29 of 30 mutants and 19 of 20
+in control, covered 646 of 646 lines and 239 of 239 branches, and left the
+same two survivors as 1.0 (``runs/2026-12-21-lane-hold.rst``). Its draw
+put no mutant into the new logic, so faults were planted in it by hand,
+each in a scratch copy of the patched RTL, and the bench was run on each:
+
+=============================================  ================================
+fault                                          first failure
+=============================================  ================================
+``LANE_HOLD`` kept through a core reset        ``registers``-style read-back
+                                               after the reset in ``lane_hold``
+read-back of 0x030 returns 0                   ``lane_hold_register``
+hold applied 48 cycles late                    ``lane_hold``, a request 10
+                                               cycles after the end of the
+                                               write
+hold on the output pin only                    ``grant_latency``
+hold drops the grants of earlier requests      ``grant_latency``
+``GNT_ERR`` masked on held lanes               ``STATUS`` read in ``lane_hold``
+bit 7 not writable                             ``lane_hold_register``
+0x031 decoded as ``LANE_HOLD``                 ``lane_hold_register``
+``prst_n`` clears the hold                     ``lane_hold``
+hold applied one cycle late                    none: passes every run
+=============================================  ================================
+
+The last one can't be seen at the pins, since the core side performs the
+write about 36 core cycles before the APB write ends (below).
+
 The coverage leaves out only the scan branch of the reset synchronizer,
 since ``scan_en`` is 0 in the functional mode.
 

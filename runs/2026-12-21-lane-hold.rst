@@ -119,5 +119,47 @@ scoreboard, did not move (``make offset-analysis-sitar_ord`` at
 crossing from ``pclk`` to ``core_clk`` that the constraints bound at
 800 ps, and took 30 ps of its slack.
 
+Sign-off's slack check, in ps, on the 1.0 top (``signoff run
+signoff/sitar_ord.toml --only slack,sdc`` on the same build) and on the
+ECO top (the whole run of ``signoff/sitar_ord_lane_hold.toml`` with
+``--record``). The APB read paths are timed in both modes, and in the
+shift mode they are the worst setup path at every corner:
+
+==========  =====  ==========  ==========  ================================
+check       mode   corner      1.0         1.1
+==========  =====  ==========  ==========  ================================
+setup       func   SS          +29.9       +26.0, APB read of
+                                           ``read_data[5]``
+setup       func   TT          +123.4      +123.2
+setup       func   FF          +172.4      +172.9
+setup       shift  SS          +55.4       +26.0
+setup       shift  TT          +252.9      +252.0
+setup       shift  FF          +352.7      +351.1
+hold        func   SS          +37.9       +37.9
+hold        func   TT          +22.2       +22.2
+hold        func   FF          +11.6       +11.6
+hold        shift  SS, TT, FF  as func     as func
+==========  =====  ==========  ==========  ================================
+
+In 1.0 the worst setup path at SS in the functional mode was
+``sched_gnt[6]`` to ``u_queue6.grant``; in 1.1 the read path into
+``read_data[5]`` comes 3.9 ps under it. Hold did not move anywhere. The
+1.0 run's ``sdc`` check refused the link budgets with the same figures as
+before, so its ``tool:`` rows stand.
+
+Flat timing of both levels (``make flat-timing``, worst setup and hold
+in ps), on the 1.0 layouts and on the 1.1 top with the 1.0 partition:
+
+=====  ==========  ==============  ==============
+mode   corner      1.0            1.1
+=====  ==========  ==============  ==============
+func   SS          +15.5, +27.3    +15.5, +27.3
+func   TT          +115.6, +19.4   +115.0, +19.4
+func   FF          +166.4, +11.4   +166.7, +11.4
+shift  SS          +49.3, +27.3    +19.9, +27.3
+shift  TT          +257.4, +19.4   +249.7, +19.4
+shift  FF          +357.8, +11.4   +356.2, +11.4
+=====  ==========  ==============  ==============
+
 The layout picture with the patch marked is
 ``doc/images/sitar_ord_lane_hold_patch.png``.
