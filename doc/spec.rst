@@ -371,12 +371,12 @@ Clock offsets
 Two register groups get planned clock offsets against the mean arrival of
 the top's other ``core_clk`` registers at SS, each within 150 ps:
 
-================  =========================================  ========
-group             members                                    plan
-================  =========================================  ========
-SRAM clocks       ``rclk`` and ``wclk`` of the 16 macros     -80 ps
+================  ==========================================  ========
+group             members                                     plan
+================  ==========================================  ========
+SRAM clocks       ``rclk`` and ``wclk`` of the 16 macros      -80 ps
 scoreboard        the 672 count and departed-token registers  +40 ps
-================  =========================================  ========
+================  ==========================================  ========
 
 Each achieved offset must lie within 20 ps of its plan at SS, for every
 member. Each SRAM's clock pins hang on a tap of their own, moved up the

@@ -151,7 +151,7 @@ Flat timing of both levels (``make flat-timing``, worst setup and hold
 in ps), on the 1.0 layouts and on the 1.1 top with the 1.0 partition:
 
 =====  ==========  ==============  ==============
-mode   corner      1.0            1.1
+mode   corner      1.0             1.1
 =====  ==========  ==============  ==============
 func   SS          +15.5, +27.3    +15.5, +27.3
 func   TT          +115.6, +19.4   +115.0, +19.4
