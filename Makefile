@@ -159,7 +159,9 @@ $(ECO_LAYOUT)/abstract.sha256: $(ECO_LAYOUT)/lane_hold.odb FORCE
 	$(call content_stamp,$(call stage_inputs,sitar_ord,abstract) constraints/sitar_ord_func.sdc \
 	    constraints/sitar_ord_shift.sdc $(ECO_LAYOUT)/lane_hold.odb,sitar_ord abstract lane_hold)
 
-$(word 1,$(ECO_VIEWS)): export ABSTRACT_FROM := lane_hold
+# The ECO top's views come from its own stage, even where the command line
+# names the stage of the partition's.
+$(word 1,$(ECO_VIEWS)): override ABSTRACT_FROM := lane_hold
 $(word 1,$(ECO_VIEWS)): $(ECO_LAYOUT)/abstract.sha256
 	$(call layout_stage,flow/stage_abstract.tcl,sitar_ord,$(ECO_LAYOUT),$(ECO_LAYOUT)/abstract.log)
 	@test -s $@ || { echo "the abstract of the ECO top left no $@"; exit 1; }
