@@ -25,10 +25,13 @@ top          ``sitar_ord``   1          17,000      27,500       34,000
 ===========  ==============  =========  ==========  ===========  ==========
 
 The estimates are the requirements'. The planned sizes are the synthesized
-netlists (19,606 and 27,487 cells), and the ceilings are the locked limits,
-twice each estimate, which a change of synthesis settings alone must not
-reach. The top is 62% over its estimate because of two units. The
-crossbar holds about 10,400 cells in its four two-entry skid buffers and
+netlists of release 1.0 (19,606 and 27,487 cells), and the ceilings are
+the locked limits, twice each estimate, which a change of synthesis
+settings alone must not reach. For release 1.1 sign-off's size check
+counts the patched synthesis of the top, 27,617 cells without buffers and
+ties, while the ECO adds 212 cells to the 1.0 layout, 64 of the patch and
+148 repair buffers. The top is 62% over its estimate because of two
+units. The crossbar holds about 10,400 cells in its four two-entry skid buffers and
 eight winner word registers, each a 128-bit word with its multiplexers.
 The scoreboard holds about 4,000 cells, since each of its 32 ingress and
 egress pairs keeps a count, a departed token and the next token.
