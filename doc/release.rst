@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Sitar-ORD is commit ``fd66ca0``. It adds the ``LANE_HOLD``
+Release 1.1 of Sitar-ORD is commit ``4209bf4``. It adds the ``LANE_HOLD``
 register (``interface.rst``, "Lane hold") as an ECO on the routed top of
 release 1.0, and changes nothing else. The 1.0 RTL, flow scripts and
 database stay as they were, so ``make`` still builds the 1.0 database

@@ -10,7 +10,7 @@ left, and then go out on the port's fabric bus. The block is a top,
 `sitar_ord`, holding four copies of one hardened partition, `ord_port`, and
 16 `fakeregfile_128x64` macros.
 
-**Release 1.1 is commit `fd66ca0`.** It adds one register, `LANE_HOLD`
+**Release 1.1 is commit `4209bf4`.** It adds one register, `LANE_HOLD`
 at 0x030, which stops chosen scheduler lanes from asking for grants while
 the far side of the fabric retrains, without a core reset and without
 losing or reordering a descriptor (`doc/interface.rst`, "Lane hold"). The
@@ -65,7 +65,7 @@ marked. `make pictures` draws them from the release build.*
 ## Targets and results
 
 Every figure is from the release build of 1.1, a clean checkout of commit
-`fd66ca0` built with `make signoff` (`runs/2026-12-21-lane-hold.rst`).
+`4209bf4` built with `make signoff` (`runs/2026-12-21-lane-hold.rst`).
 "Sign-off" is the whole `signoff run` of the level on that build: the
 partition's with `signoff/ord_port.toml`, the top's with
 `signoff/sitar_ord_lane_hold.toml`. "Own" is `make own-checks` on the same
