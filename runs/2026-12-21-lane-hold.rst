@@ -163,3 +163,34 @@ shift  FF          +357.8, +11.4   +356.2, +11.4
 
 The layout picture with the patch marked is
 ``doc/images/sitar_ord_lane_hold_patch.png``.
+
+Sign-off
+--------
+
+On the working build, after the ECO above, the partition's whole run
+ended ``SIGNOFF PASS ord_port: 28 passed``, with every figure of 1.0. The
+ECO top's run with ``--record`` wrote its figures into ``signoff.csv``:
+
+::
+
+    OPEN  sdc          23 of 27 items passed, 846 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sitar_ord_lane_hold (not signed off): 29 passed; open: sdc; not applicable: antenna, rebuilt, faults, record
+
+and the run with ``--release``, which allows nothing open:
+
+::
+
+    FAIL  sdc          23 of 27 items passed, 630 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sitar_ord_lane_hold (not signed off): 30 passed; failed: sdc; not applicable: antenna, rebuilt, faults
+
+The four items of ``sdc`` are the link budgets that 1.0 carries as
+``tool:`` rows, with the same figures. Every other check passed: frozen
+with no exception, the goals, ``equiv`` and ``rtl`` on the ECO netlist,
+the bench with ``lane_hold`` on RTL and on both netlists, 29 of 30 and 19
+of 20 mutants, full line and branch coverage, crossings, slack, clocks
+(port registers within 13.8 ps of their mean), electrical, 1.55% of
+static drop, 170.9 mW, DRC and LVS. ``make own-checks`` passed all seven
+checks on the 1.1 layouts.
+
