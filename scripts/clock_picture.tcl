@@ -1,6 +1,7 @@
 # Clock tree picture
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] picture_window.tcl]
 
 set stage finish
 if {[info exists ::env(PICTURE_STAGE)]} {
@@ -171,74 +172,57 @@ dict set drawn tree [list $tree_nets $tree_cells]
 puts "clock picture: the rest of the trees has [llength $tree_cells] cells and [llength $tree_nets] nets"
 
 # draw the picture in the renderer's own window
-# Highlights are drawn only there, so the steps run through gui::show. An
-# error inside would leave the window open, so it is caught and raised
-# again once the window has closed.
 proc draw_picture {} {
-    global drawn colours srams board partitions block image level stage picture_pixels draw_error
-    set draw_error {}
-    if {[catch {
-        gui::clear_highlights -1
-        gui::clear_selections
-        gui::set_display_controls "*" visible false
-        gui::set_display_controls "Layers/*" visible true
-        gui::set_display_controls "Nets/Clock" visible true
-        gui::set_display_controls "Shape Types/Routing/*" visible true
-        gui::set_display_controls "Instances/Macro" visible true
-        gui::set_display_controls "Misc/Scale bar" visible true
-        gui::set_display_controls "Misc/Labels" visible true
+    global drawn colours srams board partitions block image level stage picture_pixels
+    gui::clear_highlights -1
+    gui::clear_selections
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Labels" visible true
 
-        # mark each group
-        dict for {group entry} $drawn {
-            lassign $entry nets cells
-            set index [lindex [dict get $colours $group] 0]
-            foreach net $nets {
-                gui::highlight_net $net $index
-            }
-            foreach cell $cells {
-                gui::highlight_inst $cell $index
-            }
+    # mark each group
+    dict for {group entry} $drawn {
+        lassign $entry nets cells
+        set index [lindex [dict get $colours $group] 0]
+        foreach net $nets {
+            gui::highlight_net $net $index
         }
-        foreach inst $srams {
-            gui::highlight_inst [$inst getName] 5
+        foreach cell $cells {
+            gui::highlight_inst $cell $index
         }
-        foreach inst $board {
-            gui::highlight_inst [$inst getName] 3
-        }
-
-        # name the partition clock pins and the colours
-        foreach inst $partitions {
-            set box [[$inst findITerm core_clk] getBBox]
-            set dbu [$block getDbUnitsPerMicron]
-            gui::add_label [expr {[$box xCenter] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 3}] \
-                "[$inst getName]/core_clk" "top center" yellow 12
-        }
-        set die [$block getDieArea]
-        set dbu [$block getDbUnitsPerMicron]
-        set x [expr {[$die xMin] / double($dbu) + 20}]
-        set y [expr {[$die yMin] / double($dbu) + 60}]
-        foreach {group text} {sram "SRAM clock taps, macros in dark green" partition "partition clock taps" \
-                scoreboard "scoreboard registers and branch" tree "clock buffers and nets"} {
-            gui::add_label $x $y $text "left center" [lindex [dict get $colours $group] 1] 14
-            set y [expr {$y - 8}]
-        }
-
-        # save it about as wide as the level's own pictures
-        gui::fit
-        set width [expr {double([$die dx]) / $dbu}]
-        save_image -resolution [expr {$width / $picture_pixels}] $image
-    } message]} {
-        set draw_error $message
     }
+    foreach inst $srams {
+        gui::highlight_inst [$inst getName] 5
+    }
+    foreach inst $board {
+        gui::highlight_inst [$inst getName] 3
+    }
+
+    # name the partition clock pins and the colours
+    foreach inst $partitions {
+        set box [[$inst findITerm core_clk] getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        gui::add_label [expr {[$box xCenter] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 3}] \
+            "[$inst getName]/core_clk" "top center" yellow 12
+    }
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[$die xMin] / double($dbu) + 20}]
+    set y [expr {[$die yMin] / double($dbu) + 60}]
+    foreach {group text} {sram "SRAM clock taps, macros in dark green" partition "partition clock taps" \
+            scoreboard "scoreboard registers and branch" tree "clock buffers and nets"} {
+        gui::add_label $x $y $text "left center" [lindex [dict get $colours $group] 1] 14
+        set y [expr {$y - 8}]
+    }
+
+    # save it about as wide as the level's own pictures
+    gui::fit
+    set width [expr {double([$die dx]) / $dbu}]
+    save_image -resolution [expr {$width / $picture_pixels}] $image
 }
-set draw_error {}
-file mkdir [file dirname $image]
-file delete $image
-gui::show draw_picture false
-if {$draw_error ne {}} {
-    error "clock picture: $draw_error"
-}
-if {![file exists $image] || [file size $image] == 0} {
-    error "clock picture: no image written to $image"
-}
+draw_in_window {clock picture} draw_picture $image
 puts "clock picture of $level after $stage in $image"

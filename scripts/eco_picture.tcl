@@ -1,6 +1,7 @@
 # ECO picture
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] picture_window.tcl]
 
 set stage lane_hold
 set image $build/reports/${level}_$stage.png
@@ -54,59 +55,42 @@ if {$patch_cells eq {}} {
 puts "eco picture: [llength $patch_cells] patch cells, [llength $repair_cells] repair cells, [dict size $nets] nets"
 
 # draw the picture in the renderer's own window
-# Highlights are drawn only there, so the steps run through gui::show. An
-# error inside would leave the window open, so it is caught and raised
-# again once the window has closed.
 proc draw_picture {} {
-    global patch_cells repair_cells nets block image picture_pixels draw_error
-    set draw_error {}
-    if {[catch {
-        gui::clear_highlights -1
-        gui::clear_selections
-        gui::set_display_controls "*" visible false
-        gui::set_display_controls "Layers/*" visible true
-        gui::set_display_controls "Instances/Macro" visible true
-        gui::set_display_controls "Instances/StdCells/*" visible true
-        gui::set_display_controls "Misc/Scale bar" visible true
-        gui::set_display_controls "Misc/Labels" visible true
+    global patch_cells repair_cells nets block image picture_pixels
+    gui::clear_highlights -1
+    gui::clear_selections
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Labels" visible true
 
-        # mark the patch and its repair buffers
-        foreach net [dict keys $nets] {
-            gui::highlight_net $net 1
-        }
-        foreach cell $repair_cells {
-            gui::highlight_inst $cell 7
-        }
-        foreach cell $patch_cells {
-            gui::highlight_inst $cell 3
-        }
-
-        # name the colours
-        set die [$block getDieArea]
-        set dbu [$block getDbUnitsPerMicron]
-        set x [expr {[$die xMin] / double($dbu) + 40}]
-        set y [expr {[$die yMin] / double($dbu) + 60}]
-        foreach {text colour} {"lane hold patch cells" magenta "repair buffers" blue "their nets" yellow} {
-            gui::add_label $x $y $text "left center" $colour 14
-            set y [expr {$y - 8}]
-        }
-
-        # save it about as wide as the level's own pictures
-        gui::fit
-        set width [expr {double([$die dx]) / $dbu}]
-        save_image -resolution [expr {$width / $picture_pixels}] $image
-    } message]} {
-        set draw_error $message
+    # mark the patch and its repair buffers
+    foreach net [dict keys $nets] {
+        gui::highlight_net $net 1
     }
+    foreach cell $repair_cells {
+        gui::highlight_inst $cell 7
+    }
+    foreach cell $patch_cells {
+        gui::highlight_inst $cell 3
+    }
+
+    # name the colours
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[$die xMin] / double($dbu) + 40}]
+    set y [expr {[$die yMin] / double($dbu) + 60}]
+    foreach {text colour} {"lane hold patch cells" magenta "repair buffers" blue "their nets" yellow} {
+        gui::add_label $x $y $text "left center" $colour 14
+        set y [expr {$y - 8}]
+    }
+
+    # save it about as wide as the level's own pictures
+    gui::fit
+    set width [expr {double([$die dx]) / $dbu}]
+    save_image -resolution [expr {$width / $picture_pixels}] $image
 }
-set draw_error {}
-file mkdir [file dirname $image]
-file delete $image
-gui::show draw_picture false
-if {$draw_error ne {}} {
-    error "eco picture: $draw_error"
-}
-if {![file exists $image] || [file size $image] == 0} {
-    error "eco picture: no image written to $image"
-}
+draw_in_window {eco picture} draw_picture $image
 puts "eco picture of $level after $stage in $image"
