@@ -161,6 +161,10 @@ shift  TT          +257.4, +19.4   +249.7, +19.4
 shift  FF          +357.8, +11.4   +356.2, +11.4
 =====  ==========  ==============  ==============
 
+The stage streams the GDS and loops over detailed routing as the
+finishing and routing stages of 1.0 do, with their code repeated, since
+release 1.0 keeps those scripts unchanged.
+
 The layout picture with the patch marked is
 ``doc/images/sitar_ord_lane_hold_patch.png``.
 
