@@ -141,7 +141,7 @@ gives the state of each run.
      - serious
      - The request blamed the top's worst setup path (``sched_gnt[6]`` to ``u_queue6.grant``, +29.9 ps) on hold buffers for the +40 ps scoreboard registers. ``sched_gnt[E]`` feeds only ``u_queueE.grant`` and ``gnt_err``, and the buffers serve the grant registers' own hold check.
      - Dropped from the request. ``release.rst`` gives the path's cause from the timing report.
-     - ``release.rst``, from the 1.1 timing excerpt (``runs/excerpts``).
+     - ``release.rst``, from the 1.1 timing excerpts (``runs/excerpts/release-1.1``).
    * - E4
      - serious
      - The ECO's own targets were to be set from the patch's size before any run. The count of rerouted nets depends on the router, which rewires neighbours and trunks, so a bound from the patch can be missed for reasons outside it.

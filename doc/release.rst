@@ -14,7 +14,11 @@ which ``make`` applies to a copy in ``build/eco/src``. The ECO stage,
 extraction into ``build/sitar_ord/eco`` and overwrites no file that the
 1.0 sign-off reads. The partition is not touched: its 1.0 database, views
 and sign-off serve the 1.1 top. A clean checkout of the commit was built
-and signed off with ``make signoff`` (``runs/2026-12-21-lane-hold.rst``).
+and signed off, both levels under the release bars, with ``make
+SIGNOFF_FLAGS=--release signoff`` in 52 minutes. The top's record run was
+made on a working build of the same layouts
+(``runs/2026-12-21-lane-hold.rst``). Later commits add records,
+documents and a helper shared by the picture scripts.
 
 ==========  ==============================================================
 level       verdict
@@ -56,7 +60,7 @@ constraints bound at 800 ps. The ECO's read-back OR before
 
 In 1.0 the worst path ran from ``sched_gnt[6]`` to ``u_queue6.grant``
 (+29.9 ps at sign-off), and in 1.1 it is still the worst ``core_clk`` path
-(+29.6 ps in the flow's timing at SS, and the worst of all at TT and FF).
+(+29.8 ps at sign-off at SS, and the worst of all at TT and FF).
 The scheduler's input budget of 650 ps counts from the latest derated
 clock arrival at the scheduler's port registers (366.0 ps), while the
 grant register's own clock is taken 51 ps earlier under the 5% derate.

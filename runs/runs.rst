@@ -396,3 +396,23 @@ column says what was run, what failed and what followed.
      - 0
      - 6,738
      - ``2026-12-21-lane-hold.rst``
+   * - release-1.1
+     - ord_port
+     - sign-off, pass under the release bars
+     - +22.0
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 4,757
+     - ``2026-12-21-lane-hold.rst``
+   * - release-1.1
+     - sitar_ord
+     - ECO, sign-off, sdc failed under the release bars
+     - +26.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,738
+     - ``2026-12-21-lane-hold.rst``

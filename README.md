@@ -18,9 +18,11 @@ change is an ECO on the routed top of release 1.0: the 1.0 RTL, scripts
 and database stay as they were, the RTL change is a patch in `eco/`, and
 `flow/stage_lane_hold.tcl` puts 64 cells at the inputs of the registers
 that change, with every 1.0 cell fixed in place. The partition is not
-touched. A clean checkout of the commit was built with `make signoff`,
-which applies the ECO, signs off both levels and runs the own checks
-(`runs/2026-12-21-lane-hold.rst`).
+touched. A clean checkout of the commit was built with
+`make SIGNOFF_FLAGS=--release signoff`, which applies the ECO, signs off
+both levels under the release bars and runs the own checks, in 52 minutes
+(`runs/2026-12-21-lane-hold.rst`). Later commits add records, documents
+and a helper shared by the picture scripts.
 
 **The top is not signed off.** The partition `ord_port` ends
 `SIGNOFF PASS` under the release bars. The top, signed off as the ECO
@@ -138,7 +140,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform under
 | command | what it does |
 |---|---|
 | `make ci` | the landing test: sign-off's lock, design, bench, mutant and coverage checks on the patched design of 1.1, the partition's lock, design and coverage, synthesis, the partition through placement, equivalence of that netlist, the early checks of both levels and the floorplan check |
-| `make signoff` | both levels from the RTL to GDS, the ECO on the 1.0 top and the views, the whole sign-off of the partition and then of the ECO top, then the own checks on the finished layouts (about 75 minutes on 15 cores). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars, in a run of its own after the record |
+| `make signoff` | both levels from the RTL to GDS, the ECO on the 1.0 top and the views, the whole sign-off of the partition and then of the ECO top, then the own checks on the finished layouts (52 minutes on 15 cores). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars, in a run of its own after the record |
 | `make signoff-1.0` | the same for release 1.0: its top with `signoff/sitar_ord.toml`, its views in `build/sitar_ord/views-1.0`, the own checks on its layout |
 | `make views` | the hand-off views in `build/LEVEL/views`, the top's from the ECO layout: GDS, LEF, netlist, Liberty, SPEF and clock insertion for each corner, SDC for both modes, scan chains and pin order |
 | `make lane-hold` | the ECO on the finished 1.0 top, into `build/sitar_ord/eco`, after `make eco-source` (the patched copy in `build/eco/src`) and `make eco-synth` (its netlist) |
