@@ -26,9 +26,10 @@ and a helper shared by the picture scripts.
 
 **The top is not signed off.** The partition `ord_port` ends
 `SIGNOFF PASS` under the release bars. The top, signed off as the ECO
-with `signoff/sitar_ord_lane_hold.toml`, passes 29 checks and is open on
-four items of one, `sdc`: `SIGNOFF OPEN` with `--record`, and
-`SIGNOFF FAIL` under the release bars, which allow nothing open. Those
+with `signoff/sitar_ord_lane_hold.toml`, passes every check but one,
+`sdc`, which fails on four items: `SIGNOFF OPEN` with `--record` (29
+passed), and `SIGNOFF FAIL` under the release bars, which allow nothing
+open (30 passed). Those
 items are the link budgets. Sign-off's check reads them against the top's
 own registers, which `lclkN` doesn't reach, and can't read them as the
 requirements give them, from the partitions' link registers. This is a
@@ -51,7 +52,8 @@ SRAMs in mirrored pairs along the north edge.
 nets, `doc/images/ord_port_finish.png` shows the partition (72.0 x
 105.3 um), and `doc/images/sitar_ord_clock.png` the top's clock tree with
 the SRAM taps, the partition clock pins and the scoreboard registers
-marked. `make pictures` draws them from the release build.*
+marked. `make pictures` draws them, here from a build whose layouts
+equal the release build's byte for byte.*
 
 ## Changes since 1.0
 
