@@ -43,6 +43,12 @@ registers on chain 1), the four-state check on the patched RTL, the
 targets of both levels with the clock offsets, flat timing in both modes
 at SS, TT and FF, and the top's views against its layout.
 
+Release 1.0 still rebuilds from this commit: ``make signoff-1.0`` signed
+off the 1.0 layouts with the 1.0 configuration as at its release
+(partition ``SIGNOFF PASS``, top ``SIGNOFF OPEN`` with 29 passed and only
+its ``sdc`` rows open, every figure within its record) and ran the own
+checks on them.
+
 ``make views`` writes the 1.1 views of the top into
 ``build/sitar_ord/views`` from the ECO database. The partition's views and
 the pin order are those of 1.0. ``doc/integration.rst`` gives the new

@@ -225,3 +225,21 @@ timing, is in ``runs/excerpts/release-1.1``. Sign-off's worst
 ``core_clk`` path at SS is still ``sched_gnt[6]`` to ``u_queue6.grant``, at
 +29.8 ps.
 
+Release 1.0 on the same commit
+------------------------------
+
+``make signoff-1.0`` on the working build, whose 1.0 layouts equal the
+release build's, wrote the 1.0 top's views into
+``build/sitar_ord/views-1.0`` and signed off 1.0 with its own
+configuration:
+
+::
+
+    SIGNOFF PASS ord_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN sitar_ord (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    own checks: 7 passed, 0 failed
+
+The 1.0 top's figures lie within its record, and its only open items are
+its own ``tool:`` rows, so the 1.0 configuration still signs off 1.0 as it
+did at its release.
+
