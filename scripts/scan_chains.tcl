@@ -1,6 +1,7 @@
 # Scan chains in shift order
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] scan_spares.tcl]
 
 foreach name {STAGE OUT} {
     if {![info exists ::env($name)]} {
@@ -168,10 +169,12 @@ proc next_elements {net invert visited_name} {
 
 # count the flops of the level
 set level_flops 0
+set level_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
         incr level_flops
+        lappend level_cells $inst
     } elseif {[$master isBlock] && [$master getName] eq "ord_port"} {
         dict for {index chain} $partition_chains {
             incr level_flops [dict get $chain length]
@@ -193,6 +196,7 @@ if {$scan_ports eq {}} {
 }
 set chains {}
 set traced_flops 0
+array unset chained
 foreach entry [lsort -integer -index 0 $scan_ports] {
     lassign $entry index bterm
     set net [$bterm getNet]
@@ -237,6 +241,7 @@ foreach entry [lsort -integer -index 0 $scan_ports] {
             error "scan chains: chain $index loops back to $name"
         }
         set seen($inst) 1
+        set chained($inst) 1
         lappend flops [list $invert $name [[$inst getMaster] getName] [[$pin getMTerm] getName]]
         lappend clocks [clock_root [[$inst findITerm CLK] getNet]]
         set invert [expr {!$invert}]
@@ -251,8 +256,18 @@ foreach entry [lsort -integer -index 0 $scan_ports] {
     puts [format "scan chains: chain %d on %s, %d flops, %s" $index [lindex $clocks 0] [llength $flops] \
         [expr {$invert ? "inverted" : "not inverted"}]]
 }
-if {$traced_flops != $level_flops} {
-    error "scan chains: the chains hold $traced_flops flops, but $level has $level_flops"
+
+# set apart the unclaimed spare flops
+set off_chain {}
+foreach inst $level_cells {
+    if {![info exists chained($inst)]} {
+        lappend off_chain $inst
+    }
+}
+set spares [set_apart_spares "scan chains" $level $off_chain]
+set state_flops [expr {$level_flops - $spares}]
+if {$traced_flops != $state_flops} {
+    error "scan chains: the chains hold $traced_flops flops, but $level has $state_flops that hold state"
 }
 
 # write the chains
@@ -271,4 +286,4 @@ foreach chain $chains {
     puts $channel "end"
 }
 close $channel
-puts "scan chains: [llength $chains] chains hold all $level_flops flops of $level, written to $out/${level}_scan_chains.txt"
+puts "scan chains: [llength $chains] chains hold all $state_flops flops of $level that hold state, written to $out/${level}_scan_chains.txt"

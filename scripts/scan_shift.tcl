@@ -1,6 +1,7 @@
 # Scan chain trace
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] scan_spares.tcl]
 
 foreach name {STAGE OUT CLOCKS RESETS} {
     if {![info exists ::env($name)]} {
@@ -109,10 +110,12 @@ proc next_elements {net invert visited_name} {
 
 # count the flops of the level
 set level_flops 0
+set level_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
         incr level_flops
+        lappend level_cells $inst
     } elseif {[$master isBlock] && [$master getName] eq "ord_port"} {
         dict for {index chain} $partition_chains {
             incr level_flops [lindex $chain 0]
@@ -132,6 +135,7 @@ if {$scan_ports eq {}} {
 }
 set chains {}
 set traced_flops 0
+array unset chained
 foreach entry [lsort -integer -index 0 $scan_ports] {
     lassign $entry index bterm
     set net [$bterm getNet]
@@ -179,6 +183,7 @@ foreach entry [lsort -integer -index 0 $scan_ports] {
             error "scan trace: chain $index loops back to [plain [$inst getName]]"
         }
         set seen($inst) 1
+        set chained($inst) 1
         incr length
         set invert [expr {!$invert}]
         set net [[$inst findITerm QN] getNet]
@@ -189,10 +194,20 @@ foreach entry [lsort -integer -index 0 $scan_ports] {
         [expr {$invert ? "inverted" : "not inverted"}] $through]
     lappend chains [list $index $length $invert]
 }
-if {$traced_flops != $level_flops} {
-    error "scan trace: the chains hold $traced_flops flops, but $level has $level_flops"
+
+# set apart the unclaimed spare flops
+set off_chain {}
+foreach inst $level_cells {
+    if {![info exists chained($inst)]} {
+        lappend off_chain $inst
+    }
 }
-puts "scan trace: [llength $chains] chains hold all $level_flops flops of $level"
+set spares [set_apart_spares "scan trace" $level $off_chain]
+set state_flops [expr {$level_flops - $spares}]
+if {$traced_flops != $state_flops} {
+    error "scan trace: the chains hold $traced_flops flops, but $level has $state_flops that hold state"
+}
+puts "scan trace: [llength $chains] chains hold all $state_flops flops of $level that hold state"
 
 # write the chain table for the level above
 set channel [open $out/chains.txt w]
