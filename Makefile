@@ -83,7 +83,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # that ABSTRACT_FROM names, the finished one unless the top is to start
 # early from the placed one. The top streams the partition's GDS into its
 # own.
-PARTITION_VIEWS := $(addprefix $(B)/ord_port/layout/abstract/ord_port,.lef _slow.lib _typical.lib _fast.lib \
+PARTITION_VIEW_FILES := $(addprefix $(B)/ord_port/layout/abstract/ord_port,.lef _slow.lib _typical.lib _fast.lib \
     _slow.insertion _typical.insertion _fast.insertion)
 ABSTRACT_FROM ?= finish
 export ABSTRACT_FROM
@@ -105,6 +105,7 @@ define layout_rules
 $(B)/$(1)/layout/$(2).sha256: $(3) FORCE
 	$$(call content_stamp,$(call stage_inputs,$(1),$(2)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(3),$(1) $(2))
 
+$(4): export PARTITION_VIEWS := $(PARTITION_VIEWS_1.0)
 $(4): $(B)/$(1)/layout/$(2).sha256
 	$$(call layout_stage,flow/stage_$(2).tcl,$(1),$(B)/$(1)/layout,$(B)/$(1)/layout/$(2).log)
 	@test -s $$@ || { echo "stage $(2) of $(1) left no $$@"; exit 1; }
@@ -116,34 +117,62 @@ endef
 LAYOUT_CHAIN := floorplan:synth/synth.v pdn:layout/floorplan.odb place:layout/pdn.odb \
     cts:layout/place.odb route:layout/cts.odb finish:layout/route.odb
 layout_input = $(B)/$(1)/$(word 2,$(subst :, ,$(2))) \
-    $(if $(filter sitar_ord:floorplan,$(1):$(word 1,$(subst :, ,$(2)))),$(PARTITION_VIEWS)) \
+    $(if $(filter sitar_ord:floorplan,$(1):$(word 1,$(subst :, ,$(2)))),$(PARTITION_VIEW_FILES)) \
     $(if $(filter sitar_ord:finish,$(1):$(word 1,$(subst :, ,$(2)))),$(B)/ord_port/layout/finish.gds)
 $(foreach level,$(LEVELS),$(foreach link,$(LAYOUT_CHAIN), \
     $(eval $(call layout_rules,$(level),$(word 1,$(subst :, ,$(link))),$(call layout_input,$(level),$(link)),$(B)/$(level)/layout/$(word 1,$(subst :, ,$(link))).odb))))
-$(eval $(call layout_rules,ord_port,abstract,$(B)/ord_port/layout/$(ABSTRACT_FROM).odb,$(word 1,$(PARTITION_VIEWS))))
-$(wordlist 2,$(words $(PARTITION_VIEWS)),$(PARTITION_VIEWS)): $(word 1,$(PARTITION_VIEWS))
+$(eval $(call layout_rules,ord_port,abstract,$(B)/ord_port/layout/$(ABSTRACT_FROM).odb,$(word 1,$(PARTITION_VIEW_FILES))))
+$(wordlist 2,$(words $(PARTITION_VIEW_FILES)),$(PARTITION_VIEW_FILES)): $(word 1,$(PARTITION_VIEW_FILES))
 $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 
-# The finished layout of each level. The top's is the ECO of release 1.1,
-# unless TOP_RELEASE=1.0 names the 1.0 layout, whose views then go to a
-# folder of their own. A check with CHECK_STAGE=finish reads these.
-TOP_RELEASE ?= 1.1
+# The finished layout of each level. Release 1.2 adds spare islands to
+# the 1.0 partition and to the 1.1 top. RELEASE=1.1 names the lane hold
+# ECO on the 1.0 layouts, and RELEASE=1.0 the 1.0 layouts. Each release's
+# views go to a folder of their own. A check with CHECK_STAGE=finish reads
+# these, and the top's checks read the partition's views that
+# PARTITION_VIEWS names.
+RELEASE ?= 1.2
 ECO_LAYOUT := $(B)/sitar_ord/eco
-ifeq ($(TOP_RELEASE),1.0)
+SPARES_PARTITION := $(B)/ord_port/spares
+SPARES_TOP := $(B)/sitar_ord/spares
+TRIAL := $(B)/sitar_ord/trial
+PARTITION_VIEWS_1.0 := $(CURDIR)/$(B)/ord_port/layout/abstract
+PARTITION_VIEWS_1.2 := $(CURDIR)/$(SPARES_PARTITION)/abstract
+ifeq ($(RELEASE),1.0)
+finished_layout_ord_port := $(B)/ord_port/layout
+finished_stage_ord_port := finish
+views_ord_port := $(B)/ord_port/views-1.0
 finished_layout_sitar_ord := $(B)/sitar_ord/layout
 finished_stage_sitar_ord := finish
 views_sitar_ord := $(B)/sitar_ord/views-1.0
-else ifeq ($(TOP_RELEASE),1.1)
-finished_layout_sitar_ord := $(ECO_LAYOUT)
-finished_stage_sitar_ord := lane_hold
-views_sitar_ord := $(B)/sitar_ord/views
-else
-$(error TOP_RELEASE is 1.0 or 1.1, not $(TOP_RELEASE))
-endif
+PARTITION_VIEWS := $(PARTITION_VIEWS_1.0)
+SIGNOFF_PARTITION := signoff/ord_port.toml
+SIGNOFF_TOP := signoff/sitar_ord.toml
+else ifeq ($(RELEASE),1.1)
 finished_layout_ord_port := $(B)/ord_port/layout
 finished_stage_ord_port := finish
+views_ord_port := $(B)/ord_port/views-1.0
+finished_layout_sitar_ord := $(ECO_LAYOUT)
+finished_stage_sitar_ord := lane_hold
+views_sitar_ord := $(B)/sitar_ord/views-1.1
+PARTITION_VIEWS := $(PARTITION_VIEWS_1.0)
+SIGNOFF_PARTITION := signoff/ord_port.toml
+SIGNOFF_TOP := signoff/sitar_ord_lane_hold.toml
+else ifeq ($(RELEASE),1.2)
+finished_layout_ord_port := $(SPARES_PARTITION)
+finished_stage_ord_port := spares
 views_ord_port := $(B)/ord_port/views
-check_layout = $(if $(filter finish,$(2)),$(finished_layout_$(1)),$(B)/$(1)/layout)
+finished_layout_sitar_ord := $(SPARES_TOP)
+finished_stage_sitar_ord := spares
+views_sitar_ord := $(B)/sitar_ord/views
+PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
+SIGNOFF_PARTITION := signoff/ord_port_spares.toml
+SIGNOFF_TOP := signoff/sitar_ord_spares.toml
+else
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+endif
+export PARTITION_VIEWS
+check_layout = $(if $(filter finish,$(2)),$(finished_layout_$(1)),$(if $(filter trial,$(2)),$(TRIAL),$(B)/$(1)/layout))
 check_stage = $(if $(filter finish,$(2)),$(finished_stage_$(1)),$(2))
 
 # The top's views for the chip are written from its finished layout.
@@ -162,6 +191,7 @@ $(ECO_LAYOUT)/abstract.sha256: $(ECO_LAYOUT)/lane_hold.odb FORCE
 # The ECO top's views come from its own stage, even where the command line
 # names the stage of the partition's.
 $(word 1,$(ECO_VIEWS)): override ABSTRACT_FROM := lane_hold
+$(word 1,$(ECO_VIEWS)): export PARTITION_VIEWS := $(PARTITION_VIEWS_1.0)
 $(word 1,$(ECO_VIEWS)): $(ECO_LAYOUT)/abstract.sha256
 	$(call layout_stage,flow/stage_abstract.tcl,sitar_ord,$(ECO_LAYOUT),$(ECO_LAYOUT)/abstract.log)
 	@test -s $@ || { echo "the abstract of the ECO top left no $@"; exit 1; }
@@ -177,7 +207,8 @@ $(wordlist 2,$(words $(ECO_VIEWS)),$(ECO_VIEWS)): $(word 1,$(ECO_VIEWS))
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 view_files = $(addprefix $(views_$(1))/$(1),.gds .lef .v _scan_chains.txt _pins.txt \
-    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).insertion) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).insertion) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+    $(if $(filter 1.2,$(RELEASE)),_spares.txt))
 
 ifneq ($(filter views check-views%,$(MAKECMDGOALS)),)
 ifneq ($(ABSTRACT_FROM),finish)
@@ -219,6 +250,9 @@ $(views_$(1))/$(1).v: $(finished_layout_$(1))/$(finished_stage_$(1)).odb
 
 $(views_$(1))/$(1).lef: $(finished_layout_$(1))/abstract/$(1).lef
 	$$(call copy_view,$$<)
+
+$(views_$(1))/$(1)_spares.txt: $(finished_layout_$(1))/$(finished_stage_$(1)).odb
+	$$(call copy_view,$(finished_layout_$(1))/spares_list.txt)
 
 $(views_$(1))/$(1)_pins.txt: export STAGE := $(finished_stage_$(1))
 $(views_$(1))/$(1)_pins.txt: export OUT := $(views_$(1))
@@ -297,10 +331,14 @@ offset-slack-sitar_ord: $(B)/sitar_ord/layout/place.odb
 # OFFSET_STAGE names the stage: cts, route or finish. A build made with
 # SRAM_OFFSET or SCOREBOARD_OFFSET set needs them set here too.
 OFFSET_STAGE ?= finish
-offset_layout = $(if $(filter lane_hold,$(OFFSET_STAGE)),$(ECO_LAYOUT),$(B)/sitar_ord/layout)
+offset_layout = $(or $(offset_layout_$(OFFSET_STAGE)),$(B)/sitar_ord/layout)
+offset_layout_lane_hold := $(ECO_LAYOUT)
+offset_layout_spares := $(SPARES_TOP)
+offset_layout_trial := $(TRIAL)
 
 .PHONY: offset-analysis-sitar_ord offset-analysis-bad-sitar_ord clock-picture-sitar_ord
 offset-analysis-sitar_ord: export STAGE := $(OFFSET_STAGE)
+offset-analysis-sitar_ord: export PARTITION_VIEWS := $(if $(filter spares trial,$(OFFSET_STAGE)),$(PARTITION_VIEWS_1.2),$(PARTITION_VIEWS_1.0))
 offset-analysis-sitar_ord: $(offset_layout)/$(OFFSET_STAGE).odb
 	$(call layout_stage,scripts/offset_analysis.tcl,sitar_ord,$(offset_layout),$(offset_layout)/offset_analysis_$(OFFSET_STAGE).log)
 
@@ -480,8 +518,9 @@ ECO_LAYOUT := $(B)/sitar_ord/eco
 
 $(ECO_LAYOUT)/lane_hold.sha256: $(B)/sitar_ord/layout/finish.odb $(ECO)/synth/synth.v FORCE
 	$(call content_stamp,$(call stage_inputs,sitar_ord,lane_hold) constraints/sitar_ord_func.sdc \
-	    $(B)/sitar_ord/layout/finish.odb $(ECO)/synth/synth.v $(PARTITION_VIEWS),sitar_ord lane_hold)
+	    $(B)/sitar_ord/layout/finish.odb $(ECO)/synth/synth.v $(PARTITION_VIEW_FILES),sitar_ord lane_hold)
 
+$(ECO_LAYOUT)/lane_hold.odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.0)
 $(ECO_LAYOUT)/lane_hold.odb: export START_DATABASE := $(B)/sitar_ord/layout/finish.odb
 $(ECO_LAYOUT)/lane_hold.odb: export PATCHED_NETLIST := $(ECO)/synth/synth.v
 $(ECO_LAYOUT)/lane_hold.odb: $(ECO_LAYOUT)/lane_hold.sha256
@@ -490,6 +529,88 @@ $(ECO_LAYOUT)/lane_hold.odb: $(ECO_LAYOUT)/lane_hold.sha256
 
 .PHONY: lane-hold
 lane-hold: $(ECO_LAYOUT)/lane_hold.odb
+
+# add the spare islands of release 1.2
+# The partition's stage reads the routed 1.0 partition and the top's the
+# routed 1.1 top with the 1.2 partition's views, each into a folder of its
+# own. Both route the tie nets with every other wire held, and then write
+# their views from their own database.
+STAGE_SETTINGS_spares := setup spares
+SPARES_SCRIPTS := flow/eco/hold_wires.tcl flow/eco/stream.tcl
+view_names = $(addprefix $(1)/abstract/$(2),.lef _slow.lib _typical.lib _fast.lib \
+    _slow.insertion _typical.insertion _fast.insertion)
+PARTITION_SPARES_VIEWS := $(call view_names,$(SPARES_PARTITION),ord_port)
+TOP_SPARES_VIEWS := $(call view_names,$(SPARES_TOP),sitar_ord)
+
+$(SPARES_PARTITION)/spares.sha256: $(B)/ord_port/layout/finish.odb FORCE
+	$(call content_stamp,$(call stage_inputs,ord_port,spares) $(SPARES_SCRIPTS) constraints/ord_port_func.sdc \
+	    $(B)/ord_port/layout/finish.odb $(B)/ord_port/layout/finish.def,ord_port spares)
+
+$(SPARES_PARTITION)/spares.odb: export START_DATABASE := $(B)/ord_port/layout/finish.odb
+$(SPARES_PARTITION)/spares.odb: export START_DEF := $(B)/ord_port/layout/finish.def
+$(SPARES_PARTITION)/spares.odb: $(SPARES_PARTITION)/spares.sha256
+	$(call layout_stage,flow/stage_spares.tcl,ord_port,$(SPARES_PARTITION),$(SPARES_PARTITION)/spares.log)
+	@test -s $@ || { echo "the spares stage of ord_port left no $@"; exit 1; }
+
+$(SPARES_PARTITION)/abstract.sha256: $(SPARES_PARTITION)/spares.odb FORCE
+	$(call content_stamp,$(call stage_inputs,ord_port,abstract) constraints/ord_port_func.sdc \
+	    constraints/ord_port_shift.sdc $(SPARES_PARTITION)/spares.odb,ord_port abstract spares)
+
+$(word 1,$(PARTITION_SPARES_VIEWS)): override ABSTRACT_FROM := spares
+$(word 1,$(PARTITION_SPARES_VIEWS)): $(SPARES_PARTITION)/abstract.sha256
+	$(call layout_stage,flow/stage_abstract.tcl,ord_port,$(SPARES_PARTITION),$(SPARES_PARTITION)/abstract.log)
+	@test -s $@ || { echo "the abstract of the 1.2 partition left no $@"; exit 1; }
+$(wordlist 2,$(words $(PARTITION_SPARES_VIEWS)),$(PARTITION_SPARES_VIEWS)): $(word 1,$(PARTITION_SPARES_VIEWS))
+
+$(SPARES_TOP)/spares.sha256: $(ECO_LAYOUT)/lane_hold.odb $(PARTITION_SPARES_VIEWS) FORCE
+	$(call content_stamp,$(call stage_inputs,sitar_ord,spares) $(SPARES_SCRIPTS) constraints/sitar_ord_func.sdc \
+	    $(ECO_LAYOUT)/lane_hold.odb $(ECO_LAYOUT)/lane_hold.def $(PARTITION_SPARES_VIEWS) \
+	    $(SPARES_PARTITION)/spares.gds,sitar_ord spares)
+
+$(SPARES_TOP)/spares.odb: export START_DATABASE := $(ECO_LAYOUT)/lane_hold.odb
+$(SPARES_TOP)/spares.odb: export START_DEF := $(ECO_LAYOUT)/lane_hold.def
+$(SPARES_TOP)/spares.odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
+$(SPARES_TOP)/spares.odb: export PARTITION_GDS := $(SPARES_PARTITION)/spares.gds
+$(SPARES_TOP)/spares.odb: $(SPARES_TOP)/spares.sha256
+	$(call layout_stage,flow/stage_spares.tcl,sitar_ord,$(SPARES_TOP),$(SPARES_TOP)/spares.log)
+	@test -s $@ || { echo "the spares stage of sitar_ord left no $@"; exit 1; }
+
+$(SPARES_TOP)/abstract.sha256: $(SPARES_TOP)/spares.odb FORCE
+	$(call content_stamp,$(call stage_inputs,sitar_ord,abstract) constraints/sitar_ord_func.sdc \
+	    constraints/sitar_ord_shift.sdc $(SPARES_TOP)/spares.odb $(PARTITION_SPARES_VIEWS),sitar_ord abstract spares)
+
+$(word 1,$(TOP_SPARES_VIEWS)): override ABSTRACT_FROM := spares
+$(word 1,$(TOP_SPARES_VIEWS)): export PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
+$(word 1,$(TOP_SPARES_VIEWS)): $(SPARES_TOP)/abstract.sha256
+	$(call layout_stage,flow/stage_abstract.tcl,sitar_ord,$(SPARES_TOP),$(SPARES_TOP)/abstract.log)
+	@test -s $@ || { echo "the abstract of the 1.2 top left no $@"; exit 1; }
+$(wordlist 2,$(words $(TOP_SPARES_VIEWS)),$(TOP_SPARES_VIEWS)): $(word 1,$(TOP_SPARES_VIEWS))
+$(SPARES_PARTITION)/spares.gds: $(SPARES_PARTITION)/spares.odb
+
+.PHONY: spares spares-partition spares-top
+spares-partition: $(PARTITION_SPARES_VIEWS)
+spares-top: $(TOP_SPARES_VIEWS)
+spares: spares-partition spares-top
+
+# claim spares in a metal-only change on a scratch copy of the 1.2 top
+# The trial is not released. Its database, GDS and reports stay in a
+# folder of their own.
+STAGE_SETTINGS_trial := setup clock
+
+$(TRIAL)/trial.sha256: $(SPARES_TOP)/spares.odb FORCE
+	$(call content_stamp,$(call stage_inputs,sitar_ord,trial) $(SPARES_SCRIPTS) constraints/sitar_ord_func.sdc \
+	    $(SPARES_TOP)/spares.odb $(SPARES_TOP)/spares.def $(SPARES_TOP)/spares.spef,sitar_ord trial)
+
+$(TRIAL)/trial.odb: export START_DATABASE := $(SPARES_TOP)/spares.odb
+$(TRIAL)/trial.odb: export START_DEF := $(SPARES_TOP)/spares.def
+$(TRIAL)/trial.odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
+$(TRIAL)/trial.odb: export PARTITION_GDS := $(SPARES_PARTITION)/spares.gds
+$(TRIAL)/trial.odb: $(TRIAL)/trial.sha256
+	$(call layout_stage,flow/stage_trial.tcl,sitar_ord,$(TRIAL),$(TRIAL)/trial.log)
+	@test -s $@ || { echo "the trial left no $@"; exit 1; }
+
+.PHONY: trial
+trial: $(TRIAL)/trial.odb
 
 # check the ordering models
 model:
@@ -500,8 +621,8 @@ lock:
 	$(SIGNOFF) lock
 
 early: synth eco-synth
-	$(SIGNOFF_RUN) signoff/ord_port.toml --early $(B)/ord_port/synth/synth.v
-	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(if $(filter 1.0,$(TOP_RELEASE)),$(B)/sitar_ord/synth/synth.v,$(ECO)/synth/synth.v)
+	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) --early $(B)/ord_port/synth/synth.v
+	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(ECO)/synth/synth.v)
 
 # The partition signs off first, because the top's check of levels reads its
 # report. The top signs off as release 1.1, the ECO on its 1.0 layout, with
@@ -510,9 +631,9 @@ early: synth eco-synth
 # any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
 # applies the release bars. Sign-off takes the two only in runs of their
 # own. make signoff-1.0 does the same for the 1.0 top.
-SIGNOFF_TOP := $(if $(filter 1.0,$(TOP_RELEASE)),signoff/sitar_ord.toml,signoff/sitar_ord_lane_hold.toml)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views
+OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views \
+    $(if $(filter 1.2,$(RELEASE)),spares-ord_port spares-sitar_ord compare-partition-views)
 
 signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
@@ -524,7 +645,11 @@ signoff:
 
 .PHONY: signoff-1.0
 signoff-1.0:
-	$(MAKE) --no-print-directory TOP_RELEASE=1.0 signoff
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff
+
+.PHONY: signoff-1.1
+signoff-1.1:
+	$(MAKE) --no-print-directory RELEASE=1.1 signoff
 
 .PHONY: own-checks
 own-checks:
@@ -539,16 +664,17 @@ own-checks:
 
 # run the landing checks
 # Every step runs even after a failure, so that one landing shows all faults.
-# The top's checks run on the patched design of release 1.1, which ships.
+# The checks run on the release 1.2 configurations: the top's design is the
+# patched one of release 1.1, which ships.
 CI_STEPS := \
     "$(MAKE) --no-print-directory eco-source" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_lane_hold.toml --only lock,design,bench,mutants,coverage" \
-    "$(SIGNOFF_RUN) signoff/ord_port.toml --only lock,design,coverage" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_spares.toml --only lock,design,bench,mutants,coverage" \
+    "$(SIGNOFF_RUN) signoff/ord_port_spares.toml --only lock,design,coverage" \
     "$(MAKE) --no-print-directory synth eco-synth" \
     "$(MAKE) --no-print-directory place-ord_port" \
     "$(MAKE) --no-print-directory equivalence-ord_port" \
-    "$(SIGNOFF_RUN) signoff/ord_port.toml --early $(B)/ord_port/layout/place.def" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_lane_hold.toml --early $(ECO)/synth/synth.v" \
+    "$(SIGNOFF_RUN) signoff/ord_port_spares.toml --early $(B)/ord_port/layout/place.def" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_spares.toml --early $(ECO)/synth/synth.v" \
     "$(MAKE) --no-print-directory check-floorplan-ord_port" \
     "$(MAKE) --no-print-directory check-floorplan-bad-ord_port"
 
@@ -626,15 +752,62 @@ scan-shift-bad-ord_port:
 	    echo "the scan shift failed with the scan enable tied low for another reason"; exit 1; \
 	fi
 
+# Run the partition's trace with one flop taken off its chain, and then
+# with a spare flop whose output drives a spare inverter. Each must fail
+# on that flop. The shift with two unclaimed spares added must pass and
+# set both apart. The three share the edited scan folder, so they must
+# not run at once.
+SCAN_SHIFT_LOGS := $(B)/ord_port/scan_shift
+
+# The chain views hold the spare rule too.
+$(foreach level,$(LEVELS),$(views_$(level))/$(level)_scan_chains.txt): scripts/scan_spares.tcl
+
+.PHONY: scan-shift-offchain-bad-ord_port scan-shift-spares-ord_port scan-shift-spare-loaded-bad-ord_port
+scan-shift-offchain-bad-ord_port:
+	@mkdir -p $(SCAN_SHIFT_LOGS)
+	@if SCAN_EDIT=$(CURDIR)/tests/cases/scan_flop_off_chain.tcl \
+	    $(MAKE) --no-print-directory scan-shift-ord_port > $(SCAN_SHIFT_LOGS)/offchain_bad.log 2>&1; then \
+	    echo "the scan trace passed with a flop taken off its chain"; exit 1; \
+	fi; \
+	flop=$$(sed -n 's/^scan edit: \(.*\) taken off its chain$$/\1/p' $(SCAN_SHIFT_LOGS)/offchain_bad.log); \
+	if [ -n "$$flop" ] && grep -F "scan trace: off chain: $$flop (" $(SCAN_SHIFT_LOGS)/offchain_bad.log; then \
+	    echo "the scan trace failed on $$flop, which is off its chain, as it must"; \
+	else \
+	    tail -20 $(SCAN_SHIFT_LOGS)/offchain_bad.log; \
+	    echo "the scan trace failed with a flop off its chain for another reason"; exit 1; \
+	fi
+
+scan-shift-spares-ord_port:
+	@mkdir -p $(SCAN_SHIFT_LOGS)
+	@SCAN_EDIT=$(CURDIR)/tests/cases/scan_spares_add.tcl \
+	    $(MAKE) --no-print-directory scan-shift-ord_port > $(SCAN_SHIFT_LOGS)/spares.log 2>&1 \
+	    || { tail -20 $(SCAN_SHIFT_LOGS)/spares.log; echo "the scan shift failed with two unclaimed spares added"; exit 1; }
+	@grep '^scan trace: 2 unclaimed spare flops set apart' $(SCAN_SHIFT_LOGS)/spares.log \
+	    || { echo "the scan shift passed but did not set apart the two spares"; exit 1; }
+	@grep '^SCAN SHIFT PASS' $(SCAN_SHIFT_LOGS)/spares.log
+
+scan-shift-spare-loaded-bad-ord_port:
+	@mkdir -p $(SCAN_SHIFT_LOGS)
+	@if SCAN_EDIT=$(CURDIR)/tests/cases/scan_spare_loaded.tcl \
+	    $(MAKE) --no-print-directory scan-shift-ord_port > $(SCAN_SHIFT_LOGS)/spare_loaded_bad.log 2>&1; then \
+	    echo "the scan trace passed a spare flop with a load on its output"; exit 1; \
+	elif grep -F 'scan trace: off chain: spare_test_sdf1 (SDFHx1_ASAP7_75t_R), not an unclaimed spare, because QN drives spare_test_inv0/A' \
+	    $(SCAN_SHIFT_LOGS)/spare_loaded_bad.log; then \
+	    echo "the scan trace failed on the loaded spare, as it must"; \
+	else \
+	    tail -20 $(SCAN_SHIFT_LOGS)/spare_loaded_bad.log; \
+	    echo "the scan trace failed with a loaded spare for another reason"; exit 1; \
+	fi
+
 # simulate the RTL in four states and look for unknown outputs after each reset
-# The RTL is that of TOP_RELEASE, the patched copy for 1.1. XCHECK_PATCH
+# The RTL is that of RELEASE, the patched copy from 1.1 on. XCHECK_PATCH
 # names a change to a copy of it.
-XCHECK_SOURCE := $(if $(filter 1.0,$(TOP_RELEASE)),.,$(ECO_SRC))
-XCHECK_DIR = $(B)/xcheck-$(TOP_RELEASE)$(if $(XCHECK_PATCH),_patched)
+XCHECK_SOURCE := $(if $(filter 1.0,$(RELEASE)),.,$(ECO_SRC))
+XCHECK_DIR = $(B)/xcheck-$(RELEASE)$(if $(XCHECK_PATCH),_patched)
 XCHECK_RTL = $(addprefix $(if $(XCHECK_PATCH),$(XCHECK_DIR),$(XCHECK_SOURCE))/,$(TOP_FILES))
 
 .PHONY: xcheck xcheck-bad
-xcheck: $(CELL_MODELS) $(if $(filter 1.0,$(TOP_RELEASE)),,$(ECO_SRC)/applied)
+xcheck: $(CELL_MODELS) $(if $(filter 1.0,$(RELEASE)),,$(ECO_SRC)/applied)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	$(if $(XCHECK_PATCH),cp -r $(XCHECK_SOURCE)/rtl $(XCHECK_DIR)/ && patch -p1 -d $(XCHECK_DIR) < $(XCHECK_PATCH))
 	$(call simulate,$(CELL_MODELS) $(XCHECK_RTL) $(MODEL_FILES) tb/xcheck_tb.sv,xcheck_tb,1,) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
@@ -682,6 +855,48 @@ targets-bad-ord_port:
 	else \
 	    tail -20 $(B)/ord_port/layout/targets_bad.log; \
 	    echo "the target report failed on the SLVT swap for another reason"; exit 1; \
+	fi
+
+# check the spare islands of release 1.2
+# SPARES_DB_LEVEL names the database under check. Its log and the spare list
+# LEVEL_spares.txt go to SPARES_OUT_LEVEL, never beside a database that
+# may belong to another build. The area share is taken against the
+# cell_area_um2 of SPARES_AREA_LEVEL in runs/signoff.csv. SPARES_EDIT names
+# a script that changes the database before the check.
+SPARES_DB_ord_port ?= $(SPARES_PARTITION)/spares.odb
+SPARES_DB_sitar_ord ?= $(SPARES_TOP)/spares.odb
+SPARES_OUT_ord_port ?= $(B)/ord_port/spare_check
+SPARES_OUT_sitar_ord ?= $(B)/sitar_ord/spare_check
+SPARES_AREA_ord_port ?= ord_port
+SPARES_AREA_sitar_ord ?= sitar_ord_lane_hold
+export SPARES_EDIT
+
+define spare_rules
+.PHONY: spares-$(1)
+spares-$(1): export SPARES_DB := $(abspath $(SPARES_DB_$(1)))
+spares-$(1): export SPARES_AREA := $(SPARES_AREA_$(1))
+spares-$(1): export OUT := $(SPARES_OUT_$(1))
+spares-$(1): $(SPARES_DB_$(1))
+	$$(call layout_stage,scripts/spare_check.tcl,$(1),$(SPARES_OUT_$(1)),$(SPARES_OUT_$(1))/spare_check.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
+
+# Check the partition with the island nearest the south-west corner of its
+# core deleted. It must fail on the distance to the nearest island.
+SPARES_BAD := $(SPARES_OUT_ord_port)/island_removed
+
+.PHONY: spares-bad-ord_port
+spares-bad-ord_port: $(SPARES_DB_ord_port)
+	@mkdir -p $(SPARES_BAD)
+	@if SPARES_EDIT=$(CURDIR)/tests/cases/spares_island_removed.tcl \
+	    $(MAKE) --no-print-directory SPARES_OUT_ord_port=$(SPARES_BAD) spares-ord_port > $(SPARES_BAD)/bad.log 2>&1; then \
+	    echo "the spare check passed the partition with an island deleted"; exit 1; \
+	elif grep -q '^spares ord_port distance: FAIL worst logic cell .* um from island ' $(SPARES_BAD)/bad.log; then \
+	    grep '^spares ord_port distance: FAIL' $(SPARES_BAD)/bad.log; \
+	    echo "the spare check failed on the distance to the islands, as it must"; \
+	else \
+	    tail -20 $(SPARES_BAD)/bad.log; \
+	    echo "the spare check failed with an island deleted for another reason"; exit 1; \
 	fi
 
 # time the top flat, with the partition's netlist in each of its instances
@@ -784,6 +999,40 @@ flat-timing-bad-parasitics: flat-views-ord_port flat-views-sitar_ord
 	else \
 	    tail -20 $(FLAT_TOP)/timing_bad_parasitics.log; \
 	    echo "flat timing failed without u_port0's parasitics of fab_valid for another reason"; exit 1; \
+	fi
+
+# compare the partition's views of release 1.2 with those of release 1.0
+# The views are rebuilt from the layout with spare cells. The view writer
+# numbers its templates and picks its breakpoints from the design, so each
+# 1.2 table is read at the 1.0 table's points, not compared as text.
+VIEWS_REFERENCE ?= $(B)/ord_port/layout/abstract
+VIEWS_CANDIDATE ?= $(B)/ord_port/spares/abstract
+VIEWS_COMPARE ?= $(B)/ord_port/views-compare
+
+.PHONY: compare-partition-views compare-partition-views-bad
+compare-partition-views:
+	@mkdir -p $(VIEWS_COMPARE)
+	python3 scripts/compare_views.py --out $(VIEWS_COMPARE) $(VIEWS_REFERENCE) $(VIEWS_CANDIDATE) \
+	    2>&1 | tee $(VIEWS_COMPARE)/compare.log
+
+# Compare the 1.2 views with a copy whose slow view has the setup arc of
+# cfg_data[14] scaled by 1.1. It must fail on that arc and nothing else.
+VIEWS_BAD := $(VIEWS_COMPARE)/bad
+
+compare-partition-views-bad:
+	@mkdir -p $(VIEWS_BAD)
+	cp $(VIEWS_CANDIDATE)/ord_port.lef $(VIEWS_CANDIDATE)/ord_port_slow.insertion $(VIEWS_BAD)/
+	python3 tests/cases/liberty_scale_pin.py $(VIEWS_CANDIDATE)/ord_port_slow.lib $(VIEWS_BAD)/ord_port_slow.lib
+	@if python3 scripts/compare_views.py --corners slow --out $(VIEWS_BAD) $(VIEWS_CANDIDATE) $(VIEWS_BAD) \
+	    > $(VIEWS_BAD)/compare.log 2>&1; then \
+	    echo "the view comparison passed a slow view with the setup arc of cfg_data[14] scaled by 1.1"; exit 1; \
+	elif grep -q '^views slow liberty: FAIL .* of 1 timing group over .*, worst cfg_data\[14\] core_clk setup_rising ' $(VIEWS_BAD)/compare.log \
+	    && [ "$$(grep -c '^views .*: FAIL' $(VIEWS_BAD)/compare.log)" = 1 ]; then \
+	    grep -A 2 '^views slow liberty: FAIL' $(VIEWS_BAD)/compare.log; \
+	    echo "the view comparison failed on the scaled arc of cfg_data[14] alone, as it must"; \
+	else \
+	    tail -20 $(VIEWS_BAD)/compare.log; \
+	    echo "the view comparison failed on the scaled arc of cfg_data[14] for another reason"; exit 1; \
 	fi
 
 versions:
