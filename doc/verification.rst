@@ -116,30 +116,59 @@ the masked pair of the age matrix by ``credits``.
 On the patched RTL of release 1.1, the sign-off run of
 ``signoff/sitar_ord_lane_hold.toml`` caught 29 of 30 mutants and 19 of 20
 in control, covered 646 of 646 lines and 239 of 239 branches, and left the
-same two survivors as 1.0 (``runs/2026-12-21-lane-hold.rst``). Its draw
-put no mutant into the new logic, so faults were planted in it by hand,
-each in a scratch copy of the patched RTL, and the bench was run on each:
+same two survivors as 1.0 (the record "Lane hold ECO on the 1.0 top").
+Its draw put no mutant into the new logic, so faults were written into
+copies of it instead.
 
-=============================================  ================================
-fault                                          first failure
-=============================================  ================================
-``LANE_HOLD`` kept through a core reset        ``registers``-style read-back
-                                               after the reset in ``lane_hold``
-read-back of 0x030 returns 0                   ``lane_hold_register``
-hold applied 48 cycles late                    ``lane_hold``, a request 10
-                                               cycles after the end of the
-                                               write
-hold on the output pin only                    ``grant_latency``
-hold drops the grants of earlier requests      ``grant_latency``
-``GNT_ERR`` masked on held lanes               ``STATUS`` read in ``lane_hold``
-bit 7 not writable                             ``lane_hold_register``
-0x031 decoded as ``LANE_HOLD``                 ``lane_hold_register``
-``prst_n`` clears the hold                     ``lane_hold``
-hold applied one cycle late                    none: passes every run
-=============================================  ================================
+The nine faults that a run catches are sign-off fault entries of the
+release 1.2 top, in ``signoff/sitar_ord_spares.faults.toml``. Entry
+``lane_hold_NAME`` has its patch in ``tests/cases/lane_hold_fault_NAME.patch``,
+written against the patched copy in ``build/eco/src``. Its build step runs
+``make eco-source`` and applies the patch to that copy, and it must fail
+the ``lane_hold`` run (``bench:run/test=lane_hold``). The hold applied one
+cycle late has no entry, because no run catches it, and it stays a listed
+weakness (below).
 
-The last one can't be seen at the pins, since the core side performs the
-write about 36 core cycles before the APB write ends (below).
+Each patch was applied to its own copy of ``build/eco/src``, and all twelve
+runs were made on it in both simulators. Each of the nine failed
+``lane_hold`` and passed the other eleven runs, and the one-cycle-late hold
+passed all twelve. The table gives the check that failed first in
+``lane_hold``, with the figures that the four-state simulator printed:
+
+=========================================  =====================  ================================
+fault                                      NAME                   first failure in ``lane_hold``
+=========================================  =====================  ================================
+``LANE_HOLD`` kept through a core reset    ``core_reset_kept``    ``register_value``, read-back
+                                                                  of 0x81 after the core reset
+read-back of 0x030 returns 0               ``read_zero``          ``lane_hold_register``
+hold applied 48 cycles late                ``late_48``            ``lane_hold``, a request 10
+                                                                  cycles after the end of the
+                                                                  write (2 in Verilator)
+hold on the output pin only                ``output_pin``         ``grant_latency``, a descriptor
+                                                                  for a grant without a request
+hold drops the grants of earlier requests  ``drop_grants``        ``grant_latency``, no descriptor
+                                                                  for a granted request
+``GNT_ERR`` masked on held lanes           ``gnt_err_masked``     ``register_value``, ``STATUS``
+                                                                  after grants on a held lane
+bit 7 not writable                         ``bit7_stuck``         ``lane_hold_register``
+0x031 decoded as ``LANE_HOLD``             ``decode_031``         ``lane_hold_register``
+``prst_n`` clears the hold                 ``apb_reset_clears``   ``lane_hold``, a held lane
+                                                                  requests after the APB reset
+hold applied one cycle late                ``late_1``, no entry   none: passes every run
+=========================================  =====================  ================================
+
+The one-cycle-late hold can't be seen at the pins, since the core side
+performs the write about 36 core cycles before the APB write ends (below).
+
+The faults check was run on a scratch copy of
+``signoff/sitar_ord_lane_hold.toml`` whose ``include`` adds the entries'
+file, by ``signoff run`` with ``--only faults -j 4``. It ran the bench on
+the clean copy and on each fault's copy, twelve runs each in Verilator, and
+took 9 minutes:
+
+::
+
+    PASS  faults       9 of 9 items passed, 542 s
 
 The coverage leaves out only the scan branch of the reset synchronizer,
 since ``scan_en`` is 0 in the functional mode.
@@ -179,8 +208,12 @@ simulation. Sign-off's bars allow them, so they cannot stand in
      - reset synchronizer's first flop stuck at 1
      - the readies rise a cycle earlier, which is allowed
 
-Both closure mutants were also simulated by hand in ``reset_link``,
-``reset_core`` and three seeds of ``random``, and every run passed.
+Both closure mutants are written out as patches of the 1.0 RTL in
+``tests/cases/closure_mutant_count_stuck.patch`` and
+``tests/cases/closure_mutant_clear_early.patch``. Each changes only the
+link side's closure, in all four partition copies. On a copy of the 1.0
+RTL and bench with each patch, ``reset_link``, ``reset_core`` and
+``random`` with seeds 1, 2 and 3 passed in both simulators.
 
 The draw on the RTL of commit ``f329f24`` also left the stored
 barrier-valid bit of the wait entries stuck at 1, which nothing could
@@ -217,7 +250,8 @@ Weaknesses
 * The core side applies a ``LANE_HOLD`` write about 36 core cycles before
   the APB write ends, so a hold that took effect a cycle later than the
   RTL's, or up to about 35 cycles later, passes every run: the interface's
-  N = 0 reaches only as far as the pins do. A one-cycle-late hold was tried
-  on a copy of the RTL and passed.
+  N = 0 reaches only as far as the pins do. A copy of the patched RTL with
+  the hold one cycle late (``tests/cases/lane_hold_fault_late_1.patch``)
+  passed all twelve runs in both simulators.
 * An APB reset during a ``LANE_HOLD`` write is not driven, since the
   interface leaves open whether such a lost write may still take effect.

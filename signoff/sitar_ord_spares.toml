@@ -1,7 +1,8 @@
 # Release 1.2 of the station top: spare islands added to the routed 1.1
 # top, with the partitions of release 1.2. It keeps the 1.1 top's limits,
-# modes, macros, crossings and exceptions.
-include = "signoff/sitar_ord.limits.toml"
+# modes, macros, crossings and exceptions, and adds the faults planted in
+# the lane hold logic as fault entries.
+include = ["signoff/sitar_ord.limits.toml", "signoff/sitar_ord_spares.faults.toml"]
 design = "eco/design.json"
 
 [vars]
@@ -43,11 +44,11 @@ figure = "cells_moved"
 max = 0
 
 # The tie nets are routed with every other wire held, except the nets
-# over the 22 islands that found no place clear of M2 wires in the band,
-# which the stage names in spares_released_nets.txt (1,183).
+# over the 23 islands that found no place clear of M2 wires near their
+# targets, which the stage names in spares_released_nets.txt (916).
 [[goal]]
 figure = "nets_rerouted"
-max = 1183
+max = 916
 
 # Slack stays that of 1.1 (setup +26.0 ps, hold +11.6 ps) within the
 # record's tolerance of 2% of the period.
