@@ -356,10 +356,11 @@ offset-analysis-bad-sitar_ord: $(B)/sitar_ord/layout/place.odb
 	    echo "the offset analysis failed on the placed top for another reason"; exit 1; \
 	fi
 
-# draw both finished layouts, the ECO top, its patch and the top's clock
-# tree into doc/images
+# draw both finished layouts, the ECO top, its patch, the spare islands of
+# both levels and the top's clock tree into doc/images
 .PHONY: pictures eco-picture
-pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb $(ECO_LAYOUT)/lane_hold.odb
+pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb $(ECO_LAYOUT)/lane_hold.odb \
+    $(SPARES_PARTITION)/spares.odb $(SPARES_TOP)/spares.odb
 	for level in $(LEVELS); do \
 	    LEVEL=$$level BUILD='$(B)/'$$level/layout PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen \
 	        openroad -exit -no_init -no_splash flow/picture.tcl; \
@@ -367,7 +368,20 @@ pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb $(ECO
 	LEVEL=sitar_ord BUILD='$(ECO_LAYOUT)' PICTURE_STAGE=lane_hold QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl
 	$(MAKE) --no-print-directory PICTURE=$(CURDIR)/doc/images/sitar_ord_lane_hold_patch.png eco-picture
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory PICTURE=$(CURDIR)/doc/images/$${level}_spares.png spares-picture-$$level; \
+	done
 	$(MAKE) --no-print-directory OFFSET_STAGE=finish PICTURE=$(CURDIR)/doc/images/sitar_ord_clock.png clock-picture-sitar_ord
+
+# draw a level's spare islands
+.PHONY: spares-picture-ord_port spares-picture-sitar_ord
+spares-picture-ord_port: $(SPARES_PARTITION)/spares.odb
+	LEVEL=ord_port BUILD='$(SPARES_PARTITION)' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash scripts/spares_picture.tcl
+
+spares-picture-sitar_ord: $(SPARES_TOP)/spares.odb
+	LEVEL=sitar_ord BUILD='$(SPARES_TOP)' PARTITION_VIEWS='$(PARTITION_VIEWS_1.2)' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash scripts/spares_picture.tcl
 
 # draw the ECO top with its patch and repair buffers marked
 eco-picture: $(ECO_LAYOUT)/lane_hold.odb
@@ -546,6 +560,7 @@ $(SPARES_PARTITION)/spares.sha256: $(B)/ord_port/layout/finish.odb FORCE
 	$(call content_stamp,$(call stage_inputs,ord_port,spares) $(SPARES_SCRIPTS) constraints/ord_port_func.sdc \
 	    $(B)/ord_port/layout/finish.odb $(B)/ord_port/layout/finish.def,ord_port spares)
 
+$(SPARES_PARTITION)/spares.odb: export PARTITION_GDS :=
 $(SPARES_PARTITION)/spares.odb: export START_DATABASE := $(B)/ord_port/layout/finish.odb
 $(SPARES_PARTITION)/spares.odb: export START_DEF := $(B)/ord_port/layout/finish.def
 $(SPARES_PARTITION)/spares.odb: $(SPARES_PARTITION)/spares.sha256
@@ -707,7 +722,7 @@ NETLIST_MODELS := $(KIT_CELL_MODELS) $(NETLIST_CELLS)/cells_L.v $(NETLIST_CELLS)
 # SCAN_EDIT names a script that changes the database before the trace.
 scan_folder = $(B)/$(1)/scan_shift/$(2)$(if $(SCAN_EDIT),_edited)
 scan_sources_ord_port :=
-scan_sources_sitar_ord = $(MODEL_FILES) $(call scan_folder,ord_port,$(ABSTRACT_FROM))/netlist.v
+scan_sources_sitar_ord = $(MODEL_FILES) $(call scan_folder,ord_port,$(call check_stage,ord_port,$(ABSTRACT_FROM)))/netlist.v
 
 define scan_rules
 .PHONY: scan-trace-$(1) scan-shift-$(1)
@@ -715,7 +730,7 @@ scan-trace-$(1): export STAGE := $(call check_stage,$(1),$(CHECK_STAGE))
 scan-trace-$(1): export OUT := $(call scan_folder,$(1),$(call check_stage,$(1),$(CHECK_STAGE)))
 scan-trace-$(1): export CLOCKS := $($(1)_CLOCKS)
 scan-trace-$(1): export RESETS := $($(1)_RESETS)
-scan-trace-$(1): export PARTITION_CHAINS := $(call scan_folder,ord_port,$(ABSTRACT_FROM))/chains.txt
+scan-trace-$(1): export PARTITION_CHAINS := $(call scan_folder,ord_port,$(call check_stage,ord_port,$(ABSTRACT_FROM)))/chains.txt
 scan-trace-$(1): $(call check_layout,$(1),$(CHECK_STAGE))/$(call check_stage,$(1),$(CHECK_STAGE)).odb
 	@mkdir -p $$(OUT)
 	$$(call layout_stage,scripts/scan_shift.tcl,$(1),$(call check_layout,$(1),$(CHECK_STAGE)),$$(OUT)/trace.log)
@@ -907,7 +922,7 @@ spares-bad-ord_port: $(SPARES_DB_ord_port)
 # ("INSTANCE FILE") a SPEF read for one partition instance in place of its
 # own.
 FLAT_TOP := $(B)/sitar_ord/flat/$(call check_stage,sitar_ord,$(CHECK_STAGE))
-FLAT_PARTITION := $(B)/ord_port/flat/$(ABSTRACT_FROM)
+FLAT_PARTITION := $(B)/ord_port/flat/$(call check_stage,ord_port,$(ABSTRACT_FROM))
 FLAT_OUT ?= $(FLAT_TOP)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
@@ -915,11 +930,11 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 
 .PHONY: flat-views-ord_port flat-views-sitar_ord flat-timing $(FLAT_RUNS) flat-timing-bad flat-timing-bad-shift \
     flat-timing-bad-parasitics
-flat-views-ord_port: export STAGE := $(ABSTRACT_FROM)
+flat-views-ord_port: export STAGE := $(call check_stage,ord_port,$(ABSTRACT_FROM))
 flat-views-ord_port: export OUT := $(FLAT_PARTITION)
-flat-views-ord_port: $(B)/ord_port/layout/$(ABSTRACT_FROM).odb
+flat-views-ord_port: $(call check_layout,ord_port,$(ABSTRACT_FROM))/$(call check_stage,ord_port,$(ABSTRACT_FROM)).odb
 	@mkdir -p $(FLAT_PARTITION)
-	$(call layout_stage,scripts/flat_views.tcl,ord_port,$(B)/ord_port/layout,$(FLAT_PARTITION)/views.log)
+	$(call layout_stage,scripts/flat_views.tcl,ord_port,$(call check_layout,ord_port,$(ABSTRACT_FROM)),$(FLAT_PARTITION)/views.log)
 
 flat-views-sitar_ord: export STAGE := $(call check_stage,sitar_ord,$(CHECK_STAGE))
 flat-views-sitar_ord: export OUT := $(FLAT_TOP)

@@ -10,7 +10,7 @@ foreach name {START_DATABASE START_DEF} {
 }
 set start_database $::env(START_DATABASE)
 set start_def $::env(START_DEF)
-if {[info exists ::env(PARTITION_GDS)]} {
+if {[info exists ::env(PARTITION_GDS)] && $::env(PARTITION_GDS) ne ""} {
     set block_gds [list [file normalize $::env(PARTITION_GDS)]]
 }
 set step place
@@ -207,6 +207,19 @@ if {$step eq "place"} {
         set list $kept
     }
     set released [dict create]
+    proc nets_over {left right row_y} {
+        global row_wires released
+        set nets {}
+        if {[dict exists $row_wires $row_y]} {
+            foreach wire [dict get $row_wires $row_y] {
+                lassign $wire wire_left wire_right net
+                if {$wire_left < $right && $wire_right > $left && ![dict exists $released $net]} {
+                    lappend nets $net
+                }
+            }
+        }
+        return [lsort -unique $nets]
+    }
     proc place_island {units x y} {
         global spans gaps released row_wires spare_wire_reach
         set order [lsort -integer -decreasing -index 0 [lmap unit $units {
@@ -227,6 +240,24 @@ if {$step eq "place"} {
             lassign [lindex [set $source] [lindex $best 1]] start end row_y orient
             set left [expr {min(max($x - $width / 2, $start), $end - $width)}]
             set left [expr {$start + (($left - $start) / $::site) * $::site}]
+
+            # in the gaps, take the place within 2 um more that adds the
+            # fewest nets to route again
+            if {$source eq "gaps"} {
+                set limit [expr {[lindex $best 0] + 2 * $::dbu}]
+                set fewest {}
+                foreach span $gaps {
+                    lassign $span span_start span_end span_y span_orient
+                    if {$span_end - $span_start < $width || [span_distance $span $x $y] > $limit} continue
+                    set span_left [expr {min(max($x - $width / 2, $span_start), $span_end - $width)}]
+                    set span_left [expr {$span_start + (($span_left - $span_start) / $::site) * $::site}]
+                    set added [llength [nets_over $span_left [expr {$span_left + $width}] $span_y]]
+                    if {$fewest eq {} || $added < [lindex $fewest 0]} {
+                        set fewest [list $added $span_left $span_y $span_orient]
+                    }
+                }
+                lassign $fewest - left row_y orient
+            }
             set right [expr {$left + $width}]
             foreach cell [list $tie $inst] position [list $left [expr {$left + [[$tie getMaster] getWidth]}]] {
                 $cell setOrient $orient
@@ -235,12 +266,9 @@ if {$step eq "place"} {
             }
             take_span spans $left $right $row_y
             take_span gaps $left $right $row_y
-            if {$source eq "gaps" && [dict exists $row_wires $row_y]} {
-                foreach wire [dict get $row_wires $row_y] {
-                    lassign $wire wire_left wire_right net
-                    if {$wire_left < $right && $wire_right > $left} {
-                        dict set released $net 1
-                    }
+            if {$source eq "gaps"} {
+                foreach net [nets_over $left $right $row_y] {
+                    dict set released $net 1
                 }
             }
         }

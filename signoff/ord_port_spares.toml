@@ -41,10 +41,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The tie nets are routed with every other wire held.
+# The tie nets are routed with every other wire held, and sign-off counts
+# the 576 new ones as rerouted. The stage itself fails if the DEF entry of
+# any net of 1.0 differs from the start's.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 576
 
 # Slack stays that of 1.0 (setup +22.0 ps, hold +11.0 ps) within the
 # record's tolerance of 2% of the period.

@@ -46,9 +46,10 @@ max = 0
 # The tie nets are routed with every other wire held, except the nets
 # over the 23 islands that found no place clear of M2 wires near their
 # targets, which the stage names in spares_released_nets.txt (916).
+# Sign-off counts the 980 new tie nets as rerouted too.
 [[goal]]
 figure = "nets_rerouted"
-max = 916
+max = 1896
 
 # Slack stays that of 1.1 (setup +26.0 ps, hold +11.6 ps) within the
 # record's tolerance of 2% of the period.

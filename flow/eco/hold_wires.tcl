@@ -54,6 +54,7 @@ proc hold_wires {route_names} {
             continue
         }
         set wire [$net getWire]
+        set rule [$net getNonDefaultRule]
         $net setSpecial
         incr held
         if {$wire eq "NULL"} {
@@ -75,8 +76,18 @@ proc hold_wires {route_names} {
                 set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
                 odb::dbSBox_create $special $via $x $y NONE
             } else {
-                odb::dbSBox_create $special [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                # widen the wires of a net with a wider spacing rule, such as
+                # the clock trunks, so that new wires keep that spacing
+                # The widened shapes stay in this session and may touch
+                # their neighbours, so only violations of routed nets count.
+                set layer [$shape getTechLayer]
+                set pad 0
+                if {$rule ne "NULL" && [$layer getRoutingLevel] >= 4
+                        && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+                    set pad [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+                }
+                odb::dbSBox_create $special $layer [expr {[$shape xMin] - $pad}] [expr {[$shape yMin] - $pad}] \
+                    [expr {[$shape xMax] + $pad}] [expr {[$shape yMax] + $pad}] NONE
             }
         }
         odb::dbWire_destroy $wire
@@ -197,10 +208,26 @@ proc route_held {input_def names_file output_def} {
         -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
         -droute_end_iter 64 -verbose 1
     set channel [open $build/reports/${name}_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $channel]]
+    set violations 0
+    set others 0
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s+srcs: (.*)$} $line -> sources]} continue
+        set routed 0
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> net_name] && [dict exists $route_names $net_name]} {
+                set routed 1
+            }
+        }
+        if {$routed} {
+            incr violations
+        } else {
+            incr others
+        }
+    }
     close $channel
+    puts "held wires: $violations violations on routed nets, $others between held shapes alone"
     if {$violations > 0} {
-        error "held wires: $violations violations left after routing the nets of $names_file"
+        error "held wires: $violations violations of routed nets left after routing the nets of $names_file"
     }
     write_def $output_def
 }

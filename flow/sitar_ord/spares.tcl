@@ -4,14 +4,14 @@
 # eight buffers, so that a change across the band finds a buffer for each
 # of eight nets at least every 27 um. The register block gets one cluster
 # of eight flops. Other islands are then placed where the most cells are
-# still out of reach, until every cell is within 23 um of an island's
-# target. The islands' own spread and the 2 um bins leave 7 um of the
+# still out of reach, until every cell is within 22 um of an island's
+# target. The islands' own spread and the 2 um bins leave 8 um of the
 # 30 um rule in hand.
 set band_pitch 24.0
 set band_buffers 8
 set register_groups 4
 set register_buffers 4
-set reach 23.0
+set reach 22.0
 set bin_size 2.0
 
 # The band's rows are full of M2 wires. An island that finds no free place
