@@ -44,6 +44,7 @@ if {$step eq "place"} {
     read_db $start_database
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    write_block_properties $build/spares_properties.txt
     set database [ord::get_db]
     remove_fillers
 

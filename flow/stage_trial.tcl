@@ -77,6 +77,7 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+write_block_properties $build/trial_properties.txt
 
 # find the leaves that may take a new register
 # A leaf that clocks an SRAM, a scoreboard count or departed-token

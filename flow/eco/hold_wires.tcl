@@ -182,6 +182,29 @@ proc changed_nets {start_def final_def} {
     return $changed
 }
 
+# keep the block's properties, which a DEF does not carry
+proc write_block_properties {file} {
+    set channel [open $file w]
+    foreach property [odb::dbProperty_getProperties [ord::get_db_block]] {
+        puts $channel [list [$property getType] [$property getName] [$property getValue]]
+    }
+    close $channel
+}
+
+proc read_block_properties {file} {
+    set block [ord::get_db_block]
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] \n] {
+        lassign $line type name value
+        set kind [lindex {String Bool Int Double} $type]
+        if {$kind eq {}} {
+            error "held wires: property $name in $file has an unknown type $type"
+        }
+        odb::db${kind}Property_create $block $name $value
+    }
+    close $channel
+}
+
 # route the listed nets of a DEF with every other wire held
 proc route_held {input_def names_file output_def} {
     global build max_routing_layer routing_adjustment
@@ -243,6 +266,7 @@ proc finish_held {stage spliced_def start_def changes refill} {
     read_constraints
     read_parasitic_model
     set_propagated_clock [all_clocks]
+    read_block_properties $build/${stage}_properties.txt
     if {$refill} {
         set fillers {}
         foreach tag $vt_tags {
