@@ -18,6 +18,25 @@ ord_port,setup_slack_ns,0.022021
 ord_port,synth_cells,19606
 ord_port,timed_endpoints,30682
 ord_port,wire_length_um,167937
+ord_port_spares,bench_completion_burst_per_cycle,0.999
+ord_port_spares,bench_cycles,8345
+ord_port_spares,bench_descriptors_per_cycle,3.93
+ord_port_spares,bench_request_burst_per_cycle,1
+ord_port_spares,bench_workload_end_ns,6083
+ord_port_spares,bench_workload_start_ns,3083
+ord_port_spares,cell_area_um2,4859.85
+ord_port_spares,core_area_um2,7201.44
+ord_port_spares,die_area_um2,7579.7
+ord_port_spares,excepted_endpoints,572
+ord_port_spares,exceptions,16
+ord_port_spares,hold_slack_ns,0.011051
+ord_port_spares,max_delays_ns,0.8
+ord_port_spares,period_ns,1
+ord_port_spares,power_mw,4.67203
+ord_port_spares,setup_slack_ns,0.022049
+ord_port_spares,synth_cells,19606
+ord_port_spares,timed_endpoints,30682
+ord_port_spares,wire_length_um,168108
 sitar_ord,bench_completion_burst_per_cycle,0.999
 sitar_ord,bench_cycles,8345
 sitar_ord,bench_descriptors_per_cycle,3.93
@@ -56,3 +75,22 @@ sitar_ord_lane_hold,setup_slack_ns,0.026022
 sitar_ord_lane_hold,synth_cells,27623
 sitar_ord_lane_hold,timed_endpoints,36072
 sitar_ord_lane_hold,wire_length_um,792049
+sitar_ord_spares,bench_completion_burst_per_cycle,0.999
+sitar_ord_spares,bench_cycles,8345
+sitar_ord_spares,bench_descriptors_per_cycle,3.93
+sitar_ord_spares,bench_request_burst_per_cycle,1
+sitar_ord_spares,bench_workload_end_ns,6083
+sitar_ord_spares,bench_workload_start_ns,3083
+sitar_ord_spares,cell_area_um2,6896.41
+sitar_ord_spares,core_area_um2,53187.8
+sitar_ord_spares,die_area_um2,55324.7
+sitar_ord_spares,excepted_endpoints,4076
+sitar_ord_spares,exceptions,16
+sitar_ord_spares,hold_slack_ns,0.01161
+sitar_ord_spares,max_delays_ns,0.8
+sitar_ord_spares,period_ns,1
+sitar_ord_spares,power_mw,170.944
+sitar_ord_spares,setup_slack_ns,0.022137
+sitar_ord_spares,synth_cells,27623
+sitar_ord_spares,timed_endpoints,36072
+sitar_ord_spares,wire_length_um,793152
