@@ -88,6 +88,16 @@ PARTITION_VIEW_FILES := $(addprefix $(B)/ord_port/layout/abstract/ord_port,.lef 
 ABSTRACT_FROM ?= finish
 export ABSTRACT_FROM
 
+# Where each release's layouts stand. The top's stages read the partition
+# views that PARTITION_VIEWS names, and each stage of a release pins its
+# own, since make hands a target's exports down to its prerequisites.
+ECO_LAYOUT := $(B)/sitar_ord/eco
+SPARES_PARTITION := $(B)/ord_port/spares
+SPARES_TOP := $(B)/sitar_ord/spares
+TRIAL := $(B)/sitar_ord/trial
+PARTITION_VIEWS_1.0 := $(CURDIR)/$(B)/ord_port/layout/abstract
+PARTITION_VIEWS_1.2 := $(CURDIR)/$(SPARES_PARTITION)/abstract
+
 # A stage hashes its own script, the shared scripts, the level's files and
 # the hooks that it reads, so that a new or edited later stage leaves the
 # earlier ones standing.
@@ -132,12 +142,6 @@ $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 # these, and the top's checks read the partition's views that
 # PARTITION_VIEWS names.
 RELEASE ?= 1.2
-ECO_LAYOUT := $(B)/sitar_ord/eco
-SPARES_PARTITION := $(B)/ord_port/spares
-SPARES_TOP := $(B)/sitar_ord/spares
-TRIAL := $(B)/sitar_ord/trial
-PARTITION_VIEWS_1.0 := $(CURDIR)/$(B)/ord_port/layout/abstract
-PARTITION_VIEWS_1.2 := $(CURDIR)/$(SPARES_PARTITION)/abstract
 ifeq ($(RELEASE),1.0)
 finished_layout_ord_port := $(B)/ord_port/layout
 finished_stage_ord_port := finish
