@@ -644,12 +644,12 @@ early: synth eco-synth
 	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(ECO)/synth/synth.v)
 
 # The partition signs off first, because the top's check of levels reads its
-# report. The top signs off as release 1.1, the ECO on its 1.0 layout, with
-# its own configuration. The own checks then run on the finished layouts.
-# Every step runs even after a failure of another, and the target fails if
-# any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
-# applies the release bars. Sign-off takes the two only in runs of their
-# own. make signoff-1.0 does the same for the 1.0 top.
+# report. Each level of release 1.2 signs off with its own configuration,
+# and the own checks then run on the finished layouts. Every step runs even
+# after a failure of another, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
+# release bars. Sign-off takes the two only in runs of their own. make
+# signoff-1.1 and signoff-1.0 do the same for the earlier releases.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views \
     $(if $(filter 1.2,$(RELEASE)),spares-ord_port spares-sitar_ord compare-partition-views)
@@ -657,7 +657,7 @@ OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port t
 signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/ord_port.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
