@@ -7,7 +7,9 @@ cases through it and reported the faults that they could show. A second
 review of the plan and requirements added cases S1 to S4. Cases C1 and C2
 were found while the layout was closed. The change request of release 1.1,
 the lane hold register as an ECO on the 1.0 top, had the same review
-before it was taken up, which gave cases E1 to E7. Each row gives
+before it was taken up, which gave cases E1 to E7, and so did the
+request of release 1.2, spare cells in both levels, which gave cases SP1
+to SP10. Each row gives
 the failing case, its severity, the fix that the specification adopted,
 and the test or run that covers it. Bench runs are named by the
 ``+test=NAME`` argument of ``sitar_ord_tb``. The README's results table
@@ -162,3 +164,53 @@ gives the state of each run.
      - The ordering models documentation describes the scheduler's stalls, and the hold adds one.
      - ``models.rst`` says how a held lane maps onto the models: a lane that is never granted, which both already contain. No model changed, so ``make model`` was not run again.
      - ``models.rst``, "Held lanes".
+   * - SP1
+     - serious
+     - Spare scan flops off the chains fail the scan shift check of both levels, and the requirements put every flop on a chain in scan shift.
+     - The rule applies to every flop that holds state. Unclaimed spares (named ``spare_*``, every input on a tie cell, no load) are counted apart, and a change that claims a spare flop clocks it and stitches it into a chain in the same change. The check still fails on any other flop off a chain.
+     - ``make scan-shift-ord_port`` and ``scan-shift-sitar_ord`` on the 1.2 layouts (96 and 114 spares set apart). ``make scan-shift-offchain-bad-ord_port`` (``tests/cases/scan_flop_off_chain.tcl``) fails on the ordinary flop left off its chain, and ``scan-shift-spare-loaded-bad-ord_port`` on a spare with a load.
+   * - SP2
+     - serious
+     - Tie nets routed incrementally, as the lane hold's were, would rewire thousands of partition nets, so the partition's views could not equal 1.0's, and the top is balanced against them.
+     - The tie nets are routed with every other net held as special wiring and spliced into the start's DEF (``flow/eco/hold_wires.tcl``). Each spare has a tie cell of its own beside it, which keeps the tie wires inside the pair. The 1.2 top reads the 1.2 partition's views.
+     - The partition's spare stage (0 nets of 1.0 changed) and its ``[frozen]`` goals. ``make compare-partition-views``: every table within 1% or 0.5 ps, insertion within 0.5 ps, LEF equal. Flat timing on the 1.2 layouts.
+   * - SP3
+     - serious
+     - Two flops and a few gates an island can't rebuild the lane hold, whose change needed 8 flops at the register block and 86 buffers on eight nets across the band.
+     - The mix is derived from the lane hold counting its repeaters: a cluster of eight flops at the register block, and band islands with eight buffers every 24 um at most.
+     - ``spec.rst``, "Release 1.2 spare cells", and ``make spares-sitar_ord`` (the register island holds 8 flops, the band's islands 8 buffers each at most 27 um apart).
+   * - SP4
+     - serious
+     - A trial that holds cells and fill but no wires lets the router rewire neighbours and clock trunks, so a change in skew can't be told from the new sink, with 5.5 and 6.2 ps left in the offset groups.
+     - The trial routes only the claimed spares' nets with every other net held, and records the arrival at every register of the joined leaf before and after, the offset analysis and the target report.
+     - The trial (``make trial``, ``runs/2026-12-21-spares.rst``).
+   * - SP5
+     - serious
+     - A stored ``dont_touch`` on the spares stops the first reconnection, DEF doesn't carry the mark, and the lane hold stage clears every mark.
+     - No mark is stored. Every later change stage marks ``spare_*`` before its repairs and clears the mark on the spares that it claims.
+     - The trial, which reconnects its spares in a database that carries no mark, and ``integration.rst``, "Metal-only changes".
+   * - SP6
+     - minor
+     - The 1.2 top's ``levels`` check could read the 1.0 partition's run, whose GDS differs.
+     - ``signoff/sitar_ord_spares.toml`` names the 1.2 partition's report under its ``[[macro]]``, and ``make signoff`` runs the partition first.
+     - The release run of 1.2.
+   * - SP7
+     - minor
+     - The side columns beside the partitions are about 53 um from both the strip and the band at mid-height.
+     - Islands are placed wherever logic cells are out of reach, the side columns included.
+     - ``make spares-sitar_ord``: no logic cell beyond 30 um of an island.
+   * - SP8
+     - minor
+     - A leaf in no offset group may still be on a port register branch, whose registers are held within 25 ps of their mean.
+     - The trial's flop joins a leaf in no offset group and on no port register branch.
+     - The trial's record and its target report.
+   * - SP9
+     - minor
+     - With one tie cell per tied input, ties would outnumber spare logic, and neither the cell goal nor the area rule said whether they count.
+     - Ties count in the cells added, not in the area share. Each spare cell has one tie cell for all of its inputs.
+     - ``spec.rst``'s spare count, the ``cells_added`` goals, and the area figure of ``make spares-LEVEL``.
+   * - SP10
+     - minor
+     - The lane hold logic exists only as a patch applied to a copy, so a fault entry has nothing in the project to patch.
+     - Each fault's build step makes the patched copy and then applies the fault's patch from ``tests/cases/`` to it. The entries are in the 1.2 top's configuration.
+     - The 1.2 top's sign-off ``faults`` check.

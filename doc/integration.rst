@@ -184,8 +184,9 @@ Views
 -----
 
 ``make views`` builds the hand-off set of each level under
-``build/LEVEL/views`` from the finished layout, the top's from the ECO
-layout of release 1.1:
+``build/LEVEL/views`` from the finished layout of release 1.2, the spare
+stage of each level (``RELEASE=1.1`` or ``1.0`` builds an earlier release's
+set in ``build/LEVEL/views-1.1`` or ``views-1.0``):
 
 ============================  ================================================
 file                          contents and how it was made
@@ -203,9 +204,56 @@ file                          contents and how it was made
                               port delay resolved to its reference pin
 ``LEVEL_scan_chains.txt``     the chains in shift order
 ``LEVEL_pins.txt``            the pin order of each edge
+``LEVEL_spares.txt``          every spare cell with its island, cell and
+                              place (lower-left corner, um)
 ============================  ================================================
 
 ``make check-views`` times the top's Liberty views against its layout at
 every corner and fails on any arc more than 3 ps apart. The SRAMs have
 only a typical timing view, so every figure on an SRAM path is an
 estimate.
+
+Metal-only changes
+------------------
+
+Both levels hold islands of spare cells (``spec.rst``, "Release 1.2 spare
+cells"), so that a small change can be made without new base layers. Such
+a change keeps every cell where it is, fill included, and touches only the
+routing: V1 and M2 to M7 with their vias at the top, V1 and M2 to M5 in the
+partition. M1 and everything below it belong to the cells and stay as they
+are, and so do M8 and above, which are yours.
+
+To claim spares, find them by name (``spare_rRcC_CELL``, listed with their
+places in ``LEVEL_spares.txt``). No mark is stored on them, so your change
+stage marks every ``spare_*`` cell ``dont_touch`` before its repairs, and
+clears the mark on the spares that it claims before it reconnects them.
+Take each claimed input off its tie net and onto its new net. A tie net
+that loses all of its loads is removed, and its tie cell stays as a spare.
+
+A claimed flop needs a clock. Join it to a nearby leaf of ``core_clk``
+whose sinks hold no SRAM clock pin, no scoreboard count or departed-token
+register, no partition clock pin and no register of a ``sched_*`` or
+``apb_*`` port. Such a leaf is in no offset group and on no port register
+branch, so the planned offsets and the port skew stay as they were.
+``flow/stage_trial.tcl`` chooses its leaf that way. Record the arrival at
+every register of the leaf before and after, and run
+``make offset-analysis-sitar_ord`` to see the margin left in each group.
+
+The flop must join a scan chain in the same change. Put it after a flop X
+of the same clock: X's output drives the spare's scan input, the spare's
+output drives the scan input that X drove, and the spare takes X's scan
+enable net. The chain grows by one flop and its inversion changes, so
+rebuild the views and give the pattern tool the new
+``LEVEL_scan_chains.txt``.
+
+Route only the nets that changed, with every other net held as wiring, as
+``flow/eco/hold_wires.tcl`` does: the changed nets are routed in a session
+read from the DEF in which every other net is special wiring, and their
+routes are copied back into the DEF. Then sign the level off again with
+its own configuration, whose ``[frozen]`` table keeps ``base_layers``
+against the release it started from, as ``signoff/sitar_ord_trial.toml``
+does, and run the scan shift, offset and target checks. A change to the
+partition needs its views rebuilt and compared, and the top signed off
+again with them. ``runs/2026-12-21-spares.rst`` records a trial that
+claims one spare flop this way.
+

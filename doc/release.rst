@@ -1,6 +1,104 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Sitar-ORD is commit ``8f91528``. It adds islands of
+spare cells to both levels, so that a later change can be made in the
+metal layers alone (``spec.rst``, "Release 1.2 spare cells"), and changes
+nothing else in the design. The released databases and their scripts stay
+as they were: ``make`` still builds release 1.0 and the 1.1 ECO first, and
+their configurations are unchanged. The spare stage,
+``flow/stage_spares.tcl``, adds the partition's islands to the routed 1.0
+partition and the top's to the routed 1.1 top, each into a folder of its
+own (``build/LEVEL/spares``), and writes the level's views from there. The
+1.2 top reads the 1.2 partition's views and GDS. A clean checkout of the
+commit was built and signed off with ``make SIGNOFF_FLAGS=--release
+signoff`` in 41 minutes, after record runs on a working build of
+the same layouts (``runs/2026-12-21-spares.rst``).
+
+==========  ==============================================================
+level       verdict
+==========  ==============================================================
+partition   ``SIGNOFF PASS``, under the release bars
+            (``signoff/ord_port_spares.toml``)
+top         every check passes but ``sdc``, open on the link budgets in
+            both modes as in 1.0 and 1.1: ``SIGNOFF OPEN`` with
+            ``--record`` (30 passed), and ``SIGNOFF FAIL`` under the
+            release bars, which allow nothing open (31
+            passed). The top is therefore not signed off.
+==========  ==============================================================
+
+Each level's configuration includes the same locked limits as 1.0, carries
+the pending rows that 1.1 carried for the same cause, and has a
+``[frozen]`` table against its start (the 1.0 partition, the 1.1 top):
+ports, pins, pin order, outline, placement, clock tree and logic, with the
+spares as the one exception to the logic, named with its reason. Its goals
+bound the cells added to the spare and tie count of the specification
+(1,152 and 1,960), none removed, resized or moved, and the nets rerouted to
+the new tie nets and, at the top, the nets that the stage names. Setup
+and hold are bounded to 1.1's within the record's tolerance of 2% of the
+period.
+
+================================  ====================  ====================
+figure                            partition             top
+================================  ====================  ====================
+islands, spare cells, ties        24, 576, 576          54, 980, 980
+spare area, share of cell area    77.68 um2, 1.63%      115.31 um2, 1.71%
+farthest logic cell               28.6 um               27.6 um
+nets of the start rerouted        0                     809
+setup slack, 1.1 and 1.2          +22.0 ps, +22.0 ps    +26.0 ps, +22.1 ps
+hold slack, 1.1 and 1.2           +11.0 ps, +11.1 ps    +11.6 ps, +11.6 ps
+================================  ====================  ====================
+
+The partition kept every wire of 1.0, and its rebuilt views equal 1.0's:
+every timing table within 0.43 ps, every pin capacitance within 0.1%, the
+insertion records within 0.1 ps and the LEF equal, the cell's area aside
+(``make compare-partition-views``). At every mode and corner its setup and
+hold slack moved by at most 0.7 ps. At the top the band's rows are covered
+by M2 wires, so 23 islands went into the gaps between cells and the nets
+over them were routed again, with the clock trunks' spacing held
+(``runs/2026-12-21-spares.rst``).
+
+``make trial`` claimed a spare flop with its load enable on a scratch copy
+of the 1.2 top in a metal-only change. Sign-off's frozen check kept its
+base layers, its timing passed with only the ``sdc`` rows open, the scan
+shift passed, and the joined leaf's arrivals moved by at most 1.1 ps
+(``runs/2026-12-21-spares.rst``, "Trial of a metal-only change").
+``integration.rst`` gives the method as the first step of a metal-only
+change.
+
+``make views`` writes the 1.2 views of both levels into
+``build/LEVEL/views``, with ``LEVEL_spares.txt``, the spare list.
+``RELEASE=1.1`` and ``RELEASE=1.0`` write an earlier release's views into
+folders of their own, and ``make signoff-1.1`` and ``make signoff-1.0``
+sign that release off with its own configurations.
+
+Known misses and weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top is not signed off, for the sdc check's reading of the link
+  budgets, as in 1.0 and 1.1.
+* At the top 809 nets of 1.1 were routed again, since the
+  band offered no free row; the record names them.
+* The top's setup slack at SS fell from +26.0 to +22.1 ps. Its worst path
+  is now the SRAM-to-scoreboard loop (SRAM B of queue 7 into
+  ``u_scoreboard.departed[377]``), which lost 8.4 ps in the offset analysis
+  (+34.9 to +26.5 ps): a dozen nets along it gained 0.2 to 2.2 fF of
+  coupling from the nets routed again and the spare wiring in the band.
+  The APB read path lost 3.4 ps (+26.0 to +22.6 ps at sign-off).
+* The farthest logic cell lies 28.6 um from an island in the partition and
+  27.6 um at the top, against 30 um.
+* The spares are not exercised by any simulation. The bench runs on the
+  RTL, which holds none; sign-off's gate-level runs and equivalence check
+  passed on the netlists that contain them, where they drive nothing.
+* The spare and trial stages repeat code of the released stages (the GDS
+  stream and the search for endpoints without a check), since a change to
+  a shared file would rebuild the released layouts. The header and step
+  runner of the two new stages repeat each other too.
+* The weaknesses of 1.1 below still hold.
+
 Release 1.1
 -----------
 

@@ -531,3 +531,117 @@ filled again. The new registers are clocked from the leaf that drives the
 ``read_data`` bit beside them and sit on scan chain 1 ahead of
 ``read_error``. Sign-off's frozen check compares the result with the 1.0
 DEF. The figures are in ``runs/2026-12-21-lane-hold.rst``.
+
+Release 1.2 spare cells
+-----------------------
+
+Both levels carry islands of spare cells, so that a small later change can
+be made in the metal layers alone. The spares are the one exception to the
+rule that every cell serves the function: they are connected to nothing
+but tie cells, their outputs are open, and they hold no logic or state of
+the design. The scan rule that every flop is on a chain in scan shift
+applies to every flop that holds state. An unclaimed spare flop sits off
+the chains and off the clock tree, and a change that claims one clocks it
+and stitches it into a chain in the same change.
+
+The mix is taken from release 1.1's lane hold, counting its repeaters as
+well as its logic. Of its 212 cells, 8 were registers beside ``read_data``,
+56 were gates, and 148 were repair buffers, 86 of them on the eight hold
+nets that cross about 300 um of the band, about one every 27 um. So the
+islands hold:
+
+=====================  ====================================================
+island                 cells
+=====================  ====================================================
+every island           per flop group of two flops: 2 ``SDFHx1``, 2
+                       ``AO22x1`` (a load enable each), 2 ``NOR2x1``, 1
+                       ``NAND2x1``, 1 ``INVx1``; once per island: 1
+                       ``NAND2x1``, 1 ``INVx1``, 1 ``AND2x2``, 1 ``OR2x2``,
+                       1 ``AO21x1``, 1 ``OA21x2``; and its buffers
+                       (``BUFx2``)
+top, ordinary          1 group, 2 buffers (16 cells)
+top, band              1 group, 8 buffers (22 cells), every 24 um at most
+                       along the band under the SRAMs
+top, register block    4 groups (8 flops), 4 buffers (42 cells)
+partition              2 groups (4 flops), 2 buffers (24 cells), in a grid
+                       of 4 columns and 6 rows
+=====================  ====================================================
+
+Every cell is RVT, as the chains' flops are, and every spare cell has a
+``TIELOx1`` of its own beside it that ties all of its inputs low, clock,
+data, scan input and scan enable of a flop included. One tie cell per cell
+keeps the tie wires inside the pair, so that they add no coupling to the
+wires of the start that would move its timing views. The ties count among
+the cells added and not in the area share.
+
+==========================  ============  ============
+figure                      partition     top
+==========================  ============  ============
+islands                     24            54
+spare cells, ties aside     576           980
+tie cells                   576           980
+spare flops                 96            114
+spare buffers               48            200
+spare area, ties aside      77.68 um2     115.31 um2
+share of the cell area      1.63%         1.71%
+farthest logic cell         28.6 um       27.6 um
+==========================  ============  ============
+
+The share is taken against the standard-cell area of each level in
+``runs/signoff.csv`` (4,757 um2 in the partition, 6,738 um2 in the top) and
+must lie between 1% and 3%. Every logic cell must lie within 30 um of an
+island's centre, counted as the sum of the x and y distances, with the
+island's centre at the mean of its cells' centres, ties aside.
+``make spares-LEVEL`` measures both on the finished layout.
+
+The islands follow the data flow where cells are dense. At the top they
+stand along the band (15), at the register block (the cluster of eight
+flops), in the queue logic between the SRAM pairs, at the scoreboard and
+the scheduler lane registers, in the strip under the partitions and in
+the side columns beside the partitions on the west (APB) and east (test
+pins) edges. The band's islands and the register cluster are set first,
+and the rest where the most cells are still out of reach. In the partition
+the grid covers each of its parts.
+
+A change of the lane hold's kind is served. Its 48 gates in the west
+column come to about 62 in two-input form (an XOR is four NAND2, a
+four-input AND a tree of NAND2 and NOR2). The register cluster gives the
+eight flops, their eight load enables and 22 more gates, and the four
+islands next to it along the west column (``r1c0``, ``r1c1``, ``r2c0`` and
+``r4c0``, from y = 43 to 102 um) give 48 more. Its eight ANDs before the
+``sched_req`` registers find an AND2 in each band island, and the band
+gives a buffer for each of eight nets every 25.4 um at most. Every other
+island has two buffers for hold repair near its endpoints. A spare input
+that a change leaves unused stays on its tie cell.
+
+Each spare is named ``spare_rRcC_CELL``, with R the island's row counted
+from the south and C its column counted from the west in that row, so that
+a change finds them by query (``spare_r5c*`` is the band row at the top).
+The list with cell and place is ``LEVEL_spares.txt`` among the views. No
+mark is stored on the spares, since DEF doesn't carry one and a
+``dont_touch`` cell can't be reconnected. Every later change stage marks
+``spare_*`` ``dont_touch`` before its repairs and clears the mark on the
+spares that it claims before it reconnects them.
+
+The spares are added as stages of their own on the released databases,
+``flow/stage_spares.tcl`` with the islands of ``flow/LEVEL/spares.tcl``:
+the routed 1.0 partition, and the routed 1.1 top with the 1.2 partition's
+views. Each stage takes the fill out, places the islands in the gaps with
+every cell of the start fixed, and routes the tie nets in a session read
+from the DEF in which every other net is held as special wiring. The
+routed tie nets are then copied into the start's DEF, the rows are filled
+again, and the stage writes GDS, netlist, extraction and views. No cell of
+the start moves, changes size or is removed, and the clock tree is as it
+was.
+
+In the partition every island found a place clear of the M1 and M2 wires
+of the start, so no net of 1.0 changed and its views equal 1.0's within
+0.5 ps (``make compare-partition-views``). At the top, the band's rows
+between x = 60 and 320 um are covered by M2 wires, with less than 8 um of
+clear row in any 20 um of band. The 23 islands that found no clear place
+within 4 um of their targets go into the gaps between cells, and the
+stage names the 916 nets whose M1 or M2 wires pass over them. Only those
+are routed again, with the tie nets, and the wires of the clock trunks,
+which have a rule of double spacing, are held with that spacing. No
+clock net is among them, since the stage keeps every island off the
+clock wires.

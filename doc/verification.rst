@@ -223,6 +223,22 @@ reachable from the pins in functional use), an inverted clock of a
 wait-queue clock gate (invisible in zero-delay simulation) and the queue
 room flag at 127 words (not visible at the pins).
 
+Spare cells
+-----------
+
+Release 1.2 changes no RTL, so the bench, mutants and coverage of 1.1 stand
+and were run again by both levels' 1.2 sign-off with the same results. The
+spares hold no logic: no run of the bench drives them, and sign-off's
+equivalence and gate-level runs passed on the netlists that contain them.
+Their own checks are structural. ``make scan-shift-LEVEL`` sets the
+unclaimed spare flops apart and fails on any other flop off a chain
+(``make scan-shift-offchain-bad-ord_port`` and
+``scan-shift-spare-loaded-bad-ord_port`` show both failures), and ``make
+spares-LEVEL`` measures distance, area, mix and ties (``make
+spares-bad-ord_port`` fails on a deleted island). The trial of a
+metal-only change was checked by sign-off's frozen and timing checks, the
+scan shift and the target report, and not simulated.
+
 Weaknesses
 ----------
 

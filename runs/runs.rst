@@ -416,3 +416,123 @@ column says what was run, what failed and what followed.
      - 0
      - 6,738
      - ``2026-12-21-lane-hold.rst``
+   * - spares-1
+     - ord_port
+     - spares placed by the detailed placer, stopped in routing (DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,825
+     - ``2026-12-21-spares.rst``
+   * - spares-2
+     - sitar_ord
+     - spares on free rows only, 991 cells beyond 30 um
+     - +19.7
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 6,861
+     - ``2026-12-21-spares.rst``
+   * - spares-3
+     - ord_port
+     - shared tie cells, views 2.37 ps off 1.0's
+     - +15.6
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,839
+     - ``2026-12-21-spares.rst``
+   * - signoff-1.2a
+     - ord_port
+     - sign-off, lvs failed on a GDS with doubled cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,860
+     - ``2026-12-21-spares.rst``
+   * - spares-5
+     - sitar_ord
+     - rerouted nets beside the clock trunks, insertion +25 ps
+     - +16.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 6,896
+     - ``2026-12-21-spares.rst``
+   * - spares-7
+     - ord_port
+     - spares on the 1.0 partition, every wire held
+     - +15.6
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,860
+     - ``2026-12-21-spares.rst``
+   * - spares-7
+     - sitar_ord
+     - spares on the 1.1 top, 916 nets named
+     - +16.0
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,896
+     - ``2026-12-21-spares.rst``
+   * - trial-7
+     - sitar_ord
+     - spares claimed on a copy of the 1.2 top, metal only
+     - +16.0
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,896
+     - ``2026-12-21-spares.rst``
+   * - signoff-1.2
+     - ord_port
+     - sign-off with ``--record``, pass
+     - +22.0
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 4,860
+     - ``2026-12-21-spares.rst``
+   * - signoff-1.2
+     - sitar_ord
+     - sign-off with ``--record``, sdc open
+     - +22.1
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-21-spares.rst``
+   * - release-1.2
+     - ord_port
+     - sign-off, pass under the release bars
+     - +22.0
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 4,860
+     - ``2026-12-21-spares.rst``
+   * - release-1.2
+     - sitar_ord
+     - sign-off, sdc failed under the release bars
+     - +22.1
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-21-spares.rst``
