@@ -69,6 +69,15 @@ shift passed, and the joined leaf's arrivals moved by at most 1.1 ps
 ``integration.rst`` gives the method as the first step of a metal-only
 change.
 
+Releases 1.1 and 1.0 still sign off as released. On the working build of
+this commit, whose 1.0 and 1.1 layouts equal the release build's and those
+of the 1.1 release build, ``make signoff-1.1`` ended with the partition
+``SIGNOFF PASS``, the 1.1 top ``SIGNOFF OPEN`` (30 passed, only its
+``sdc`` rows open, every figure within its record) and the own checks 7 of
+7, in 31 minutes. ``make signoff-1.0`` ended with the partition
+``SIGNOFF PASS``, the 1.0 top ``SIGNOFF OPEN`` (29 passed, only its
+``sdc`` rows open) and the own checks 7 of 7, in 30 minutes.
+
 ``make views`` writes the 1.2 views of both levels into
 ``build/LEVEL/views``, with ``LEVEL_spares.txt``, the spare list.
 ``RELEASE=1.1`` and ``RELEASE=1.0`` write an earlier release's views into

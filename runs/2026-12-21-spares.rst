@@ -172,8 +172,16 @@ result. ``runs/excerpts/release-1.2`` holds the worst paths of each group
 from this run's sign-off and flat timing reports, copied by
 ``scripts/timing_excerpts.py``.
 
+On the working build, ``make signoff-1.1`` (31 minutes) ended with
+``SIGNOFF PASS ord_port: 28 passed``, ``SIGNOFF OPEN sitar_ord_lane_hold
+(not signed off): 30 passed; open: sdc`` and ``own checks: 7 passed, 0
+failed``, and ``make signoff-1.0`` (30 minutes) with ``SIGNOFF PASS
+ord_port: 28 passed``, ``SIGNOFF OPEN sitar_ord (not signed off): 29
+passed; open: sdc`` and ``own checks: 7 passed, 0 failed``.
+
 CI (``.ci/run``) passed 10 of 10 steps in 11 minutes on a clean checkout of
-``59e2ad1``, whose CI steps and configurations are those of ``8f91528``.
+``59e2ad1``, whose CI steps and configurations are those of ``8f91528``,
+and again on ``8b384b3`` in 10 minutes.
 Two faults of the make file showed only in the clean build and were
 mended before this run: the 1.0 stages' pinned partition views were
 defined after the rules that used them, so the top's floorplan found no

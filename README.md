@@ -48,7 +48,12 @@ the 1.2 layouts.
 
 Releases 1.1 (commit `4209bf4`) and 1.0 (commit `9bb1e46`) still build
 from this commit, since `make` builds their databases first, and their
-configurations are unchanged (`doc/release.rst`).
+configurations are unchanged. On this commit's working build, whose 1.0
+and 1.1 layouts equal the release build's, `make signoff-1.1` ended with
+the partition `SIGNOFF PASS`, the 1.1 top `SIGNOFF OPEN` (30 passed, only
+its `sdc` rows open) and the own checks 7 of 7, and `make signoff-1.0`
+with the partition `SIGNOFF PASS`, the 1.0 top `SIGNOFF OPEN` (29 passed,
+only its `sdc` rows open) and the own checks 7 of 7 (`doc/release.rst`).
 
 ![Top of release 1.2 with its spare islands](doc/images/sitar_ord_spares.png)
 
