@@ -84,6 +84,9 @@ SIM_NOTE := ^poppy:
 # simulate one run: sources, bench top, seed, plusargs
 simulate = poppy sim --threads $(SIM_THREADS) --top $(2) --seed $(3) $(1) $(4)
 
+# simulate one run from a file list: list, bench top, seed, plusargs
+simulate_list = poppy sim --threads $(SIM_THREADS) --top $(2) --seed $(3) -f $(1) $(4)
+
 # simulate a netlist without delays: sources, bench top, seed, plusargs, include folder
 simulate_netlist = poppy sim --threads $(SIM_THREADS) -nospecify +incdir+$(5) --top $(2) --seed $(3) $(1) $(4)
 
