@@ -265,7 +265,8 @@ address      name            access  bits
                                      GNT_ERR, 31:24 TOKEN_ERR, one bit
                                      per lane
 0x00C        FATAL           RO      7:0 lane stopped after PERR_B
-0x010+4N     MISS_COUNT N    RO      15:0 decode misses of port N, wrapping
+0x010+4N     MISS_COUNT N    RO      15:0 decode misses of port N,
+                                     saturating at 0xFFFF
 0x020+4N     DESC_COUNT N    RO      31:0 descriptors of port N that
                                      entered its core pipeline (C1),
                                      wrapping
@@ -286,7 +287,13 @@ address      name            access  bits
 ===========  ==============  ======  ====================================
 
 ``LANE_HOLD`` is new in release 1.1. In release 1.0, address 0x030 is
-unlisted. Every register resets to 0 with ``core_rst_n``. A status bit that is set
+unlisted. ``MISS_COUNT`` saturates from release 1.3 on: a decode miss that
+finds the count at 0xFFFF leaves it there, and only ``core_rst_n`` clears
+it, after which it counts from 0 again. ``prst_n`` and ``lrstN_n`` leave
+the counts as they are. In releases 1.0 to 1.2 the count wraps from 0xFFFF
+to 0. ``DESC_COUNT`` wraps in every release.
+
+Every register resets to 0 with ``core_rst_n``. A status bit that is set
 and written with 1 in the same cycle stays set. A window write reaches the
 ports within four core cycles of the end of its APB transfer. Descriptors
 already past the window compare keep their old route.

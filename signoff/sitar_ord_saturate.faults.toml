@@ -1,0 +1,101 @@
+# Lane hold and miss count faults
+# Each fault is a patch in tests/cases against the patched copy of release
+# 1.3 in build/eco-1.3/src. The build step makes that copy and applies the
+# patch there, since the patch key would apply it at the project's root.
+# The lane hold patches of release 1.2 still apply to this copy. The hold
+# applied one cycle late has no entry, because no run catches it, and
+# neither has a DESC_COUNT that saturates at 32 bits, which only the APB
+# unit bench reaches. A saturation that ignores bit 0 of the count has none
+# either. It stops a count at 0xFFFE only where a cycle without a miss
+# follows the miss that reaches 0xFFFE, which happens on no link of the
+# top bench, so only the APB unit bench catches it.
+
+[[fault]]
+name = "lane_hold_core_reset_kept"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_core_reset_kept.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_read_zero"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_read_zero.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_late_48"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_late_48.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_output_pin"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_output_pin.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_drop_grants"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_drop_grants.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_gnt_err_masked"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_gnt_err_masked.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_bit7_stuck"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_bit7_stuck.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_decode_031"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_decode_031.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "lane_hold_apb_reset_clears"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/lane_hold_fault_apb_reset_clears.patch"
+fails = "bench:run/test=lane_hold"
+
+[[fault]]
+name = "saturate_top_fffe"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_top_fffe.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_port3_wraps"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_port3_wraps.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_full_other_port"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_full_other_port.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_event_gate"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_event_gate.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_core_reset_kept"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_core_reset_kept.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_apb_reset_clears"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_apb_reset_clears.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_link_reset_clears"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_link_reset_clears.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_desc_held"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_desc_held.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_upper_15_2"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_upper_15_2.patch"
+fails = "bench:run/test=registers"
