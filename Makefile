@@ -95,6 +95,7 @@ ECO_LAYOUT := $(B)/sitar_ord/eco
 SPARES_PARTITION := $(B)/ord_port/spares
 SPARES_TOP := $(B)/sitar_ord/spares
 TRIAL := $(B)/sitar_ord/trial
+SATURATE := $(B)/sitar_ord/saturate
 PARTITION_VIEWS_1.0 := $(CURDIR)/$(B)/ord_port/layout/abstract
 PARTITION_VIEWS_1.2 := $(CURDIR)/$(SPARES_PARTITION)/abstract
 
@@ -141,7 +142,7 @@ $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 # views go to a folder of their own. A check with CHECK_STAGE=finish reads
 # these, and the top's checks read the partition's views that
 # PARTITION_VIEWS names.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 finished_layout_ord_port := $(B)/ord_port/layout
 finished_stage_ord_port := finish
@@ -168,12 +169,22 @@ finished_stage_ord_port := spares
 views_ord_port := $(B)/ord_port/views
 finished_layout_sitar_ord := $(SPARES_TOP)
 finished_stage_sitar_ord := spares
-views_sitar_ord := $(B)/sitar_ord/views
+views_sitar_ord := $(B)/sitar_ord/views-1.2
 PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
 SIGNOFF_PARTITION := signoff/ord_port_spares.toml
 SIGNOFF_TOP := signoff/sitar_ord_spares.toml
+else ifeq ($(RELEASE),1.3)
+finished_layout_ord_port := $(SPARES_PARTITION)
+finished_stage_ord_port := spares
+views_ord_port := $(B)/ord_port/views
+finished_layout_sitar_ord := $(SATURATE)
+finished_stage_sitar_ord := saturate
+views_sitar_ord := $(B)/sitar_ord/views
+PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
+SIGNOFF_PARTITION := signoff/ord_port_spares.toml
+SIGNOFF_TOP := signoff/sitar_ord_saturate.toml
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 export PARTITION_VIEWS
 check_layout = $(if $(filter finish,$(2)),$(finished_layout_$(1)),$(if $(filter trial,$(2)),$(TRIAL),$(B)/$(1)/layout))
@@ -212,7 +223,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 view_files = $(addprefix $(views_$(1))/$(1),.gds .lef .v _scan_chains.txt _pins.txt \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).insertion) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
-    $(if $(filter 1.2,$(RELEASE)),_spares.txt))
+    $(if $(filter 1.2 1.3,$(RELEASE)),_spares.txt))
 
 ifneq ($(filter views check-views%,$(MAKECMDGOALS)),)
 ifneq ($(ABSTRACT_FROM),finish)
@@ -339,10 +350,11 @@ offset_layout = $(or $(offset_layout_$(OFFSET_STAGE)),$(B)/sitar_ord/layout)
 offset_layout_lane_hold := $(ECO_LAYOUT)
 offset_layout_spares := $(SPARES_TOP)
 offset_layout_trial := $(TRIAL)
+offset_layout_saturate := $(SATURATE)
 
 .PHONY: offset-analysis-sitar_ord offset-analysis-bad-sitar_ord clock-picture-sitar_ord
 offset-analysis-sitar_ord: export STAGE := $(OFFSET_STAGE)
-offset-analysis-sitar_ord: export PARTITION_VIEWS := $(if $(filter spares trial,$(OFFSET_STAGE)),$(PARTITION_VIEWS_1.2),$(PARTITION_VIEWS_1.0))
+offset-analysis-sitar_ord: export PARTITION_VIEWS := $(if $(filter spares trial saturate,$(OFFSET_STAGE)),$(PARTITION_VIEWS_1.2),$(PARTITION_VIEWS_1.0))
 offset-analysis-sitar_ord: $(offset_layout)/$(OFFSET_STAGE).odb
 	$(call layout_stage,scripts/offset_analysis.tcl,sitar_ord,$(offset_layout),$(offset_layout)/offset_analysis_$(OFFSET_STAGE).log)
 
@@ -364,7 +376,7 @@ offset-analysis-bad-sitar_ord: $(B)/sitar_ord/layout/place.odb
 # both levels and the top's clock tree into doc/images
 .PHONY: pictures eco-picture
 pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb $(ECO_LAYOUT)/lane_hold.odb \
-    $(SPARES_PARTITION)/spares.odb $(SPARES_TOP)/spares.odb
+    $(SPARES_PARTITION)/spares.odb $(SPARES_TOP)/spares.odb $(SATURATE)/saturate.odb
 	for level in $(LEVELS); do \
 	    LEVEL=$$level BUILD='$(B)/'$$level/layout PICTURE_STAGE=finish QT_QPA_PLATFORM=offscreen \
 	        openroad -exit -no_init -no_splash flow/picture.tcl; \
@@ -376,6 +388,7 @@ pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb $(ECO
 	    $(MAKE) --no-print-directory PICTURE=$(CURDIR)/doc/images/$${level}_spares.png spares-picture-$$level; \
 	done
 	$(MAKE) --no-print-directory OFFSET_STAGE=finish PICTURE=$(CURDIR)/doc/images/sitar_ord_clock.png clock-picture-sitar_ord
+	$(MAKE) --no-print-directory PICTURE=$(CURDIR)/doc/images/sitar_ord_saturate.png saturate-picture
 
 # draw a level's spare islands
 .PHONY: spares-picture-ord_port spares-picture-sitar_ord
@@ -386,6 +399,13 @@ spares-picture-ord_port: $(SPARES_PARTITION)/spares.odb
 spares-picture-sitar_ord: $(SPARES_TOP)/spares.odb
 	LEVEL=sitar_ord BUILD='$(SPARES_TOP)' PARTITION_VIEWS='$(PARTITION_VIEWS_1.2)' QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash scripts/spares_picture.tcl
+
+# draw the 1.3 top around its claimed spares
+.PHONY: saturate-picture
+saturate-picture: PICTURE ?= $(CURDIR)/doc/images/sitar_ord_saturate.png
+saturate-picture: $(SATURATE)/saturate.odb
+	LEVEL=sitar_ord BUILD='$(SATURATE)' PARTITION_VIEWS='$(PARTITION_VIEWS_1.2)' PICTURE='$(PICTURE)' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash scripts/saturate_picture.tcl
 
 # draw the ECO top with its patch and repair buffers marked
 eco-picture: $(ECO_LAYOUT)/lane_hold.odb
@@ -528,6 +548,108 @@ $(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha256
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/synth.v
 
+# apply the release 1.3 change to a copy of its own
+# The saturating miss counts follow the lane hold patches in build/eco-1.3,
+# which eco/design-1.3.json describes, so that the 1.1 copy, its synthesis
+# and the layouts built from it stay exactly as they were.
+ECO13 := $(B)/eco-1.3
+ECO13_SRC := $(ECO13)/src
+ECO13_PATCHES := $(ECO_PATCHES) eco/miss_saturate_rtl.patch eco/miss_saturate_bench.patch
+ECO13_DESIGN := eco/design-1.3.json
+
+$(ECO13)/source.sha256: FORCE
+	$(call content_stamp,$(ECO13_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/unit/*)),eco 1.3 source)
+
+$(ECO13_SRC)/applied: $(ECO13)/source.sha256
+	@rm -rf $(ECO13_SRC) && mkdir -p $(ECO13_SRC)
+	cp -r rtl model tb $(ECO13_SRC)/
+	for patch in $(ECO13_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO13_SRC) < $$patch; done
+	touch $@
+
+.PHONY: eco13-source eco13-bench eco13-synth
+eco13-source: $(ECO13_SRC)/applied
+
+eco13-bench: eco13-source
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO13_DESIGN) BENCH_DIR=$(ECO13)/bench bench
+
+ECO13_TOP_FILES := $(call json_field,$(ECO13_DESIGN),files)
+
+$(ECO13)/synth/inputs.sha256: $(ECO13_SRC)/applied FORCE
+	$(call content_stamp,$(ECO13_TOP_FILES) constraints/sitar_ord_func.sdc tools/synth.tcl $(SRAM_LIB),sitar_ord $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_DONT_USE) ord_port)
+
+$(ECO13)/synth/synth.v: $(ECO13)/synth/inputs.sha256
+	$(call synthesize,sitar_ord,$(ECO13)/synth,constraints/sitar_ord_func.sdc,$(ECO13_TOP_FILES),ord_port,$(SRAM_LIB),$(SRAM_LEF),$(sitar_ord_RESETS))
+
+eco13-synth: $(ECO13)/synth/synth.v
+
+# run the unit benches
+# Each tb/unit/NAME.f names the files of bench NAME from the folder that
+# it runs in, which is the checkout for the 1.0 RTL and the 1.3 copy for
+# the benches that also run there. A word of a list that is not an option
+# must name a file or folder after its variables are expanded. A bench
+# passes when the simulator exits 0 and its last count line reads
+# "N passed, 0 failed" with N above zero and nothing skipped.
+UNIT_DIR := $(B)/unit-bench
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
+UNIT_BENCHES_1.3 := ord_apb_tb
+
+# run one unit bench: release, folder, bench
+define unit_bench
+	log=$(CURDIR)/$(UNIT_DIR)/$(1)/$(3).log; \
+	missing=$$(cd $(2) && if [ -f tb/unit/$(3).f ]; then \
+	    for word in $$(envsubst < tb/unit/$(3).f); do \
+	        case $$word in -*|+*) ;; *) [ -e "$$word" ] || echo "$$word";; esac; \
+	    done; else echo "tb/unit/$(3).f"; fi); \
+	start=$$EPOCHREALTIME; \
+	status=0; \
+	if [ -z "$$missing" ]; then \
+	    (cd $(2) && $(call simulate_list,tb/unit/$(3).f,$(3),1,)) > $$log 2>&1 || status=$$?; \
+	else \
+	    echo "missing:" $$missing > $$log; \
+	fi; \
+	seconds=$$(awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%.2f", end - start }'); \
+	counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed(, [0-9]+ skipped)?$$' $$log | tail -n 1 || true); \
+	read -r checks errors skips <<< "$$(echo "$$counts" | sed -E 's/^([0-9]+) passed, ([0-9]+) failed(, ([0-9]+) skipped)?$$/\1 \2 \4/')"; \
+	if [ -n "$$missing" ]; then result="FAIL, the file list names missing files: $$(echo $$missing)"; \
+	elif [ $$status -ne 0 ]; then result="FAIL, the simulator exited with $$status"; \
+	elif [ -z "$$counts" ]; then result="FAIL, no pass line"; \
+	elif [ "$$errors" -ne 0 ]; then result="FAIL, $$errors of $$((checks + errors)) checks failed"; \
+	elif grep -q -w FAIL $$log; then result="FAIL, a FAIL line beside a clean count"; \
+	elif [ "$$checks" -eq 0 ]; then result="FAIL, no tests"; \
+	elif [ "$${skips:-0}" -ne 0 ]; then result="FAIL, $$skips checks skipped"; \
+	else result="PASS, $$checks checks"; fi; \
+	echo "unit bench $(3) on $(1): $$result, $$seconds s"; \
+	case $$result in \
+	    PASS*) passed=$$((passed + 1));; \
+	    *) failed=$$((failed + 1)); echo "  see $$log";; \
+	esac
+endef
+
+# Every bench runs even after another has failed. The 1.3 copy is made
+# after the 1.0 runs, so that a copy that cannot be made fails its own
+# benches alone.
+.PHONY: unit-bench
+unit-bench:
+	@mkdir -p $(UNIT_DIR)/1.0 $(UNIT_DIR)/1.3
+	@passed=0; failed=0; \
+	if [ -z "$(UNIT_BENCHES)" ]; then echo "no unit benches in tb/unit"; exit 1; fi; \
+	for bench in $(UNIT_BENCHES); do \
+	    $(call unit_bench,1.0,.,$$bench); \
+	done; \
+	if $(MAKE) --no-print-directory eco13-source > $(UNIT_DIR)/1.3/source.log 2>&1; then \
+	    for bench in $(UNIT_BENCHES_1.3); do \
+	        $(call unit_bench,1.3,$(ECO13_SRC),$$bench); \
+	    done; \
+	else \
+	    tail -5 $(UNIT_DIR)/1.3/source.log; \
+	    for bench in $(UNIT_BENCHES_1.3); do \
+	        echo "unit bench $$bench on 1.3: FAIL, the 1.3 copy could not be made, see $(UNIT_DIR)/1.3/source.log"; \
+	        failed=$$((failed + 1)); \
+	    done; \
+	fi; \
+	echo "unit benches: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # apply the ECO to the routed 1.0 top
 # The stage reads the finished 1.0 database and writes its own in a folder
 # of its own, so no file that the 1.0 sign-off reads is written again.
@@ -617,7 +739,7 @@ spares: spares-partition spares-top
 STAGE_SETTINGS_trial := setup clock
 
 $(TRIAL)/trial.sha256: $(SPARES_TOP)/spares.odb FORCE
-	$(call content_stamp,$(call stage_inputs,sitar_ord,trial) $(SPARES_SCRIPTS) constraints/sitar_ord_func.sdc \
+	$(call content_stamp,$(call stage_inputs,sitar_ord,trial) $(SPARES_SCRIPTS) flow/eco/leaves.tcl constraints/sitar_ord_func.sdc \
 	    $(SPARES_TOP)/spares.odb $(SPARES_TOP)/spares.def $(SPARES_TOP)/spares.spef,sitar_ord trial)
 
 $(TRIAL)/trial.odb: export START_DATABASE := $(SPARES_TOP)/spares.odb
@@ -631,6 +753,39 @@ $(TRIAL)/trial.odb: $(TRIAL)/trial.sha256
 .PHONY: trial
 trial: $(TRIAL)/trial.odb
 
+# make the miss counts saturate in the metal layers of the 1.2 top
+# The stage claims spares of the routed 1.2 top and routes only the nets
+# that the change cuts or joins, into a folder of its own.
+STAGE_SETTINGS_saturate := setup clock saturate
+TOP_SATURATE_VIEWS := $(call view_names,$(SATURATE),sitar_ord)
+
+$(SATURATE)/saturate.sha256: $(SPARES_TOP)/spares.odb FORCE
+	$(call content_stamp,$(call stage_inputs,sitar_ord,saturate) $(SPARES_SCRIPTS) flow/eco/leaves.tcl constraints/sitar_ord_func.sdc \
+	    $(SPARES_TOP)/spares.odb $(SPARES_TOP)/spares.def $(SPARES_TOP)/spares.spef $(SPARES_PARTITION)/spares.gds,sitar_ord saturate)
+
+$(SATURATE)/saturate.odb: export START_DATABASE := $(SPARES_TOP)/spares.odb
+$(SATURATE)/saturate.odb: export START_DEF := $(SPARES_TOP)/spares.def
+$(SATURATE)/saturate.odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
+$(SATURATE)/saturate.odb: export PARTITION_GDS := $(SPARES_PARTITION)/spares.gds
+$(SATURATE)/saturate.odb: $(SATURATE)/saturate.sha256
+	$(call layout_stage,flow/stage_saturate.tcl,sitar_ord,$(SATURATE),$(SATURATE)/saturate.log)
+	@test -s $@ || { echo "the saturate stage left no $@"; exit 1; }
+
+$(SATURATE)/abstract.sha256: $(SATURATE)/saturate.odb FORCE
+	$(call content_stamp,$(call stage_inputs,sitar_ord,abstract) constraints/sitar_ord_func.sdc \
+	    constraints/sitar_ord_shift.sdc $(SATURATE)/saturate.odb $(PARTITION_SPARES_VIEWS),sitar_ord abstract saturate)
+
+$(word 1,$(TOP_SATURATE_VIEWS)): override ABSTRACT_FROM := saturate
+$(word 1,$(TOP_SATURATE_VIEWS)): export PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
+$(word 1,$(TOP_SATURATE_VIEWS)): $(SATURATE)/abstract.sha256
+	$(call layout_stage,flow/stage_abstract.tcl,sitar_ord,$(SATURATE),$(SATURATE)/abstract.log)
+	@test -s $@ || { echo "the abstract of the 1.3 top left no $@"; exit 1; }
+$(wordlist 2,$(words $(TOP_SATURATE_VIEWS)),$(TOP_SATURATE_VIEWS)): $(word 1,$(TOP_SATURATE_VIEWS))
+
+.PHONY: saturate saturate-top
+saturate: $(SATURATE)/saturate.odb
+saturate-top: $(TOP_SATURATE_VIEWS)
+
 # check the ordering models
 model:
 	scripts/run_models.sh
@@ -639,20 +794,26 @@ model:
 lock:
 	$(SIGNOFF) lock
 
-early: synth eco-synth
+# The top's netlist is that of RELEASE: 1.0's, the 1.1 copy's for 1.1 and
+# 1.2, and the 1.3 copy's for 1.3.
+release_synth = $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(if $(filter 1.3,$(RELEASE)),$(ECO13),$(ECO))/synth/synth.v)
+
+early: synth $(release_synth)
 	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) --early $(B)/ord_port/synth/synth.v
-	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(ECO)/synth/synth.v)
+	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(release_synth)
 
 # The partition signs off first, because the top's check of levels reads its
-# report. Each level of release 1.2 signs off with its own configuration,
+# report. Each level of release 1.3 signs off with its own configuration,
 # and the own checks then run on the finished layouts. Every step runs even
 # after a failure of another, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
 # release bars. Sign-off takes the two only in runs of their own. make
-# signoff-1.1 and signoff-1.0 do the same for the earlier releases.
+# signoff-1.2, signoff-1.1 and signoff-1.0 do the same for the earlier
+# releases.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views \
-    $(if $(filter 1.2,$(RELEASE)),spares-ord_port spares-sitar_ord compare-partition-views)
+    $(if $(filter 1.2 1.3,$(RELEASE)),spares-ord_port spares-sitar_ord compare-partition-views) \
+    $(if $(filter 1.3,$(RELEASE)),offset-analysis-sitar_ord)
 
 signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
@@ -670,12 +831,16 @@ signoff-1.0:
 signoff-1.1:
 	$(MAKE) --no-print-directory RELEASE=1.1 signoff
 
+.PHONY: signoff-1.2
+signoff-1.2:
+	$(MAKE) --no-print-directory RELEASE=1.2 signoff
+
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
-	    if $(MAKE) --no-print-directory CHECK_STAGE=finish ABSTRACT_FROM=finish REQUIRE_TREE=1 $$check; then \
+	    if $(MAKE) --no-print-directory CHECK_STAGE=finish ABSTRACT_FROM=finish REQUIRE_TREE=1 OFFSET_STAGE=$(finished_stage_sitar_ord) $$check; then \
 	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$check"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
@@ -683,17 +848,18 @@ own-checks:
 
 # run the landing checks
 # Every step runs even after a failure, so that one landing shows all faults.
-# The checks run on the release 1.2 configurations: the top's design is the
-# patched one of release 1.1, which ships.
+# The checks run on the release 1.3 configurations: the top's design is the
+# patched copy of release 1.3, which ships.
 CI_STEPS := \
-    "$(MAKE) --no-print-directory eco-source" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_spares.toml --only lock,design,bench,mutants,coverage" \
+    "$(MAKE) --no-print-directory eco13-source" \
+    "$(MAKE) --no-print-directory unit-bench" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_saturate.toml --only lock,design,bench,mutants,coverage" \
     "$(SIGNOFF_RUN) signoff/ord_port_spares.toml --only lock,design,coverage" \
-    "$(MAKE) --no-print-directory synth eco-synth" \
+    "$(MAKE) --no-print-directory synth eco13-synth" \
     "$(MAKE) --no-print-directory place-ord_port" \
     "$(MAKE) --no-print-directory equivalence-ord_port" \
     "$(SIGNOFF_RUN) signoff/ord_port_spares.toml --early $(B)/ord_port/layout/place.def" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_spares.toml --early $(ECO)/synth/synth.v" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_saturate.toml --early $(ECO13)/synth/synth.v" \
     "$(MAKE) --no-print-directory check-floorplan-ord_port" \
     "$(MAKE) --no-print-directory check-floorplan-bad-ord_port"
 
@@ -821,12 +987,12 @@ scan-shift-spare-loaded-bad-ord_port:
 # simulate the RTL in four states and look for unknown outputs after each reset
 # The RTL is that of RELEASE, the patched copy from 1.1 on. XCHECK_PATCH
 # names a change to a copy of it.
-XCHECK_SOURCE := $(if $(filter 1.0,$(RELEASE)),.,$(ECO_SRC))
+XCHECK_SOURCE := $(if $(filter 1.0,$(RELEASE)),.,$(if $(filter 1.3,$(RELEASE)),$(ECO13_SRC),$(ECO_SRC)))
 XCHECK_DIR = $(B)/xcheck-$(RELEASE)$(if $(XCHECK_PATCH),_patched)
 XCHECK_RTL = $(addprefix $(if $(XCHECK_PATCH),$(XCHECK_DIR),$(XCHECK_SOURCE))/,$(TOP_FILES))
 
 .PHONY: xcheck xcheck-bad
-xcheck: $(CELL_MODELS) $(if $(filter 1.0,$(RELEASE)),,$(ECO_SRC)/applied)
+xcheck: $(CELL_MODELS) $(if $(filter 1.0,$(RELEASE)),,$(XCHECK_SOURCE)/applied)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	$(if $(XCHECK_PATCH),cp -r $(XCHECK_SOURCE)/rtl $(XCHECK_DIR)/ && patch -p1 -d $(XCHECK_DIR) < $(XCHECK_PATCH))
 	$(call simulate,$(CELL_MODELS) $(XCHECK_RTL) $(MODEL_FILES) tb/xcheck_tb.sv,xcheck_tb,1,) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
@@ -876,14 +1042,19 @@ targets-bad-ord_port:
 	    echo "the target report failed on the SLVT swap for another reason"; exit 1; \
 	fi
 
-# check the spare islands of release 1.2
+# check the spare islands of releases 1.2 and 1.3
 # SPARES_DB_LEVEL names the database under check. Its log and the spare list
 # LEVEL_spares.txt go to SPARES_OUT_LEVEL, never beside a database that
 # may belong to another build. The area share is taken against the
 # cell_area_um2 of SPARES_AREA_LEVEL in runs/signoff.csv. SPARES_EDIT names
-# a script that changes the database before the check.
+# a script that changes the database before the check. SPARES_CLAIMED_LEVEL
+# names the list of the cells that a metal-only change claimed, and turns
+# on the rule of release 1.3. With RELEASE=1.3 the top's check reads the
+# saturate stage's database and its list.
 SPARES_DB_ord_port ?= $(SPARES_PARTITION)/spares.odb
-SPARES_DB_sitar_ord ?= $(SPARES_TOP)/spares.odb
+SPARES_DB_sitar_ord ?= $(if $(filter 1.3,$(RELEASE)),$(SATURATE)/saturate.odb,$(SPARES_TOP)/spares.odb)
+SPARES_CLAIMED_ord_port ?=
+SPARES_CLAIMED_sitar_ord ?= $(if $(filter 1.3,$(RELEASE)),$(SATURATE)/saturate_claimed.txt)
 SPARES_OUT_ord_port ?= $(B)/ord_port/spare_check
 SPARES_OUT_sitar_ord ?= $(B)/sitar_ord/spare_check
 SPARES_AREA_ord_port ?= ord_port
@@ -893,6 +1064,7 @@ export SPARES_EDIT
 define spare_rules
 .PHONY: spares-$(1)
 spares-$(1): export SPARES_DB := $(abspath $(SPARES_DB_$(1)))
+spares-$(1): export SPARES_CLAIMED := $(if $(SPARES_CLAIMED_$(1)),$(abspath $(SPARES_CLAIMED_$(1))))
 spares-$(1): export SPARES_AREA := $(SPARES_AREA_$(1))
 spares-$(1): export OUT := $(SPARES_OUT_$(1))
 spares-$(1): $(SPARES_DB_$(1))
@@ -916,6 +1088,27 @@ spares-bad-ord_port: $(SPARES_DB_ord_port)
 	else \
 	    tail -20 $(SPARES_BAD)/bad.log; \
 	    echo "the spare check failed with an island deleted for another reason"; exit 1; \
+	fi
+
+# Check the 1.3 top with the A input of a spare NAND2 beside the claimed
+# cells moved from its tie net onto a net of the change. It must fail on
+# that spare, which is connected but not claimed.
+SPARES_CLAIMED_BAD := $(SPARES_OUT_sitar_ord)/unclaimed_connected
+
+.PHONY: spares-claimed-bad-sitar_ord
+spares-claimed-bad-sitar_ord: $(SPARES_DB_sitar_ord)
+	@test -n "$(SPARES_CLAIMED_sitar_ord)" || { echo "no claimed list for the top of release $(RELEASE)"; exit 1; }
+	@mkdir -p $(SPARES_CLAIMED_BAD)
+	@if SPARES_EDIT=$(CURDIR)/tests/cases/spares_unclaimed_connected.tcl \
+	    $(MAKE) --no-print-directory SPARES_OUT_sitar_ord=$(SPARES_CLAIMED_BAD) spares-sitar_ord > $(SPARES_CLAIMED_BAD)/bad.log 2>&1; then \
+	    echo "the spare check passed the top with an unclaimed spare connected"; exit 1; \
+	fi; \
+	spare=$$(sed -n 's/^spares edit: \(spare_[A-Za-z0-9_]*\)\/A moved .*/\1/p' $(SPARES_CLAIMED_BAD)/bad.log); \
+	if [ -n "$$spare" ] && grep -E "^spares sitar_ord claims: FAIL .*$$spare is connected but not claimed" $(SPARES_CLAIMED_BAD)/bad.log; then \
+	    echo "the spare check failed on $$spare, connected but not claimed, as it must"; \
+	else \
+	    tail -20 $(SPARES_CLAIMED_BAD)/bad.log; \
+	    echo "the spare check failed with an unclaimed spare connected for another reason"; exit 1; \
 	fi
 
 # time the top flat, with the partition's netlist in each of its instances
@@ -1058,6 +1251,6 @@ versions:
 	@$(VERSIONS)
 
 clean:
-	rm -rf $(B)/ord_port $(B)/sitar_ord $(B)/bench $(B)/eco
+	rm -rf $(B)/ord_port $(B)/sitar_ord $(B)/bench $(B)/eco $(B)/unit-bench
 
 FORCE:
