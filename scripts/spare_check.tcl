@@ -36,12 +36,51 @@ set spare_kinds {
 # least count of each kind in an island, flops being the island's own count
 set island_mix {flop 2 ao22 flop nor2 flop nand2 2 inv 2 and2 1 or2 1 ao21 1 oa21 1 buf 2}
 
+# read the claimed list of release 1.3
+# The cells on it are judged by equivalence instead of the tie rule, and
+# the minimums of 1.2 are then reported but not judged.
+set claimed [dict create]
+set reported {}
+if {[info exists ::env(SPARES_CLAIMED)] && $::env(SPARES_CLAIMED) ne ""} {
+    set claimed_file $::env(SPARES_CLAIMED)
+    if {![file exists $claimed_file]} {
+        error "spares: claimed list $claimed_file not found"
+    }
+    set channel [open $claimed_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq {} || [string match #* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\S+\s*$} $line -> name master x y]} {
+            error "spares: cannot read line $number of $claimed_file: $line"
+        }
+        if {[dict exists $claimed $name]} {
+            error "spares: $name is listed twice in $claimed_file"
+        }
+        dict set claimed $name [list $master $x $y]
+    }
+    if {[dict size $claimed] == 0} {
+        error "spares: $claimed_file lists no claimed cell"
+    }
+    set reported {distance area mix registers band}
+}
+
 set passed {}
 set failed {}
+set shown {}
 
 # record the outcome of one check
 proc verdict {name ok detail} {
-    global level passed failed
+    global level passed failed reported shown
+    if {$name in $reported} {
+        lappend shown $name
+        puts "spares $level $name: report $detail"
+        return
+    }
     if {$ok} {
         lappend passed $name
         puts "spares $level $name: PASS $detail"
@@ -91,6 +130,128 @@ proc kind_count {island kind} {
     global kinds
     set counts [dict get $kinds $island]
     return [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+}
+
+# mean centre of the logic cells whose names match a pattern: count, x, y
+proc mean_centre {pattern} {
+    global logic
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst $logic {
+        if {[string match $pattern [plain [$inst getName]]]} {
+            lassign [centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {0 0.0 0.0}
+    }
+    return [list $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# find the island centres and the kinds of their cells
+# An island's centre is the mean of the centres of its cells other than
+# the tie cells.
+proc survey {islands} {
+    global core
+    set centres [dict create]
+    set kinds [dict create]
+    set ties [dict create]
+    set unplaced {}
+    set outside {}
+    dict for {island insts} $islands {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        dict set kinds $island [dict create]
+        dict set ties $island {}
+        foreach inst $insts {
+            set name [plain [$inst getName]]
+            if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+                lappend unplaced $name
+            } elseif {![$core contains [[$inst getBBox] getBox]]} {
+                lappend outside $name
+            }
+            set kind [kind_of $inst]
+            dict update kinds $island counts {
+                dict incr counts $kind
+            }
+            if {$kind eq "tie"} {
+                dict lappend ties $island $inst
+                continue
+            }
+            lassign [centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {$count > 0} {
+            dict set centres $island [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+    return [list $centres $kinds $ties $unplaced $outside]
+}
+
+# count a spare's inputs off the tie nets and see if its output has a load
+# A tie net is one driven by a tie cell.
+proc pin_use {inst} {
+    set untied 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                incr untied
+            }
+        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            set loaded 1
+        }
+    }
+    return [list $untied $loaded]
+}
+
+# name the changes that a set of spares can serve
+# A register of N bits with its load enable takes N flops, N AO22 and one
+# two-input gate more. AO21, AO22 and OA21 count as two-input gates, and
+# buffering takes one buffer per net.
+set gate_kinds {nand2 nor2 and2 or2 ao21 ao22 oa21}
+proc serves {counts} {
+    global gate_kinds
+    set number [dict create]
+    foreach kind [concat $gate_kinds flop inv buf] {
+        dict set number $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    }
+    set gates [tcl::mathop::+ {*}[lmap kind $gate_kinds {dict get $number $kind}]]
+    set bits [expr {max(0, min([dict get $number flop], [dict get $number ao22], $gates - 1))}]
+    return "a register of up to $bits bits with its load enable, a gate change of up to $gates two-input gates\
+        and [dict get $number inv] inverters, or buffering of up to [dict get $number buf] nets"
+}
+
+# list the counts of the spare kinds other than ties
+proc kind_list {counts} {
+    global spare_kinds
+    set parts {}
+    foreach kind [lsort -unique [dict values $spare_kinds]] {
+        if {$kind ne "tie"} {
+            lappend parts "$kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]"
+        }
+    }
+    return [join $parts {, }]
 }
 
 # open the database
@@ -155,45 +316,9 @@ if {$spares eq {}} {
     error "spares: $level holds no spare cells"
 }
 
-# find the island centres and the kinds of their cells
-# An island's centre is the mean of the centres of its cells other than
-# the tie cells.
-set centres [dict create]
-set kinds [dict create]
-set ties [dict create]
-set unplaced {}
-set outside {}
+# survey the islands
 set core [$block getCoreArea]
-dict for {island insts} $islands {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    dict set kinds $island [dict create]
-    dict set ties $island {}
-    foreach inst $insts {
-        set name [plain [$inst getName]]
-        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-            lappend unplaced $name
-        } elseif {![$core contains [[$inst getBBox] getBox]]} {
-            lappend outside $name
-        }
-        set kind [kind_of $inst]
-        dict update kinds $island counts {
-            dict incr counts $kind
-        }
-        if {$kind eq "tie"} {
-            dict lappend ties $island $inst
-            continue
-        }
-        lassign [centre $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-    }
-    if {$count > 0} {
-        dict set centres $island [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-}
+lassign [survey $islands] centres kinds ties unplaced outside
 
 # check the names against the cells and the island grid
 # Rows count from the south and columns from the west within a row, so
@@ -240,6 +365,21 @@ if {$problems ne {}} {
 }
 verdict names [expr {$misnamed eq {} && $problems eq {}}] $detail
 
+# survey the spares left
+# The claimed cells keep their place in the names check above, and every
+# figure below counts the spares left.
+set left $spares
+set islands_left $islands
+if {[dict size $claimed] > 0} {
+    set left [lmap inst $spares {expr {[dict exists $claimed [plain [$inst getName]]] ? [continue] : $inst}}]
+    set islands_left [dict map {island insts} $islands {
+        lmap inst $insts {expr {[dict exists $claimed [plain [$inst getName]]] ? [continue] : $inst}}
+    }]
+    lassign [survey $islands_left] centres kinds
+    puts "spares $level claimed: [expr {[llength $spares] - [llength $left]}] of [llength $spares] spare cells\
+        claimed, the 1.2 minimums below count the [llength $left] left, ties included, and are not judged"
+}
+
 # measure each logic cell's distance to its nearest island
 set worst -1.0
 set worst_cell {}
@@ -281,7 +421,7 @@ if {$logic eq {} || $centre_list eq {}} {
 # compare the area of the spares other than ties with the level's cell area
 set spare_area 0.0
 set tie_area 0.0
-foreach inst $spares {
+foreach inst $left {
     if {[kind_of $inst] eq "tie"} {
         set tie_area [expr {$tie_area + [master_area $inst]}]
     } else {
@@ -339,22 +479,10 @@ verdict mix [expr {$short eq {}}] [expr {$short eq {} \
 # SRAMs' south edge, and the gaps run from its west end through the
 # centres of the band's islands to its east end.
 if {$level eq "sitar_ord"} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach inst $logic {
-        if {[string match u_regs* [plain [$inst getName]]]} {
-            lassign [centre $inst] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
-        }
-    }
+    lassign [mean_centre u_regs*] count regs_x regs_y
     if {$count == 0 || $centre_list eq {}} {
         verdict registers 0 "no cell named u_regs* or no island to measure"
     } else {
-        set regs_x [expr {$sum_x / $count}]
-        set regs_y [expr {$sum_y / $count}]
         set nearest Inf
         foreach {island centre} $centre_list {
             set distance [expr {abs([lindex $centre 0] - $regs_x) + abs([lindex $centre 1] - $regs_y)}]
@@ -447,6 +575,9 @@ dict for {island insts} $islands {
             continue
         }
         set name [plain [$inst getName]]
+        if {[dict exists $claimed $name]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} {
@@ -482,9 +613,124 @@ dict for {island insts} $islands {
     }
 }
 set tie_count [tcl::mathop::+ {*}[lmap {island insts} [dict get $ties] {llength $insts}]]
+set aside [expr {[dict size $claimed] > 0 ? ", claimed cells aside" : ""}]
 verdict ties [expr {$problems eq {}}] [expr {$problems eq {} \
-    ? "$inputs spare inputs on $tie_count tie cells of their own islands, no spare output with a load" \
+    ? "$inputs spare inputs on $tie_count tie cells of their own islands, no spare output with a load$aside" \
     : "[llength $problems] problems: [some $problems]"}]
+
+# check the claims against the database
+# A claimed cell must be the listed spare at its listed centre, with an
+# input off the tie nets and a load on its output. A spare that is not
+# listed must keep every input tied and its output open.
+if {[dict size $claimed] > 0} {
+    set problems {}
+    set flops 0
+    dict for {name entry} $claimed {
+        lassign $entry master x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend problems "$name is not in the database"
+            continue
+        }
+        if {$inst ni $spares} {
+            lappend problems "$name is not a spare cell"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend problems "$name is [[$inst getMaster] getName], listed as $master"
+        }
+        lassign [centre $inst] centre_x centre_y
+        if {abs($centre_x - $x) > 0.01 || abs($centre_y - $y) > 0.01} {
+            lappend problems [format "%s is at (%.3f, %.3f), listed at (%.3f, %.3f)" $name $centre_x $centre_y $x $y]
+        }
+        lassign [pin_use $inst] untied loaded
+        if {$untied == 0} {
+            lappend problems "$name is claimed but still tied"
+        }
+        if {!$loaded} {
+            lappend problems "$name is claimed but its output drives nothing"
+        }
+        if {[kind_of $inst] eq "flop"} {
+            incr flops
+        }
+    }
+    set unclaimed 0
+    foreach inst $spares {
+        set name [plain [$inst getName]]
+        if {[dict exists $claimed $name] || [kind_of $inst] eq "tie"} {
+            continue
+        }
+        incr unclaimed
+        lassign [pin_use $inst] untied loaded
+        if {$untied > 0 || $loaded} {
+            lappend problems "$name is connected but not claimed"
+        }
+    }
+    verdict claims [expr {$problems eq {}}] [expr {$problems eq {} \
+        ? "[dict size $claimed] claimed cells ([expr {[dict size $claimed] - $flops}] logic cells, $flops flops)\
+            connected as listed in [file tail $claimed_file], $unclaimed other spares tied and open" \
+        : "[llength $problems] problems: [some $problems]"}]
+}
+
+# order the islands by row, then column
+set order [lsort -command {apply {{a b} {
+    regexp {^r([0-9]+)c([0-9]+)$} $a -> row_a column_a
+    regexp {^r([0-9]+)c([0-9]+)$} $b -> row_b column_b
+    set rows [expr {[scan $row_a %d] - [scan $row_b %d]}]
+    return [expr {$rows != 0 ? $rows : [scan $column_a %d] - [scan $column_b %d]}]
+}}} [dict keys $islands]]
+
+# report the spares left by island
+# Distances run from an island's centre to the mean centres of the
+# register block (u_regs*) and of the miss counters (u_regs.miss_count*).
+if {[dict size $claimed] > 0} {
+    lassign [mean_centre u_regs*] regs_count regs_x regs_y
+    lassign [mean_centre u_regs.miss_count*] counter_count counter_x counter_y
+    if {$regs_count == 0 || $counter_count == 0} {
+        verdict left 0 "no cell named u_regs* or u_regs.miss_count* to measure the islands from"
+    } else {
+        set total [dict create]
+        foreach island $order {
+            set counts [dict get $kinds $island]
+            dict for {kind count} $counts {
+                dict incr total $kind $count
+            }
+            set cells [llength [lmap inst [dict get $islands $island] {expr {[kind_of $inst] eq "tie" ? [continue] : 1}}]]
+            set cells_left [llength [lmap inst [dict get $islands_left $island] {expr {[kind_of $inst] eq "tie" ? [continue] : 1}}]]
+            if {[dict exists $centres $island]} {
+                lassign [dict get $centres $island] x y
+                set where [format "%.1f um from the register block and %.1f um from the miss counters" \
+                    [expr {abs($x - $regs_x) + abs($y - $regs_y)}] [expr {abs($x - $counter_x) + abs($y - $counter_y)}]]
+            } else {
+                set where "no cell left to place it"
+            }
+            puts "spares $level island $island: report $cells_left of $cells cells left ([kind_list $counts]), $where,\
+                serves [serves $counts]"
+        }
+        set cells_left [llength [lmap inst $left {expr {[kind_of $inst] eq "tie" ? [continue] : 1}}]]
+        puts "spares $level left: report $cells_left of [expr {$cells_left + [dict size $claimed]}] spare cells\
+            left, ties aside ([kind_list $total])"
+
+        # sum up the spares near the register block
+        set near [dict create]
+        set near_islands [dict create]
+        dict for {island insts} $islands_left {
+            foreach inst $insts {
+                lassign [centre $inst] x y
+                if {[kind_of $inst] ne "tie" && abs($x - $regs_x) + abs($y - $regs_y) <= $distance_limit} {
+                    dict incr near [kind_of $inst]
+                    dict set near_islands $island 1
+                }
+            }
+        }
+        set near_count [tcl::mathop::+ 0 {*}[dict values $near]]
+        puts [format "spares %s register block: report centre (%.1f, %.1f) of %d u_regs cells, %d spare cells left within\
+            %.0f um in %d islands (%s), serves %s" $level $regs_x $regs_y $regs_count $near_count $distance_limit \
+            [dict size $near_islands] [kind_list $near] [serves $near]]
+        puts [format "spares %s miss counters: report centre (%.1f, %.1f) of %d u_regs.miss_count cells" \
+            $level $counter_x $counter_y $counter_count]
+    }
+}
 
 # report the utilization with and without the spares
 # Standard cells other than fillers count over the core less the macros
@@ -512,33 +758,33 @@ set counts [lmap master [lsort [dict keys $by_master]] {
 }]
 puts "spares $level cells: [dict size $islands] islands, [llength $spares] spare cells: [join $counts {, }]"
 
-# write the spare list, by island, then instance
+# write the list of the spares left, by island, then instance
 file mkdir $out
 set list_file $out/${level}_spares.txt
-set order [lsort -command {apply {{a b} {
-    regexp {^r([0-9]+)c([0-9]+)$} $a -> row_a column_a
-    regexp {^r([0-9]+)c([0-9]+)$} $b -> row_b column_b
-    set rows [expr {[scan $row_a %d] - [scan $row_b %d]}]
-    return [expr {$rows != 0 ? $rows : [scan $column_a %d] - [scan $column_b %d]}]
-}}} [dict keys $islands]]
+set listed 0
 set channel [open $list_file w]
 foreach island $order {
     set names [dict create]
-    foreach inst [dict get $islands $island] {
+    foreach inst [dict get $islands_left $island] {
         dict set names [plain [$inst getName]] $inst
     }
     foreach name [lsort -dictionary [dict keys $names]] {
         set inst [dict get $names $name]
         lassign [$inst getLocation] x y
         puts $channel [format "%s %s %s %.3f %.3f" $island $name [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr listed
     }
 }
 close $channel
-puts "spares: list of [expr {[llength $spares] - [llength $misnamed]}] spare cells in $list_file"
+puts "spares: list of $listed spare cells in $list_file"
 
 # sum up
 if {$failed ne {}} {
     puts "spares $level: FAIL ([join $failed {, }])"
     error "spares: $level failed [llength $failed] of [expr {[llength $passed] + [llength $failed]}] checks"
 }
-puts "spares $level: PASS ([llength $passed] checks)"
+if {$shown ne {}} {
+    puts "spares $level: PASS ([llength $passed] checks, [llength $shown] reported)"
+} else {
+    puts "spares $level: PASS ([llength $passed] checks)"
+}
