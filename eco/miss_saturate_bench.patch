@@ -35,33 +35,38 @@ diff -ru a/model/ord_ref_pkg.sv b/model/ord_ref_pkg.sv
 diff -ru a/tb/sitar_ord_tb.sv b/tb/sitar_ord_tb.sv
 --- a/tb/sitar_ord_tb.sv
 +++ b/tb/sitar_ord_tb.sv
-@@ -264,6 +264,7 @@
+@@ -264,6 +264,9 @@
    longint sched_count = 0;
    longint fab_count = 0;
    longint fab_kind_count [PORTS][2];
 +  longint miss_top_cycle [PORTS][2];
++  bit pause_below_top [PORTS];
++  ord_item miss_below_top [PORTS];
  
    // APB side state
    bit apb_abort = 0;
-@@ -342,6 +343,8 @@
+@@ -342,6 +345,14 @@
      if (taken) begin
        check(model.link_take(n, data, core_cycle));
        taken_kind[n][kind_of(data)]++;
 +      if (model.misses_since_reset[n] == MISS_COUNT_TOP || model.misses_since_reset[n] == MISS_COUNT_TOP + 1)
 +        miss_top_cycle[n][model.misses_since_reset[n] - MISS_COUNT_TOP] = core_cycle;
++
++      // Hold a pausing link after the miss that reaches 0xFFFE
++      if (pause_below_top[n] && model.misses_since_reset[n] == MISS_COUNT_TOP - 1) begin
++        miss_below_top[n] = model.find(data);
++        link_hold[n] = 1;
++      end
        if (presented_index[n] >= 0 && presented_index[n] < link_queue[n].size() && link_queue[n][presented_index[n]] == data)
          link_queue[n].delete(presented_index[n]);
        if (first_take_pending[n]) begin
-@@ -2060,16 +2063,38 @@
+@@ -2060,16 +2071,41 @@
      wait_quiet(3000);
      reg_check_status("after counted misses", 0);
      counter_wrap();
 +    miss_saturate_resets();
-   endtask
- 
--  // Drive every MISS_COUNT past its 16 bits with nothing routed. Link 0 sends posted
--  // writes, which all go to the DEFAULT lane, and links 1 to 3 send requests and
--  // completions, each on its own fabric bus, so all four miss in nearly every cycle.
++  endtask
++
 +  // Misses on every link with nothing routed. Link 0 sends posted writes, which all go to
 +  // the DEFAULT lane, and links 1 to 3 send requests and completions, each on its own
 +  // fabric bus, so all four miss in nearly every cycle.
@@ -82,19 +87,25 @@ diff -ru a/tb/sitar_ord_tb.sv b/tb/sitar_ord_tb.sv
 +    ord_apb_request last;
 +    for (int n = 0; n < PORTS; n++) last = apb_post(APB_CHECK, 0, REG_MISS + 12'(4 * n), 0, what);
 +    apb_wait(last);
-+  endtask
-+
-+  // Drive every MISS_COUNT to 0xFFFF and past it
+   endtask
+ 
+-  // Drive every MISS_COUNT past its 16 bits with nothing routed. Link 0 sends posted
+-  // writes, which all go to the DEFAULT lane, and links 1 to 3 send requests and
+-  // completions, each on its own fabric bus, so all four miss in nearly every cycle.
++  // Drive every MISS_COUNT to 0xFFFF and past it. Links 1 and 2 stop after the miss that
++  // reaches 0xFFFE until it has left the station, while links 0 and 3 go on in every cycle.
    task automatic counter_wrap();
      int target = 65536 + 64;
      int limit = 100000;
      int cycles = 0;
      bit [31:0] data;
 +    bit in_a_row = 0;
++    bit spaced = 0;
++    bit [3:0] pausing = 4'b0110;
      ord_apb_request last;
      last = apb_post(APB_WRITE, 1, REG_CTRL, 32'h0000_0050);
      for (int w = 0; w < WINDOWS; w++) begin
-@@ -2078,16 +2103,7 @@
+@@ -2078,22 +2114,24 @@
      end
      apb_wait(last);
      wait_cycles(8);
@@ -109,10 +120,29 @@ diff -ru a/tb/sitar_ord_tb.sv b/tb/sitar_ord_tb.sv
 -      present_style[n] = (n == 0) ? STYLE_WAIT : STYLE_AWARE;
 -    end
 +    miss_traffic();
++    for (int n = 0; n < PORTS; n++) pause_below_top[n] = pausing[n];
      $display("%0.3f ns   misses on every link until each count passes %0d", $realtime, target);
      while (cycles < limit && (model.misses_since_reset[0] < target || model.misses_since_reset[1] < target ||
                                model.misses_since_reset[2] < target || model.misses_since_reset[3] < target)) begin
-@@ -2101,10 +2117,98 @@
+-      wait_cycles(256);
+-      cycles += 256;
++      wait_cycles(1);
++      cycles++;
++
++      // Release a held link two core cycles after its miss at 0xFFFE has left
++      for (int n = 0; n < PORTS; n++) begin
++        if (link_hold[n] && miss_below_top[n] != null && miss_below_top[n].seen && core_cycle >= miss_below_top[n].seen_cycle + 2) begin
++          $display("%0.3f ns   link %0d goes on after its miss at 0xFFFE left in core cycle %0d", $realtime, n,
++                   miss_below_top[n].seen_cycle);
++          link_hold[n] = 0;
++        end
++      end
+     end
++    for (int n = 0; n < PORTS; n++) pause_below_top[n] = 0;
+     stop_traffic();
+     for (int n = 0; n < PORTS; n++) present_style[n] = STYLE_WAIT;
+     wait_quiet(3000);
+@@ -2101,10 +2139,106 @@
        reg_read(REG_MISS + 12'(4 * n), data);
        $display("%0.3f ns   MISS_COUNT %0d reads %0d after %0d misses, DESC_COUNT %0d counts %0d", $realtime, n, data,
                 model.misses_since_reset[n], n, model.taken_since_reset[n]);
@@ -122,12 +152,20 @@ diff -ru a/tb/sitar_ord_tb.sv b/tb/sitar_ord_tb.sv
 +        fail($sformatf("miss_saturate: MISS_COUNT %0d reads %0d after %0d misses", n, data, model.misses_since_reset[n]));
 +      $display("%0.3f ns   link %0d took the misses that reach 0xFFFF and find it in core cycles %0d and %0d", $realtime, n,
 +               miss_top_cycle[n][0], miss_top_cycle[n][1]);
-+      if (miss_top_cycle[n][1] - miss_top_cycle[n][0] == 1) in_a_row = 1;
++      if (!pausing[n]) begin
++        if (miss_top_cycle[n][1] - miss_top_cycle[n][0] == 1) in_a_row = 1;
++      end else if (miss_below_top[n] != null && miss_below_top[n].seen) begin
++        $display("%0.3f ns   link %0d took the miss that reaches 0xFFFF %0d core cycles after the one that reaches 0xFFFE left",
++                 $realtime, n, miss_top_cycle[n][0] - miss_below_top[n].seen_cycle);
++        if (miss_top_cycle[n][0] >= miss_below_top[n].seen_cycle + 2) spaced = 1;
++      end
      end
 -    reg_check_status("after the miss counts wrapped", 0);
 +
-+    // A count that still looks one cycle back passes the top with two misses in a row
++    // A count that still looks one cycle back passes the top with two misses in a row, and
++    // one that ignores bit 0 stops at 0xFFFE when its next miss comes later
 +    if (!in_a_row) fail("bench: no link took the misses that reach 0xFFFF and find it in two cycles in a row");
++    if (!spaced) fail("bench: no link took the miss that reaches 0xFFFF two or more core cycles after the one that reaches 0xFFFE left");
 +    reg_check_status("after the miss counts saturated", 0);
 +  endtask
 +
@@ -214,7 +252,7 @@ diff -ru a/tb/sitar_ord_tb.sv b/tb/sitar_ord_tb.sv
    endtask
  
    // Lane hold
-@@ -2566,7 +2670,11 @@
+@@ -2566,7 +2700,13 @@
        resume_due[e] = 0;
        resume_cycle[e] = 0;
      end
@@ -223,6 +261,8 @@ diff -ru a/tb/sitar_ord_tb.sv b/tb/sitar_ord_tb.sv
 +      port_out[n] = 0;
 +      miss_top_cycle[n][0] = 0;
 +      miss_top_cycle[n][1] = 0;
++      pause_below_top[n] = 0;
++      miss_below_top[n] = null;
 +    end
      $display("%0.3f ns   test %s seed %0d core period %0.4f ns", $realtime, test_name, seed, core_period);
  

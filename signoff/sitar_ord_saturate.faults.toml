@@ -5,10 +5,7 @@
 # The lane hold patches of release 1.2 still apply to this copy. The hold
 # applied one cycle late has no entry, because no run catches it, and
 # neither has a DESC_COUNT that saturates at 32 bits, which only the APB
-# unit bench reaches. A saturation that ignores bit 0 of the count has none
-# either. It stops a count at 0xFFFE only where a cycle without a miss
-# follows the miss that reaches 0xFFFE, which happens on no link of the
-# top bench, so only the APB unit bench catches it.
+# unit bench reaches.
 
 [[fault]]
 name = "lane_hold_core_reset_kept"
@@ -73,6 +70,11 @@ fails = "bench:run/test=registers"
 [[fault]]
 name = "saturate_event_gate"
 build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_event_gate.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "saturate_step_upper_only"
+build = "make eco13-source && patch -p1 --fuzz=0 -d build/eco-1.3/src < tests/cases/saturate_fault_step_upper_only.patch"
 fails = "bench:run/test=registers"
 
 [[fault]]
