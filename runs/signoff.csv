@@ -75,6 +75,25 @@ sitar_ord_lane_hold,setup_slack_ns,0.026022
 sitar_ord_lane_hold,synth_cells,27623
 sitar_ord_lane_hold,timed_endpoints,36072
 sitar_ord_lane_hold,wire_length_um,792049
+sitar_ord_saturate,bench_completion_burst_per_cycle,0.999
+sitar_ord_saturate,bench_cycles,8345
+sitar_ord_saturate,bench_descriptors_per_cycle,3.93
+sitar_ord_saturate,bench_request_burst_per_cycle,1
+sitar_ord_saturate,bench_workload_end_ns,6083
+sitar_ord_saturate,bench_workload_start_ns,3083
+sitar_ord_saturate,cell_area_um2,6896.41
+sitar_ord_saturate,core_area_um2,53187.8
+sitar_ord_saturate,die_area_um2,55324.7
+sitar_ord_saturate,excepted_endpoints,4076
+sitar_ord_saturate,exceptions,16
+sitar_ord_saturate,hold_slack_ns,0.01161
+sitar_ord_saturate,max_delays_ns,0.8
+sitar_ord_saturate,period_ns,1
+sitar_ord_saturate,power_mw,170.955
+sitar_ord_saturate,setup_slack_ns,0.014753
+sitar_ord_saturate,synth_cells,27575
+sitar_ord_saturate,timed_endpoints,36088
+sitar_ord_saturate,wire_length_um,796598
 sitar_ord_spares,bench_completion_burst_per_cycle,0.999
 sitar_ord_spares,bench_cycles,8345
 sitar_ord_spares,bench_descriptors_per_cycle,3.93

@@ -44,6 +44,15 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The stage routes the nets that it cuts or joins with every other wire
+# held: 147 nets of 1.2 (the claimed inputs' tie nets, the four event nets,
+# the count bits' nets that gain a load and the four scan chain links) and
+# the 68 new nets of the claimed outputs. The first sign-off run counted
+# 215.
+[[goal]]
+figure = "nets_rerouted"
+max = 215
+
 # Slack stays within 20 ps of release 1.2's (setup +22.1 ps, hold
 # +11.6 ps), and never below 0.
 [[goal]]
