@@ -9,7 +9,11 @@ were found while the layout was closed. The change request of release 1.1,
 the lane hold register as an ECO on the 1.0 top, had the same review
 before it was taken up, which gave cases E1 to E7, and so did the
 request of release 1.2, spare cells in both levels, which gave cases SP1
-to SP10. Each row gives
+to SP10. The first request of release 1.3, a read-only lane idle status
+made in the metal layers, gave cases LI1 to LI8, and its first case
+dropped that register. Its replacement, saturating decode-miss counts made
+in the metal layers, gave cases MS1 to MS7. Cases SA1 to SA6 were found
+while the 1.3 change was made. Each row gives
 the failing case, its severity, the fix that the specification adopted,
 and the test or run that covers it. Bench runs are named by the
 ``+test=NAME`` argument of ``sitar_ord_tb``. The README's results table
@@ -214,3 +218,108 @@ gives the state of each run.
      - The lane hold logic exists only as a patch applied to a copy, so a fault entry has nothing in the project to patch.
      - Each fault's build step makes the patched copy and then applies the fault's patch from ``tests/cases/`` to it. The entries are in the 1.2 top's configuration.
      - The 1.2 top's sign-off ``faults`` check.
+   * - LI1
+     - serious
+     - The core performs a ``LANE_HOLD`` write well before the APB write ends, and a held lane goes quiet 4 cycles later, so every read that can happen sees a lane idle bit equal to its hold bit. Its bound can't be tested, and a fault that wires the bit to the hold passes every run.
+     - The lane idle register was dropped. Release 1.3 makes the decode-miss counts saturate, which a run sees at the pins.
+     - None for the dropped register. The 1.3 runs below.
+   * - LI2
+     - serious
+     - The 1.3 patches added to the 1.1 copy make ``make signoff-1.2`` compare the 1.2 netlist with the 1.3 synthesis, and every edit of the 1.3 patch rebuilds the 1.1 ECO and the 1.2 spares.
+     - 1.3 has its own copy (``build/eco-1.3``), design description (``eco/design-1.3.json``), synthesis and make targets (``eco13-*``). The 1.1 copy is unchanged.
+     - ``make signoff-1.2`` and ``make signoff-1.1`` on the 1.3 commit.
+   * - LI3
+     - serious
+     - The lane hold fault patches apply with no fuzz, so a second patch that touches their context makes a fault build fail, and the whole ``faults`` check with it.
+     - A 1.3 faults file, ``signoff/sitar_ord_saturate.faults.toml``, whose lane hold entries apply to the 1.3 copy (each patch applies unchanged) and are caught again by ``lane_hold``. The 1.2 file stays for 1.2.
+     - The 1.3 top's ``faults`` check.
+   * - LI4
+     - serious
+     - The 1.1 read-back gate in front of ``read_data[5]`` cost about 30 ps, and that path has +22.6 ps at 1.2, so a further gate in series from a distant spare misses it.
+     - The change is timed on the 1.2 top first, only metal-layer fixes are allowed, and the tightest paths must stay met. The 1.3 change adds no gate to the read path.
+     - The 1.3 run record's timing before and after.
+   * - LI5
+     - serious
+     - A claimed spare keeps its ``spare_*`` name, so the 1.2 spare check fails on every claimed cell (tie rule, band buffers, register cluster).
+     - The stage lists its claimed cells. Equivalence judges them in place of the tie rule, and the spares left are reported by island, kind and distance with the class of change they still serve, not held to 1.2's minimums.
+     - ``make spares-sitar_ord`` with the 1.3 rule, and ``make spares-claimed-bad-sitar_ord``.
+   * - LI6
+     - minor
+     - The bench holds twelve runs and uses most of its 40 s, so a new run can't be added.
+     - The new cases go into existing runs.
+     - The 1.3 bench runs.
+   * - LI7
+     - minor
+     - A hold goal of "within 20 ps of +11.6 ps" allows negative hold.
+     - The goals keep a floor of 0 for setup and hold.
+     - The goals of ``signoff/sitar_ord_saturate.toml``.
+   * - LI8
+     - minor
+     - The make file has no ``signoff-1.2`` target, so 1.2 can't be signed off again once 1.3 is the default.
+     - ``make signoff-1.2`` is added.
+     - ``make signoff-1.2`` on the 1.3 commit.
+   * - MS1
+     - serious
+     - Each bench run starts afresh, so clearing a saturated count in ``reset_core`` needs about 65,600 cycles of misses first, and the bench passes its 40 s.
+     - The core reset case goes at the end of ``registers``, after ``counter_wrap`` has saturated all four counts: traffic stops, the core is reset, each count is read as soon as the bridge answers, and a few misses follow.
+     - Bench ``registers`` and the fault ``saturate_core_reset_kept``.
+   * - MS2
+     - serious
+     - Copying the patched synthesis cone by cone needs several times the spares in reach, and a gate on the D input of ``miss_event`` lets a count wrap from 0xFFFE on two misses in a row.
+     - The loads of ``miss_event`` move onto the step, the patched synthesis is only ``equiv``'s reference, and the budget is taken by kind and polarity from the 1.2 netlist.
+     - ``equiv`` and ``rtl``, the run record's budget, and the fault ``saturate_event_gate``.
+   * - MS3
+     - serious
+     - A planted fault that saturates ``DESC_COUNT`` at 32 bits differs only after 2^32 descriptors, so no run catches it and its entry fails ``faults``. The APB unit bench expects ``MISS_COUNT`` to wrap and is run by no target.
+     - ``DESC_COUNT`` held at 0xFFFF is planted instead. The 32-bit fault has no entry and is listed. ``make unit-bench`` runs every unit bench, the APB one also on the 1.3 copy with its expectation patched.
+     - The ``faults`` check and ``make unit-bench`` (the APB unit bench catches the 32-bit fault).
+   * - MS4
+     - minor
+     - A model that caps its own miss count can't reach ``counter_wrap``'s target of 65,600 misses.
+     - The model keeps its count uncapped and saturates only the value that a read returns.
+     - Bench ``registers``.
+   * - MS5
+     - minor
+     - The D-input gate of MS2 is a fault worth planting.
+     - Planted as ``saturate_event_gate``.
+     - Bench ``registers``.
+   * - MS6
+     - minor
+     - The model defines register values only once traffic has settled, and ``read_data`` is kept through a core reset.
+     - Traffic stops before the reset, and the read starts after the release.
+     - Bench ``registers``.
+   * - MS7
+     - minor
+     - The count nets gain loads and are routed again near the read path, one of whose nets lost 3.4 ps to coupling in 1.2.
+     - The run record gives the read path's net capacitances before and after.
+     - The 1.3 run record.
+   * - SA1
+     - serious
+     - A 16-input AND of spares in front of the 1.2 ripple incrementer puts four x1 gates with long wires on paths that had 148 to 288 ps. Routed, it missed setup by up to 236 ps.
+     - The count is split over two cycles: a flag register holds the AND of bits 15 to 1 of the last cycle, and full is that flag AND bit 0 (``spec.rst``, "Release 1.3 saturating miss counts"). The RTL holds the flag too.
+     - The run record's three attempts, sign-off's ``slack``, ``equiv`` and ``rtl``, and the faults ``saturate_upper_15_2`` and ``saturate_step_upper_only``.
+   * - SA2
+     - minor
+     - The islands named for the register block (``r3c0`` and the west column) lie 40 to 60 um from the miss counters, which sit beside ``r5c0``, ``r6c0``, ``r6c1`` and ``r5c1``.
+     - The stage chooses spares by estimated arrival from every island within 75 um. The record lists the use by island.
+     - ``make spares-sitar_ord`` with the 1.3 rule.
+   * - SA3
+     - minor
+     - A claimed spare in an island placed between wires (``spare_r5c3_oa21_0``) can't be reached under the held M2 wires, and its nets short.
+     - The stage marks such a spare blocked and plans again without it.
+     - The stage log and its clean route.
+   * - SA4
+     - minor
+     - A tie net whose loads were all claimed was removed, and sign-off counted its tie cell as removed (62 cells).
+     - Such a net loses its wires and stays on its tie cell.
+     - The ``cells_removed`` goal of the 1.3 top.
+   * - SA5
+     - minor
+     - Every link of ``counter_wrap`` sends a miss in every cycle, so a saturation that ignores bit 0 (it stops at 0xFFFE only after a gap) passes every run.
+     - ``counter_wrap`` leaves a gap on one link after its count reaches 0xFFFE, and checks that both patterns occurred.
+     - The fault ``saturate_step_upper_only``.
+   * - SA6
+     - minor
+     - The APB unit bench still treats 0x030 as unlisted, so it fails on the 1.1 copy, which holds ``LANE_HOLD`` at that address.
+     - The 1.3 bench patch corrects it in the 1.3 copy. The 1.1 copy is released and stays as it is, and ``make unit-bench`` does not run it there.
+     - ``make unit-bench``, and the weakness listed in ``release.rst``.

@@ -257,3 +257,39 @@ partition needs its views rebuilt and compared, and the top signed off
 again with them. ``runs/2026-12-21-spares.rst`` records a trial that
 claims one spare flop this way.
 
+Release 1.3 is the worked example (``flow/stage_saturate.tcl``,
+``runs/2026-12-22-saturate.rst``). Its RTL change, saturating miss counts,
+is first made and verified in the RTL: a patch pair in ``eco/`` applied to
+a copy of its own (``make eco13-source``), with its own synthesis, which
+is the reference of sign-off's ``equiv``. The stage then maps the change
+onto spares by hand-written rules rather than by copying the synthesized
+cones, which would need several times the spares in reach. It proceeds as
+follows:
+
+1. Take the budget from the start's netlist. Every flop gives only QN, so
+   count for each signal the polarities that the start already carries
+   (an inverter or buffer of the start may serve as a source) and the
+   spares of each kind within reach.
+2. Time the paths that the change lengthens on the start, and keep new
+   logic off the tightest ones. In 1.3 a direct all-ones test in front of
+   the incrementer missed by up to 236 ps. A flag register takes most of
+   it off the path, and the incrementer sees one OR more.
+3. Choose spares by an estimate of their arrival, tightest path first,
+   and put the gates that sit on a critical path beside their loads.
+4. Route only the nets that the change cuts or joins, with every other
+   net held. Where held wires leave a claimed spare's pins no access, the
+   stage marks that spare blocked and chooses again (one spare in 1.3).
+5. Sign off with a ``[frozen]`` table that keeps ``base_layers`` and
+   ``clock_tree`` against the start, listing claimed flops under
+   ``except`` because they join leaves as new sinks.
+
+The register block's island ``r3c0`` and the islands along the west
+column are not the nearest spares to the miss counters, which the 1.0
+placement put at y = 121 to 151 um beside ``r5c0``, ``r6c0``, ``r6c1``
+and ``r5c1``. 1.3 claimed 64 logic cells and 4 flops from 13 islands and
+left 912 spares. ``make spares-sitar_ord`` lists what each island has
+left and the class of change that it still serves. Near the register
+block (within 30 um of its centre) 55 spares are left: enough for a
+register of up to 10 bits with its load enables, or for a change of up to
+27 two-input gates, but not for a second change of the 1.3 kind there.
+

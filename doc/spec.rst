@@ -645,3 +645,61 @@ are routed again, with the tie nets, and the wires of the clock trunks,
 which have a rule of double spacing, are held with that spacing. No
 clock net is among them, since the stage keeps every island off the
 clock wires.
+
+Release 1.3 saturating miss counts
+----------------------------------
+
+In release 1.3 each ``MISS_COUNT`` stops at 0xFFFF instead of wrapping
+(``interface.rst``, APB registers). The change is made in the metal and
+via layers of the routed 1.2 top with its spare cells. The partition is
+that of release 1.2.
+
+The count still steps by ``miss_step``, which is ``miss_event`` while the
+count is below 0xFFFF. The incrementer of 1.2 stays, and the loads of each
+``miss_event`` register move onto the inverted step. A gate on the D input
+of ``miss_event`` instead would test the count a cycle early, and from
+0xFFFE two misses in a row would still wrap it.
+
+The test for 0xFFFF is split over two cycles. A flag register
+``miss_upper[N]`` takes the AND of bits 15 to 1 of the count in each
+cycle, and the count is full when the flag and bit 0 are both set. A count
+steps by at most one per cycle, so a count whose upper bits were all set a
+cycle ago lies at 0xFFFE or 0xFFFF, or has just been reset to 0, and bit 0
+tells 0xFFFF apart. A count is 0 in the cycle after a reset, so the flag
+needs no reset of its own. The whole AND then has a cycle to reach the
+flag, and the ripple incrementer sees one OR more than in 1.2 on its
+first stage. A direct 16-bit AND built from the spares put four x1 gates
+and their long wires in front of the incrementer, whose counters had 148
+to 288 ps of setup slack at SS in 1.2, and missed by up to 236 ps in a
+routed trial (``runs/2026-12-22-saturate.rst``).
+
+Each counter takes 16 logic spares and one spare flop:
+
+=====================  =======================================================
+function               spares
+=====================  =======================================================
+inverted step          one OR beside the event's loads: ``OR2x2``, an
+                       ``AO21x1`` with A1 and A2 joined, or an ``AO22x1`` with
+                       each pair joined, of the event's inverted output and
+                       the full signal
+full                   one ``NOR2x1`` of the flag's and bit 0's inverted
+                       outputs
+flag                   one ``SDFHx1``, clocked from a leaf of ``core_clk``
+                       in no offset group and stitched into that leaf's
+                       scan chain
+AND of bits 15 to 1    14 two-input gates in groups of up to four bits:
+                       ``NAND2x1`` or ``OR2x2`` pairs into a ``NOR2x1``, or
+                       ``NOR2x1`` or AND pairs into an AND, where an AND is
+                       an ``AND2x2``, an ``AO22x1`` taking A AND B twice,
+                       an ``OA21x2`` with A1 and A2 joined, or an
+                       ``AO21x1`` with B tied low
+=====================  =======================================================
+
+Every flop gives only QN, so each gate takes the count bits in the
+polarity it needs, either straight from a register or from an inverter
+or buffer of the start that already carries the bit. The stage chooses
+each spare by an estimate of its arrival, counting the cells' delays and
+the loads of their wires, and the tightest counter first. The flag flops
+have a whole cycle, so their trees may reach islands up to 75 um away.
+The RTL of release 1.3 holds the flag register too, so that ``equiv``
+and ``rtl`` compare the layout with it register by register.

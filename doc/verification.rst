@@ -49,7 +49,9 @@ parity         injection in each SRAM word: ``sched_perr``, ``STATUS``,
 protocol       a grant without a request, fabric readies alternating
                within the ready rule
 registers      every register, W1C, unmapped addresses, and every
-               ``MISS_COUNT`` driven past 16 bits
+               ``MISS_COUNT`` driven past 16 bits; from release 1.3 the
+               saturation, and the APB, link and core resets with the
+               counts at 0xFFFF
 lane_hold      ``LANE_HOLD`` (release 1.1): one lane and then all eight
                held and released in mid-traffic, a hold written while a
                request is outstanding, grants on a held and on an idle
@@ -90,6 +92,41 @@ each of the three selections.
 ``tb/unit/ord_apb_tb.sv`` also drives every ``MISS_COUNT`` past 16 bits and
 every ``DESC_COUNT`` past 32 bits, the latter from a value loaded into the
 counter, because 2^32 descriptors are out of reach of any run.
+
+Release 1.3 makes ``MISS_COUNT`` saturate. Its bench change is a patch of
+its own, ``eco/miss_saturate_bench.patch``, written from ``interface.rst``
+by another author than the RTL patch's. The model keeps its miss count
+uncapped and saturates only the value that a read returns. In
+``counter_wrap`` every link sends misses until each count has passed
+65,536 misses. Links 0 and 3 send one in every cycle, so that the two
+misses around 0xFFFF arrive back to back, and links 1 and 2 pause after
+the miss that reaches 0xFFFE, so that the next one comes two or more cycles
+later. The run fails if either pattern did not occur. Each count must read
+0xFFFF. At the end of ``registers``, more misses leave every count at
+0xFFFF, an APB reset and each link reset alone in mid-traffic leave it
+there, read in the first ``pclk`` cycle after each release, and after
+traffic has stopped a core reset clears it. Each count is read as soon as
+the bridge answers after the core reset (0), and then counts a few misses
+from 0. The 1.3 bench takes about 19 s in Verilator, 7.8 s of it in
+``registers``.
+
+Where each bench runs:
+
+======================================  ====================================
+bench                                   RTL
+======================================  ====================================
+``sitar_ord_tb`` (``make bench``)       1.0 (``rtl/``)
+``sitar_ord_tb`` (``make eco-bench``)   the 1.1 copy, which is also 1.2's
+``sitar_ord_tb`` (``make eco13-bench``) the 1.3 copy
+unit benches (``make unit-bench``)      1.0, and ``ord_apb_tb`` also on the
+                                        1.3 copy
+======================================  ====================================
+
+``make unit-bench`` compiles each unit bench from its file list in the
+folder where it runs, and a bench passes when the simulator exits without
+an error and its last count line reads ``N passed, 0 failed`` with N above
+zero. It fails on a missing file in a list and on a bench with no tests.
+The seven benches take about 3 s together.
 
 Figures
 -------
@@ -169,6 +206,36 @@ took 9 minutes:
 ::
 
     PASS  faults       9 of 9 items passed, 542 s
+
+The release 1.3 top has its own faults file,
+``signoff/sitar_ord_saturate.faults.toml``. Its build steps make the 1.3
+copy (``make eco13-source``) and apply each patch there. The nine lane hold
+patches apply to that copy unchanged and each fails ``lane_hold`` again.
+Ten faults are planted in the saturation, each in
+``tests/cases/saturate_fault_NAME.patch``, and each fails ``registers``:
+
+==================================================  ======================
+fault                                               NAME
+==================================================  ======================
+counts stop at 0xFFFE                               ``top_fffe``
+``MISS_COUNT 3`` still wraps                        ``port3_wraps``
+the test reads the next port's count                ``full_other_port``
+the gate sits on the D input of ``miss_event``      ``event_gate``
+a saturated count kept through a core reset         ``core_reset_kept``
+the APB reset clears the counts                     ``apb_reset_clears``
+a link reset clears its count                       ``link_reset_clears``
+``DESC_COUNT`` held at 0xFFFF                       ``desc_held``
+the flag takes bits 15 to 2                         ``upper_15_2``
+the step ignores bit 0                              ``step_upper_only``
+==================================================  ======================
+
+Each was run on its own copy with the Verilator leg of ``registers`` (the
+lane hold faults with ``lane_hold``), outside sign-off. ``step_upper_only``
+passed every run until ``counter_wrap`` paused links 1 and 2 after
+0xFFFE. A ``DESC_COUNT`` that saturates at 32 bits
+(``saturate_fault_desc_saturates.patch``) differs only after 2^32
+descriptors, so no run of the top bench catches it and it has no entry;
+the APB unit bench on the 1.3 copy does catch it.
 
 The coverage leaves out only the scan branch of the reset synchronizer,
 since ``scan_en`` is 0 in the functional mode.
@@ -255,6 +322,14 @@ Weaknesses
   traffic.
 * ``DESC_COUNT`` is driven past 32 bits only in the unit bench, from a
   loaded value. At the pins it passes 16 bits in ``registers``.
+* The saturation's proof of ``miss_upper`` rests on the bench and the
+  faults above: no formal check of the flag's invariant is in the project.
+* The APB unit bench still lists 0x030 as unmapped in the 1.1 copy, which
+  holds ``LANE_HOLD`` there, so it fails on that copy. Only the 1.3 copy's
+  version is corrected, and ``make unit-bench`` does not run the 1.1 copy.
+* In ``counter_wrap`` the back-to-back pattern rests on links 0 and 3. A
+  D-input gate was shown caught on link 0 only, since a run stops at its
+  first error.
 * ``SB`` counts from the crossbar's skid and ``DESC_COUNT`` from the core
   pipeline's first stage, as the interface gives them. The bench compares
   them with the link's count only once traffic has settled, and in a held

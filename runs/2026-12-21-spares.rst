@@ -25,7 +25,7 @@ cells added                              1,152         1,960
 spare area, ties aside                   77.68 um2     115.31 um2
 share of the level's cell area           1.63%         1.71%
 farthest logic cell from an island       28.6 um       27.6 um
-nets of the start routed again           0             804 of 916 named
+nets of the start routed again           0             809 of 916 named
 utilization without and with the spares  66.5%, 68.0%  37.7%, 38.6%
 stage's own slack, setup at SS           +15.6 ps      +16.0 ps
 stage's own slack, hold at FF            +13.0 ps      +12.4 ps
@@ -47,15 +47,19 @@ The scan of held shapes found 2,485 um of free row in the partition and
 At the top the band under the SRAMs is covered by M2 wires. Between x = 60
 and 320 um its rows held 0.2 to 7.7 um of free row in each 20 um of band,
 against about 10 um that a band island needs. The islands whose nearest
-free place lay more than 4 um from their target (the 15 band islands,
-the register cluster ``r3c0``, and ``r4c1``, ``r6c4`` to ``r6c6``,
-``r7c1``, ``r7c4`` to ``r7c6`` and ``r7c10`` in the channels above the
-band) were placed in the gaps between cells instead. The stage names the
-916 nets whose M1 or M2 wires pass over their cells in
-``spares_released_nets.txt``, routes them with the tie nets and holds
-every other wire. 804 of them came out with other wires. Within 2 um of
-its nearest gap, each pair takes the place that adds the fewest nets to
-route again, which brought the count down from 1,183.
+free place lay more than 4 um from their target (the 15 band islands, the
+register cluster ``r3c0``, and ``r4c1``, ``r6c4`` to ``r6c6``, ``r7c1``,
+``r7c4`` to ``r7c6`` and ``r7c10`` in the channels above the band) were
+placed in the gaps between cells instead. The stage names the 916 nets
+whose M1 or M2 wires pass over their cells in ``spares_released_nets.txt``,
+routes them with the tie nets and holds every other wire. 809 of them came
+out with other wires, in the working build of the release commit and in its
+clean release build alike (each stage log says "809 nets of the start
+changed, all of them named"). Sign-off's ``nets_rerouted`` of 1,789 is the
+same 809 and the 980 new tie nets. An earlier version of this record gave
+804, taken from a stage run before the release commit. Within 2 um of its
+nearest gap, each pair takes the place that adds the fewest nets to route
+again, which brought the count down from 1,183.
 
 Sign-off
 --------

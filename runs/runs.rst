@@ -536,3 +536,43 @@ column says what was run, what failed and what followed.
      - 0
      - 6,896
      - ``2026-12-21-spares.rst``
+   * - saturate-1
+     - sitar_ord
+     - 1.3 stage, all-ones tree before the incrementer, routed
+     - -236.4
+     - n/a
+     - +11.4
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-22-saturate.rst``
+   * - saturate-2
+     - sitar_ord
+     - 1.3 stage, all-ones tree by estimated arrival, plan only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,896
+     - ``2026-12-22-saturate.rst``
+   * - saturate-3
+     - sitar_ord
+     - 1.3 stage, registered flag, routed after one spare blocked
+     - +8.4
+     - 0
+     - +11.4
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-22-saturate.rst``
+   * - signoff-1.3
+     - sitar_ord
+     - sign-off with ``--record``, sdc open
+     - +14.8
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-22-saturate.rst``
