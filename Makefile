@@ -795,7 +795,8 @@ lock:
 	$(SIGNOFF) lock
 
 # The top's netlist is that of RELEASE: 1.0's, the 1.1 copy's for 1.1 and
-# 1.2, and the 1.3 copy's for 1.3.
+# 1.2, and the 1.3 copy's for 1.3. Sign-off reads it and the copy's
+# sources, which the layout stages of 1.3 don't build.
 release_synth = $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(if $(filter 1.3,$(RELEASE)),$(ECO13),$(ECO))/synth/synth.v)
 
 early: synth $(release_synth)
@@ -816,7 +817,7 @@ OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port t
     $(if $(filter 1.3,$(RELEASE)),offset-analysis-sitar_ord)
 
 signoff:
-	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views
+	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views $(release_synth)
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_TOP) $(SIGNOFF_FLAGS) || status=1; \
