@@ -195,6 +195,46 @@ report, and the SRAM-to-scoreboard loop kept +26.5 ps in the offset
 analysis. Flat timing met setup at +8.4 ps (func, SS, the read path) and
 hold at +11.4 ps (FF), and the link budgets at +147.2 ps and +30.0 ps.
 
+Release runs
+------------
+
+A first clean checkout of commit ``a121ee1`` built every layout with
+``make SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff``, and its DEFs of
+1.0 to 1.3 equal the working build's byte for byte. The partition signed
+off (``SIGNOFF PASS``, 29 passed) and the own checks passed 11 of 11, but
+the top's sign-off stopped on missing files:
+
+::
+
+    ERROR bench        0 of 1 items passed, 0 s
+            error run: the design's bench: there is no file build/eco-1.3/src/model/ord_ref_pkg.sv
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/eco-1.3/synth/synth.v
+    SIGNOFF FAIL sitar_ord_saturate (not signed off): 16 passed; failed: design, bench,
+        coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, sdc, levels, goals,
+        faults, record
+
+The 1.3 stages read no synthesis, so nothing in ``make signoff`` built the
+1.3 copy or its netlist, which the working build had from earlier
+targets. ``make signoff`` now builds the release's top netlist beside the
+views (commit ``91fe904``), and a second clean checkout of that commit ran
+the same command in 44.5 minutes:
+
+::
+
+    SIGNOFF PASS ord_port_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    PASS  faults       19 of 19 items passed, 354 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sitar_ord_saturate (not signed off): 31 passed; failed: sdc; not applicable: antenna, rebuilt
+    own checks: 11 passed, 0 failed
+
+Its DEFs of 1.0, 1.1, 1.2 and 1.3 equal the working build's byte for
+byte. Its 1.3 GDS has the working build's size and differs only in the
+BGNLIB and BGNSTR records, which hold time stamps. The top's figures equal
+the record run's: setup +14.8 ps, hold +11.6 ps, 0 cells added, removed,
+resized or moved, 215 nets rerouted. ``runs/excerpts/release-1.3`` holds
+the worst path of each path group from its sign-off and flat timing.
+
 Not checked
 -----------
 

@@ -576,3 +576,43 @@ column says what was run, what failed and what followed.
      - 0
      - 6,896
      - ``2026-12-22-saturate.rst``
+   * - release-1.3a
+     - ord_port
+     - sign-off, pass under the release bars
+     - +22.0
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 4,860
+     - ``2026-12-22-saturate.rst``
+   * - release-1.3a
+     - sitar_ord
+     - sign-off stopped: no 1.3 copy or synthesis built
+     - +14.8
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-22-saturate.rst``
+   * - release-1.3
+     - ord_port
+     - sign-off, pass under the release bars
+     - +22.0
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 4,860
+     - ``2026-12-22-saturate.rst``
+   * - release-1.3
+     - sitar_ord
+     - sign-off, sdc failed under the release bars
+     - +14.8
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-22-saturate.rst``
