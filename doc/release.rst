@@ -1,6 +1,126 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Sitar-ORD is commit ``91fe904``. Each ``MISS_COUNT`` now
+saturates at 0xFFFF (``interface.rst``), made in the metal and via layers
+of the routed 1.2 top with its spare cells (``spec.rst``, "Release 1.3
+saturating miss counts"). The partition is that of release 1.2. The RTL,
+model and bench change is a patch pair in ``eco/`` applied after the lane
+hold patches to a copy of its own, ``build/eco-1.3``, with its own design
+description, synthesis and make targets, so that the 1.1 copy and
+everything built from it stay as they were. ``flow/stage_saturate.tcl``
+claims 68 spares of the routed 1.2 top into ``build/sitar_ord/saturate``
+and writes the top's views from there. A clean checkout of the commit was
+built and signed off with ``make SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release
+signoff`` in 45 minutes, after a record run on the working build
+(``runs/2026-12-22-saturate.rst``). Its DEFs of 1.0 to 1.3 equal the
+working build's byte for byte, and its GDS differ only in their time
+stamps. A first clean run, of commit ``a121ee1``, built the same layouts
+but stopped at the top's sign-off, since ``make signoff`` did not yet
+build the 1.3 copy and its synthesis, which sign-off reads.
+
+==========  ==============================================================
+level       verdict
+==========  ==============================================================
+partition   ``SIGNOFF PASS`` under the release bars, 29 passed
+            (``signoff/ord_port_spares.toml``, the configuration of 1.2)
+top         every check passes but ``sdc``, open on the link budgets in
+            both modes as in 1.0 to 1.2: ``SIGNOFF OPEN`` with
+            ``--record`` (30 passed), and ``SIGNOFF FAIL`` under the
+            release bars, which allow nothing open (31 passed). The top is
+            therefore not signed off.
+==========  ==============================================================
+
+The top's configuration, ``signoff/sitar_ord_saturate.toml``, includes
+the locked limits and a ``[frozen]`` table against the 1.2 top that keeps
+the base layers, ports, pins, pin order, outline, placement and clock
+tree. Its four flag flops are the clock tree's named exception, since
+each joins a leaf as a new sink. The logic is not kept, because claimed
+spares now carry the saturation, which ``equiv`` proves against the
+patched RTL's synthesis and ``rtl`` against its Verilog. Its goals allow
+no cell added, removed, resized or moved, bound the nets rerouted to the
+215 of the first run, and keep setup and hold at 0 or more and within 20
+ps of 1.2's. It carries the 1.2 top's ``sdc`` rows for the same cause,
+early rows included, and its faults file plants the nine lane hold faults
+and ten in the saturation.
+
+================================  ====================
+figure                            top, 1.2 and 1.3
+================================  ====================
+spares claimed                    68: 64 logic, 4 flops
+nets rerouted                     1,789 and 215
+setup slack                       +22.1 ps, +14.8 ps
+hold slack                        +11.6 ps, +11.6 ps
+miss count increment paths        +148.5 to +288.3 ps, +47.5 to +121.6 ps
+================================  ====================
+
+The worst setup path is the APB read path into ``read_data[5]``, which
+gained no gate but lost 7.8 ps to coupling from the change's nets
+(+22.6 to +14.8 ps). The SRAM-to-scoreboard loop and every offset group
+are as in 1.2.
+
+The spares of the register block did not serve this change, since the
+counters sit 56 um north of it. The change drew on 13 islands, and
+``make spares-sitar_ord`` reports 912 spares left, 55 of them within 30 um
+of the register block: enough for a register of up to 10 bits with load
+enables or for 27 two-input gates, not for a second change of this kind
+there (``integration.rst``, "Metal-only changes").
+
+Releases 1.2, 1.1 and 1.0 still sign off as released. On the working
+build of this commit, whose layouts of 1.0 to 1.2 equal the release
+build's:
+
+=======================  ===========================================================
+target                   result
+=======================  ===========================================================
+``make signoff-1.2``     partition ``SIGNOFF PASS`` (29 passed), 1.2 top ``SIGNOFF
+                         OPEN`` (31 passed, only its ``sdc`` rows open), own checks
+                         10 of 10, in 33 minutes
+``make signoff-1.1``     partition ``SIGNOFF PASS`` (28 passed), 1.1 top ``SIGNOFF
+                         OPEN`` (30 passed, only its ``sdc`` rows open), own checks 7
+                         of 7, in 28 minutes
+``make signoff-1.0``     partition ``SIGNOFF PASS`` (28 passed), 1.0 top ``SIGNOFF
+                         OPEN`` (29 passed, only its ``sdc`` rows open), own checks 7
+                         of 7, in 29 minutes
+=======================  ===========================================================
+
+``make views`` writes the 1.3 views into ``build/LEVEL/views``, the
+partition's equal to 1.2's, with ``sitar_ord_spares.txt`` listing the
+spares left. ``make signoff-1.2`` writes the 1.2 top's views into
+``build/sitar_ord/views-1.2``.
+
+Known misses and weaknesses of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top is not signed off, for the sdc check's reading of the link
+  budgets, as in 1.0 to 1.2.
+* The top's setup slack fell from +22.1 to +14.8 ps at SS, on the APB
+  read path, from coupling to the change's rerouted nets. Spacing them from
+  the path's nets was not tried.
+* The change uses a flag register that the request did not foresee: a
+  direct all-ones test in front of the incrementer, the request's form,
+  missed setup by up to 236 ps in a routed attempt. The four flag flops
+  join clock leaves and scan chains, so the clock tree keeps its cells but
+  gains four sinks, and each of four chains gains a flop.
+* The counters' trees reach islands up to 75 um away, as far as ``r1c0``,
+  since the islands beside the counters hold 12 logic spares each. Their
+  wires load the count registers' outputs; the increment paths still keep
+  47.5 ps or more.
+* One spare (``spare_r5c3_oa21_0``) can't be reached under the held M2
+  wires of its island and is left unclaimed.
+* A ``DESC_COUNT`` that saturates at 32 bits and a lane hold one cycle
+  late are caught by no run of the top bench and have no fault entries.
+* The APB unit bench still fails on the 1.1 copy, where it lists
+  ``LANE_HOLD``'s address as unmapped. Only the 1.3 copy's version is
+  corrected.
+* The saturation stage repeats code of the trial (the environment checks
+  and the step runner), since a shared file would change the inputs of
+  the released 1.2 stages.
+* The weaknesses of 1.2 and 1.1 below still hold.
+
 Release 1.2
 -----------
 
