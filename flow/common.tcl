@@ -28,6 +28,12 @@ set_thread_count $threads
 
 source $flow_dir/$level/setup.tcl
 
+# apply a speed grade's settings over the level's own
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+    puts "settings of the grade from $::env(GRADE_SETTINGS)"
+}
+
 # read the kit's views, at the slow corner unless other corners are named
 # A block view named with CORNER in its file name is read for each corner.
 # The fast RVT corner has a second, later SIMPLE library, which is left out

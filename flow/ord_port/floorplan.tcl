@@ -16,6 +16,15 @@ set core_width [expr {floor($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($cell_area / $core_utilization / $core_width / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {$core_width + 2 * $core_margin}]
+
+# A kept outline, where the settings give one, takes the place of the
+# derived one, so that a later build drops into the same floorplan.
+if {[info exists kept_outline]} {
+    lassign $kept_outline die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    puts [format "floorplan: outline kept at %.3f x %.3f um" $die_width $die_height]
+}
 puts [format "floorplan: cells %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $core_width $core_height $die_width $die_height]
 

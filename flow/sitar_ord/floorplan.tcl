@@ -56,6 +56,15 @@ set core_height [expr {ceil(($base + $band) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [snap [expr {2 * $die_height - 2 * $margin}] $site_width]
 set die_width [expr {$core_width + 2 * $margin}]
+
+# A kept outline, where the settings give one, takes the place of the
+# derived one, so that a later build drops into the same floorplan.
+if {[info exists kept_outline]} {
+    lassign $kept_outline die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+    puts [format "floorplan: outline kept at %.3f x %.3f um" $die_width $die_height]
+}
 set row_width [expr {4 * $partition_width + 3 * $channel_width}]
 set side [snap [expr {($core_width - $row_width) / 2}] $site_width]
 set band [expr {$core_height - $south_strip - $partition_height}]
