@@ -346,3 +346,110 @@ Weaknesses
   passed all twelve runs in both simulators.
 * An APB reset during a ``LANE_HOLD`` write is not driven, since the
   interface leaves open whether such a lost write may still take effect.
+
+Release 1.4 bench at the grade
+------------------------------
+
+The 1.05 GHz grade runs ``core_clk`` at 0.952 ns and leaves the links at
+0.9997 ns. The bench of release 1.3 derives each link period from
+``+period_ns``, so at 0.952 ns it would run the links about 5% faster than
+the design description and the constraints give them. The grade's one
+bench change is ``eco/grade_bench.patch``, which ``make eco14-source``
+applies after the four patches of release 1.3 to a copy in
+``build/eco-1.4/src``. With ``+link_period_ns=X`` each link runs at X times
+its own factor (0.9997, 1.0003, 0.99985 and 1.00015). Without it the
+periods follow ``+period_ns`` exactly as in release 1.3. This is the whole
+patch, and nothing else in the bench, the reference model or the SRAM
+model changes:
+
+.. code-block:: diff
+
+    diff -ru a/tb/sitar_ord_tb.sv b/tb/sitar_ord_tb.sv
+    --- a/tb/sitar_ord_tb.sv
+    +++ b/tb/sitar_ord_tb.sv
+    @@ -51,6 +51,7 @@
+       string test_name = "workload";
+       int seed = 1;
+       real core_period = 1.0;
+    +  real link_nominal_period;
+       real link_period[PORTS];
+       real apb_period = 10.0;
+       real watchdog_ns = 200000.0;
+    @@ -2658,10 +2659,13 @@
+         void'($value$plusargs("test=%s", test_name));
+         void'($value$plusargs("seed=%d", seed));
+         void'($value$plusargs("period_ns=%f", core_period));
+    -    link_period[0] = core_period * 0.9997;
+    -    link_period[1] = core_period * 1.0003;
+    -    link_period[2] = core_period * 0.99985;
+    -    link_period[3] = core_period * 1.00015;
+    +    // Give the links a period of their own where one is named
+    +    link_nominal_period = core_period;
+    +    void'($value$plusargs("link_period_ns=%f", link_nominal_period));
+    +    link_period[0] = link_nominal_period * 0.9997;
+    +    link_period[1] = link_nominal_period * 1.0003;
+    +    link_period[2] = link_nominal_period * 0.99985;
+    +    link_period[3] = link_nominal_period * 1.00015;
+         random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+         model = new();
+         stimulus = new(model, random);
+
+``eco/design-1.4.json`` (the top) and ``designs/ord_port_grade.json`` (the
+partition, tested as ``dut.u_port0`` of the station) give ``core_clk``
+0.952 ns and the links 0.9997 ns, and each of their twelve runs adds
+``+link_period_ns=0.9997``. Sign-off's bench, gate-level and power runs
+then use the grade's ratio, and each run's name carries the argument, for
+example ``test=lane_hold,link_period_ns=0.9997``. The bench targets of
+``make`` pass the period of the bench design's first clock, so ``make
+eco14-bench`` runs at 0.952 ns and the earlier releases' targets still run
+at 1 ns.
+
+These runs were made on the 1.4 copy. Each sign-off run wrote to its own
+folder under ``build/signoff-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - result
+   * - ``make eco14-bench``, Verilator
+     - 12 passed, 0 failed
+   * - ``make eco14-bench``, four-state simulator
+     - 12 passed, 0 failed
+   * - ``signoff run signoff/sitar_ord_grade.toml --only lock,design,bench``
+     - lock 2 of 2, design 14 of 14, bench 20 of 20 items. The runs applied
+       0.952 ns to ``core_clk`` and 0.9994, 1.0, 0.9996 and 0.9999 ns to
+       ``lclk0`` to ``lclk3``.
+   * - ``signoff run signoff/ord_port_grade.toml --only lock,design,bench``
+     - lock 2 of 2, design 14 of 14, bench 16 of 16 items, with 0.952 ns on
+       ``core_clk`` and 0.9999 ns on ``lclk``
+   * - ``signoff run signoff/sitar_ord_grade.toml --only faults``
+     - 19 of 19 faults caught, in 443 s
+   * - the 1.4 bench without ``+link_period_ns``, at ``+period_ns=1.0``,
+       Verilator
+     - each of the twelve logs equals that of ``make eco13-bench`` but for
+       the file and line of ``$finish``
+   * - the same bench check on a scratch design description with the 1.4
+       copy and no ``+link_period_ns``
+     - bench fails on all four links, for example ``fail clock/lclk0:
+       period_ns is 0.9997; the runs applied 0.9517 ns``
+
+The workload run prints ``FIGURE descriptors_per_cycle 3.75`` in both
+simulators and both sign-off runs, against the goal of 3.0. Each link
+delivers at most one descriptor per link cycle, which bounds the figure at
+4 × 0.952 / 0.9997 = 3.81 per core cycle. With the links at the core
+period it was 3.94.
+
+The faults file of the grade, ``signoff/sitar_ord_grade.faults.toml``,
+holds the nine lane hold and ten saturation faults of release 1.3. Every
+patch applies to the 1.4 copy unchanged, and each failed the run that it
+failed in release 1.3, now named with the argument (``lane_hold`` or
+``registers``).
+
+Note that the held intake in ``queues`` is exact only on links clocked no
+slower than ``core_clk``. At the grade all four links are slower, so the
+bench accepts 145 or 146 on every link. The log of a run prints the core
+period only, and sign-off's bench check is what shows the link periods.
+Coverage, mutants, the gate-level runs and the power run were not made at
+the grade.
