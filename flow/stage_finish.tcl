@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
-if {[file exists $flow_dir/$level/eco.tcl]} {
+if {[info exists eco_script]} {
+    source $eco_script
+} elseif {[file exists $flow_dir/$level/eco.tcl]} {
     source $flow_dir/$level/eco.tcl
 }
 save_stage finish

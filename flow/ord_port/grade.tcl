@@ -2,5 +2,19 @@
 
 set sdc_file $root/constraints/ord_port_grade_func.sdc
 
-# keep the outline of release 1.2
+# floorplan
+# The grade keeps the outline of release 1.2.
 set kept_outline {71.982 105.300}
+
+# routing
+# Repair leaves a net under case analysis alone, so the global-route repair
+# frees the scan enable as placement does. Without it the enable reached
+# the clock gates' SE pins at 329 ps, over the 320 ps limit.
+set route_repair_scan_enable 1
+
+# finish
+# Threshold swaps on the routed database bring every path within 20 ps of
+# failing up to that margin. The window decode ended 5 ps positive in the
+# flow, and flat timing behind the top's clock tree takes about 6 ps more.
+set eco_script $flow_dir/eco/threshold_swap.tcl
+set eco_setup_margin 20
