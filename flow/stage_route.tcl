@@ -27,13 +27,7 @@ puts [format "route: global route setup worst slack %.1f ps, hold worst slack %.
 # global routes take over the SRAMs and partitions.
 global_route -start_incremental
 if {![info exists route_repair_design] || $route_repair_design} {
-    if {[info exists route_repair_scan_enable] && $route_repair_scan_enable} {
-        unset_case_analysis [get_ports scan_en]
-    }
     repair_design
-    if {[info exists route_repair_scan_enable] && $route_repair_scan_enable} {
-        set_case_analysis 0 [get_ports scan_en]
-    }
 }
 repair_timing -setup
 repair_hold $hold_margin
