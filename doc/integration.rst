@@ -149,11 +149,27 @@ join their M5 straps, M5 straps at 5.4 um over the top's rows and at
 Sign-off feeds every M7 strap as an ideal source, and every SRAM counts
 3 mW. At the uniform workload (``+test=workload``, TT, 1 GHz) the static
 drop was 0.09% (0.64 mV) inside the partition and 1.55% (10.9 mV) at the
-top, against 1% and 2%. Sign-off's power at that workload is 4.67 mW for
-one partition and 170.9 mW for the top with its SRAMs, 155.0 mW of it in
-the SRAMs as their Liberty gives it. The partitions' timing views carry
-no power, so the block draws about 190 mW in all. A grid that feeds the M7 straps from
-fewer points than every strap will drop more.
+top, against 1% and 2%. A grid that feeds the M7 straps from fewer
+points than every strap will drop more.
+
+Sign-off's power at that workload is 4.67 mW for one partition and
+170.9 mW for the whole block. The top's figure already holds the
+partitions: sign-off counts each partition copy with the power of its own
+run and adds the 3 mW estimate to each SRAM. Its ``power/instances.tsv``
+(release 1.3 top) splits it as follows:
+
+=============================================  ===========
+part                                           power
+=============================================  ===========
+the top's own cells                            15.9 mW
+16 SRAMs, as their Liberty view gives it       88.4 mW
+16 SRAMs, the 3 mW estimate each               48.0 mW
+4 partitions, 4.67 mW each from their own run  18.7 mW
+whole block                                    170.9 mW
+=============================================  ===========
+
+Every SRAM figure is an estimate, since the macro has no characterized
+power.
 
 Die, pins and placement
 -----------------------

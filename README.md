@@ -113,7 +113,7 @@ are estimates. The partition is release 1.2's, and its column gives its
 | Hold buffers | under 10% of cell area | 5.82% | 4.71% | own |
 | SLVT cells | at most 25% | 3.8% | 12.0% | own |
 | Static IR drop | 1% partition, 2% top | 0.09% | 1.55% | sign-off |
-| Power, uniform workload at TT | | 4.67 mW | 171.0 mW for the top with its SRAMs (155.0 mW in the SRAMs), about 190 mW with the four partitions, whose views carry no power | sign-off |
+| Power, uniform workload at TT | | 4.67 mW | 171.0 mW for the whole block: 15.9 mW in the top's cells, 88.4 mW in the SRAMs' view, 48.0 mW from the 3 mW estimate of each SRAM and 18.7 mW from the four partitions (`doc/integration.rst`) | sign-off |
 | Starting utilization | 58% partition, 52% top | 57.9% | 52.2% of the band's rows | own |
 | Finished utilization with the spares | reported | 68.0% of the core (66.5% without) | 38.6% of the core outside macros and partitions (37.8% without the spares left) | own `spares-LEVEL` |
 | Die area | 7,580 and 55,325 um2 at most | 7,579.7 um2 | 55,324.7 um2 | sign-off |
