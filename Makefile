@@ -109,7 +109,8 @@ STAGE_SETTINGS_cts := setup clock
 STAGE_SETTINGS_route := setup
 STAGE_SETTINGS_finish := setup eco
 STAGE_SETTINGS_abstract := setup
-stage_inputs = flow/stage_$(2).tcl $(sort $(filter-out flow/stage_%,$(wildcard flow/*.tcl)) \
+STAGE_SCRIPTS_finish := flow/eco/threshold_swap.tcl
+stage_inputs = flow/stage_$(2).tcl $(STAGE_SCRIPTS_$(2)) $(sort $(filter-out flow/stage_%,$(wildcard flow/*.tcl)) \
     $(wildcard $(foreach name,$(STAGE_SETTINGS_$(2)),flow/$(1)/$(name).tcl)) $(wildcard tools/hooks/$(2)*.tcl))
 
 define layout_rules
@@ -142,7 +143,7 @@ $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 # views go to a folder of their own. A check with CHECK_STAGE=finish reads
 # these, and the top's checks read the partition's views that
 # PARTITION_VIEWS names.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.0)
 finished_layout_ord_port := $(B)/ord_port/layout
 finished_stage_ord_port := finish
@@ -183,12 +184,29 @@ views_sitar_ord := $(B)/sitar_ord/views
 PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
 SIGNOFF_PARTITION := signoff/ord_port_spares.toml
 SIGNOFF_TOP := signoff/sitar_ord_saturate.toml
+else ifeq ($(RELEASE),1.4)
+finished_layout_ord_port := $(B)/ord_port/grade
+finished_stage_ord_port := spares
+views_ord_port := $(B)/ord_port/views-1.4
+finished_layout_sitar_ord := $(B)/sitar_ord/grade
+finished_stage_sitar_ord := spares
+views_sitar_ord := $(B)/sitar_ord/views-1.4
+PARTITION_VIEWS := $(CURDIR)/$(B)/ord_port/grade/abstract
+SIGNOFF_PARTITION := signoff/ord_port_grade.toml
+SIGNOFF_TOP := signoff/sitar_ord_grade.toml
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
 export PARTITION_VIEWS
-check_layout = $(if $(filter finish,$(2)),$(finished_layout_$(1)),$(if $(filter trial,$(2)),$(TRIAL),$(B)/$(1)/layout))
+check_layout = $(if $(filter finish,$(2)),$(finished_layout_$(1)),$(if $(filter trial,$(2)),$(TRIAL),$(if $(grade_suffix),$(finished_layout_$(1)),$(B)/$(1)/layout)))
 check_stage = $(if $(filter finish,$(2)),$(finished_stage_$(1)),$(2))
+
+# Release 1.4 lays both levels out anew at the 1.05 GHz grade, with every
+# stage in the finished layout's folder. Its checks read the grade's
+# settings over each level's own, which name the grade's functional
+# constraints, and write to folders of their own.
+grade_suffix := $(if $(filter 1.4,$(RELEASE)),-1.4)
+mode_sdc = constraints/$(1)_$(if $(grade_suffix),$(if $(filter func,$(2)),grade_))$(2).sdc
 
 # The top's views for the chip are written from its finished layout.
 TOP_VIEWS := $(addprefix $(B)/sitar_ord/layout/abstract/sitar_ord,.lef _slow.lib _typical.lib _fast.lib \
@@ -223,7 +241,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 view_files = $(addprefix $(views_$(1))/$(1),.gds .lef .v _scan_chains.txt _pins.txt \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).insertion) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
-    $(if $(filter 1.2 1.3,$(RELEASE)),_spares.txt))
+    $(if $(filter 1.2 1.3 1.4,$(RELEASE)),_spares.txt))
 
 ifneq ($(filter views check-views%,$(MAKECMDGOALS)),)
 ifneq ($(ABSTRACT_FROM),finish)
@@ -252,7 +270,7 @@ define view_mode_rules
 $(views_$(1))/$(1)_$(2).sdc: export STAGE := $(finished_stage_$(1))
 $(views_$(1))/$(1)_$(2).sdc: export MODE := $(2)
 $(views_$(1))/$(1)_$(2).sdc: export OUT := $(views_$(1))
-$(views_$(1))/$(1)_$(2).sdc: $(finished_layout_$(1))/$(finished_stage_$(1)).odb constraints/$(1)_$(2).sdc scripts/handoff_sdc.tcl
+$(views_$(1))/$(1)_$(2).sdc: $(finished_layout_$(1))/$(finished_stage_$(1)).odb $(call mode_sdc,$(1),$(2)) scripts/handoff_sdc.tcl
 	$$(call layout_stage,scripts/handoff_sdc.tcl,$(1),$(finished_layout_$(1)),$(finished_layout_$(1))/reports/views_$(2)_sdc.log)
 endef
 
@@ -334,8 +352,13 @@ check-views-bad:
 
 # check the placed partition against the floorplan and scan targets
 .PHONY: check-floorplan-ord_port
-check-floorplan-ord_port: $(B)/ord_port/layout/place.odb
-	$(call layout_stage,scripts/check_floorplan.tcl,ord_port,$(B)/ord_port/layout,$(B)/ord_port/layout/check_floorplan.log)
+# Release 1.4 checks the partition placed at the grade, with its settings.
+PLACED_PARTITION := $(B)/ord_port/$(if $(filter 1.4,$(RELEASE)),grade,layout)
+ifeq ($(RELEASE),1.4)
+check-floorplan-ord_port: export GRADE_SETTINGS := $(CURDIR)/flow/ord_port/grade.tcl
+endif
+check-floorplan-ord_port: $(PLACED_PARTITION)/place.odb
+	$(call layout_stage,scripts/check_floorplan.tcl,ord_port,$(PLACED_PARTITION),$(PLACED_PARTITION)/check_floorplan.log)
 
 # measure the slack on both sides of the planned offset groups
 .PHONY: offset-slack-sitar_ord
@@ -344,9 +367,11 @@ offset-slack-sitar_ord: $(B)/sitar_ord/layout/place.odb
 
 # analyse the planned offset groups of the top at a stage with a tree
 # OFFSET_STAGE names the stage: cts, route or finish. A build made with
-# SRAM_OFFSET or SCOREBOARD_OFFSET set needs them set here too.
+# SRAM_OFFSET or SCOREBOARD_OFFSET set needs them set here too. With
+# RELEASE=1.4 every stage is the grade's.
 OFFSET_STAGE ?= finish
-offset_layout = $(or $(offset_layout_$(OFFSET_STAGE)),$(B)/sitar_ord/layout)
+offset_layout_of = $(if $(grade_suffix),$(finished_layout_sitar_ord),$(or $(offset_layout_$(1)),$(B)/sitar_ord/layout))
+offset_layout = $(call offset_layout_of,$(OFFSET_STAGE))
 offset_layout_lane_hold := $(ECO_LAYOUT)
 offset_layout_spares := $(SPARES_TOP)
 offset_layout_trial := $(TRIAL)
@@ -354,21 +379,23 @@ offset_layout_saturate := $(SATURATE)
 
 .PHONY: offset-analysis-sitar_ord offset-analysis-bad-sitar_ord clock-picture-sitar_ord
 offset-analysis-sitar_ord: export STAGE := $(OFFSET_STAGE)
-offset-analysis-sitar_ord: export PARTITION_VIEWS := $(if $(filter spares trial saturate,$(OFFSET_STAGE)),$(PARTITION_VIEWS_1.2),$(PARTITION_VIEWS_1.0))
+offset-analysis-sitar_ord: export PARTITION_VIEWS := $(if $(grade_suffix),$(PARTITION_VIEWS),$(if $(filter spares trial saturate,$(OFFSET_STAGE)),$(PARTITION_VIEWS_1.2),$(PARTITION_VIEWS_1.0)))
 offset-analysis-sitar_ord: $(offset_layout)/$(OFFSET_STAGE).odb
 	$(call layout_stage,scripts/offset_analysis.tcl,sitar_ord,$(offset_layout),$(offset_layout)/offset_analysis_$(OFFSET_STAGE).log)
 
 # Run the analysis on the placed top, which has no clock tree. It must
 # fail on that.
-offset-analysis-bad-sitar_ord: $(B)/sitar_ord/layout/place.odb
+OFFSET_BAD_LOG := $(call offset_layout_of,place)/offset_analysis_bad.log
+
+offset-analysis-bad-sitar_ord: $(call offset_layout_of,place)/place.odb
 	@if $(MAKE) --no-print-directory offset-analysis-sitar_ord OFFSET_STAGE=place \
-	    > $(B)/sitar_ord/layout/offset_analysis_bad.log 2>&1; then \
+	    > $(OFFSET_BAD_LOG) 2>&1; then \
 	    echo "the offset analysis passed a top without a clock tree"; exit 1; \
-	elif grep -q 'has no clock tree' $(B)/sitar_ord/layout/offset_analysis_bad.log; then \
-	    grep 'has no clock tree' $(B)/sitar_ord/layout/offset_analysis_bad.log; \
+	elif grep -q 'has no clock tree' $(OFFSET_BAD_LOG); then \
+	    grep 'has no clock tree' $(OFFSET_BAD_LOG); \
 	    echo "the offset analysis failed on the placed top, as it must"; \
 	else \
-	    tail -20 $(B)/sitar_ord/layout/offset_analysis_bad.log; \
+	    tail -20 $(OFFSET_BAD_LOG); \
 	    echo "the offset analysis failed on the placed top for another reason"; exit 1; \
 	fi
 
@@ -422,14 +449,14 @@ clock-picture-sitar_ord: $(B)/sitar_ord/layout/$(OFFSET_STAGE).odb
 # Run the same check with a pin plan that puts the link bus on the north
 # edge. It must fail on the pin sides, which shows that it reads them.
 .PHONY: check-floorplan-bad-ord_port
-check-floorplan-bad-ord_port: $(B)/ord_port/layout/place.odb
+check-floorplan-bad-ord_port: $(PLACED_PARTITION)/place.odb
 	@if CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_link_north.tcl \
-	    $(MAKE) --no-print-directory check-floorplan-ord_port > $(B)/ord_port/layout/check_floorplan_bad.log 2>&1; then \
+	    $(MAKE) --no-print-directory check-floorplan-ord_port > $(PLACED_PARTITION)/check_floorplan_bad.log 2>&1; then \
 	    echo "the floorplan check passed a pin plan with the link bus on the north edge"; exit 1; \
-	elif grep -q '^check pin_sides: FAIL' $(B)/ord_port/layout/check_floorplan_bad.log; then \
+	elif grep -q '^check pin_sides: FAIL' $(PLACED_PARTITION)/check_floorplan_bad.log; then \
 	    echo "the floorplan check failed on the pin sides of the bad pin plan, as it must"; \
 	else \
-	    tail -20 $(B)/ord_port/layout/check_floorplan_bad.log; \
+	    tail -20 $(PLACED_PARTITION)/check_floorplan_bad.log; \
 	    echo "the floorplan check failed on the bad pin plan for another reason"; exit 1; \
 	fi
 
@@ -439,14 +466,14 @@ check-floorplan-bad-ord_port: $(B)/ord_port/layout/place.odb
 EQUIV_DIR = $(realpath $(B))/ord_port/equivalence
 
 $(B)/ord_port/equivalence/inputs.sha256: FORCE
-	$(call content_stamp,$(PORT_FILES) $(B)/ord_port/layout/place.def,ord_port)
+	$(call content_stamp,$(PORT_FILES) $(PLACED_PARTITION)/place.def,ord_port)
 
-$(B)/ord_port/equivalence/inputs.sha256: $(B)/ord_port/layout/place.odb
+$(B)/ord_port/equivalence/inputs.sha256: $(PLACED_PARTITION)/place.odb
 
 $(B)/ord_port/equivalence/report.json: $(B)/ord_port/equivalence/inputs.sha256 $(B)/ord_port/synth/synth.v
 	@rm -rf $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/stages
 	$(call equivalence_reference,ord_port,$(EQUIV_DIR)/ref/ref.v,$(PORT_FILES),,scan_out)
-	$(call netlist_from_def,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef),$(B)/ord_port/layout/place.def,$(EQUIV_DIR)/net/net.v,scan_out)
+	$(call netlist_from_def,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef),$(PLACED_PARTITION)/place.def,$(EQUIV_DIR)/net/net.v,scan_out)
 	cp -r $(B)/ord_port/synth/stages $(EQUIV_DIR)/stages
 	$(call equivalence_job,$(EQUIV_DIR),ord_port,$(ord_port_CLOCKS),scan_en: 0,stages)
 	$(call prove_equivalent,$(EQUIV_DIR))
@@ -459,6 +486,10 @@ BENCH_DIR ?= $(B)/bench
 BENCH_RUNS := $(BENCH_DIR)/runs.txt
 CELL_MODELS := $(B)/bench/cells.sv
 BENCH_SOURCES := $(CELL_MODELS) $(BENCH_RTL) $(MODEL_FILES) $(BENCH_FILES)
+
+# Each run gets the period of the bench design's first clock, as sign-off gives it.
+BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BENCH_DESIGN))
+$(if $(BENCH_PERIOD_NS),,$(error no clock period read from $(BENCH_DESIGN)))
 
 $(BENCH_RUNS): $(BENCH_DESIGN)
 	@mkdir -p $(@D)
@@ -502,11 +533,11 @@ bench-verilator: $(BENCH_RUNS) $(CELL_MODELS)
 	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
 	    -Mdir $(BENCH_DIR)/verilator/obj -o bench $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	    || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
-	@$(call count_runs,$(BENCH_DIR)/verilator,verilator,$(BENCH_DIR)/verilator/obj/bench +verilator+quiet $$run +period_ns=1)
+	@$(call count_runs,$(BENCH_DIR)/verilator,verilator,$(BENCH_DIR)/verilator/obj/bench +verilator+quiet $$run +period_ns=$(BENCH_PERIOD_NS))
 
 bench-four-state: $(BENCH_RUNS) $(CELL_MODELS)
 	@rm -rf $(BENCH_DIR)/four-state && mkdir -p $(BENCH_DIR)/four-state
-	@$(call count_runs,$(BENCH_DIR)/four-state,four-state,$(call simulate,$(BENCH_SOURCES),$(BENCH_TOP),1,$$run +period_ns=1))
+	@$(call count_runs,$(BENCH_DIR)/four-state,four-state,$(call simulate,$(BENCH_SOURCES),$(BENCH_TOP),1,$$run +period_ns=$(BENCH_PERIOD_NS)))
 
 bench: bench-verilator bench-four-state
 
@@ -581,6 +612,31 @@ $(ECO13)/synth/synth.v: $(ECO13)/synth/inputs.sha256
 	$(call synthesize,sitar_ord,$(ECO13)/synth,constraints/sitar_ord_func.sdc,$(ECO13_TOP_FILES),ord_port,$(SRAM_LIB),$(SRAM_LEF),$(sitar_ord_RESETS))
 
 eco13-synth: $(ECO13)/synth/synth.v
+
+# apply the release 1.4 bench change to a copy of its own
+# The grade runs release 1.3's RTL. Its one patch lets the bench take the
+# link period apart from the core period, since the grade's core_clk is
+# faster than the links. The copy goes to build/eco-1.4, which
+# eco/design-1.4.json describes, so the 1.3 copy stays as it was.
+ECO14 := $(B)/eco-1.4
+ECO14_SRC := $(ECO14)/src
+ECO14_PATCHES := $(ECO13_PATCHES) eco/grade_bench.patch
+ECO14_DESIGN := eco/design-1.4.json
+
+$(ECO14)/source.sha256: FORCE
+	$(call content_stamp,$(ECO14_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/unit/*)),eco 1.4 source)
+
+$(ECO14_SRC)/applied: $(ECO14)/source.sha256
+	@rm -rf $(ECO14_SRC) && mkdir -p $(ECO14_SRC)
+	cp -r rtl model tb $(ECO14_SRC)/
+	for patch in $(ECO14_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO14_SRC) < $$patch; done
+	touch $@
+
+.PHONY: eco14-source eco14-bench
+eco14-source: $(ECO14_SRC)/applied
+
+eco14-bench: eco14-source
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO14_DESIGN) BENCH_DIR=$(ECO14)/bench bench
 
 # run the unit benches
 # Each tb/unit/NAME.f names the files of bench NAME from the folder that
@@ -786,6 +842,80 @@ $(wordlist 2,$(words $(TOP_SATURATE_VIEWS)),$(TOP_SATURATE_VIEWS)): $(word 1,$(T
 saturate: $(SATURATE)/saturate.odb
 saturate-top: $(TOP_SATURATE_VIEWS)
 
+# lay out both levels anew at the 1.05 GHz grade of release 1.4
+# Each level runs the flow's stages in a folder of its own with the
+# grade's settings over its own: the grade's functional constraints and
+# the kept outline. The RTL is that of release 1.3, so the stages start
+# from the 1.3 netlists. The partition gets its spare islands and its
+# views before the top is laid out with them.
+GRADE_ord_port := $(B)/ord_port/grade
+GRADE_sitar_ord := $(B)/sitar_ord/grade
+GRADE_NETLIST_ord_port := $(B)/ord_port/synth/synth.v
+GRADE_NETLIST_sitar_ord := $(ECO13)/synth/synth.v
+PARTITION_VIEWS_1.4 := $(CURDIR)/$(GRADE_ord_port)/abstract
+PARTITION_GRADE_VIEWS := $(call view_names,$(GRADE_ord_port),ord_port)
+TOP_GRADE_VIEWS := $(call view_names,$(GRADE_sitar_ord),sitar_ord)
+grade_inputs = flow/$(1)/grade.tcl flow/eco/threshold_swap.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
+
+define grade_rules
+$(GRADE_$(1))/$(2).sha256: $(3) FORCE
+	$$(call content_stamp,$(call stage_inputs,$(1),$(2)) $(call grade_inputs,$(1)) $(3),$(1) $(2) grade)
+
+$(GRADE_$(1))/$(2).odb: export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
+$(GRADE_$(1))/$(2).odb: export NETLIST := $(CURDIR)/$(GRADE_NETLIST_$(1))
+$(GRADE_$(1))/$(2).odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(GRADE_$(1))/$(2).odb: $(GRADE_$(1))/$(2).sha256
+	$$(call layout_stage,flow/stage_$(2).tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/$(2).log)
+	@test -s $$@ || { echo "the grade's $(2) stage of $(1) left no $$@"; exit 1; }
+
+.PHONY: grade-$(2)-$(1)
+grade-$(2)-$(1): $(GRADE_$(1))/$(2).odb
+endef
+
+GRADE_CHAIN := floorplan:NETLIST pdn:floorplan.odb place:pdn.odb cts:place.odb route:cts.odb finish:route.odb
+grade_input = $(if $(filter NETLIST,$(2)),$(GRADE_NETLIST_$(1)),$(GRADE_$(1))/$(2)) \
+    $(if $(filter sitar_ord,$(1)),$(if $(filter floorplan,$(3)),$(PARTITION_GRADE_VIEWS))$(if $(filter finish,$(3)),$(GRADE_ord_port)/spares.gds))
+$(foreach level,$(LEVELS),$(foreach link,$(GRADE_CHAIN), \
+    $(eval $(call grade_rules,$(level),$(word 1,$(subst :, ,$(link))),$(call grade_input,$(level),$(word 2,$(subst :, ,$(link))),$(word 1,$(subst :, ,$(link))))))))
+
+# add each level's spare islands by the rules of release 1.2, and write
+# its views from the database with the spares
+define grade_spare_rules
+$(GRADE_$(1))/spares.sha256: $(GRADE_$(1))/finish.odb $(2) FORCE
+	$$(call content_stamp,$(call stage_inputs,$(1),spares) $(SPARES_SCRIPTS) $(call grade_inputs,$(1)) \
+	    $(GRADE_$(1))/finish.odb $(GRADE_$(1))/finish.def $(2),$(1) spares grade)
+
+$(GRADE_$(1))/spares.odb: export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
+$(GRADE_$(1))/spares.odb: export START_DATABASE := $(GRADE_$(1))/finish.odb
+$(GRADE_$(1))/spares.odb: export START_DEF := $(GRADE_$(1))/finish.def
+$(GRADE_$(1))/spares.odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(GRADE_$(1))/spares.odb: export PARTITION_GDS := $(if $(filter sitar_ord,$(1)),$(GRADE_ord_port)/spares.gds)
+$(GRADE_$(1))/spares.odb: $(GRADE_$(1))/spares.sha256
+	$$(call layout_stage,flow/stage_spares.tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/spares.log)
+	@test -s $$@ || { echo "the grade's spares stage of $(1) left no $$@"; exit 1; }
+$(GRADE_$(1))/spares.gds $(GRADE_$(1))/spares.def: $(GRADE_$(1))/spares.odb
+
+$(GRADE_$(1))/abstract.sha256: $(GRADE_$(1))/spares.odb $(2) FORCE
+	$$(call content_stamp,$(call stage_inputs,$(1),abstract) $(call grade_inputs,$(1)) $(GRADE_$(1))/spares.odb $(2),$(1) abstract grade)
+
+$(word 1,$(3)): override ABSTRACT_FROM := spares
+$(word 1,$(3)): export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
+$(word 1,$(3)): export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(word 1,$(3)): $(GRADE_$(1))/abstract.sha256
+	$$(call layout_stage,flow/stage_abstract.tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/abstract.log)
+	@test -s $$@ || { echo "the grade's abstract of $(1) left no $$@"; exit 1; }
+$(wordlist 2,$(words $(3)),$(3)): $(word 1,$(3))
+
+.PHONY: grade-spares-$(1) grade-$(1)
+grade-spares-$(1): $(GRADE_$(1))/spares.odb
+grade-$(1): $(3)
+endef
+$(eval $(call grade_spare_rules,ord_port,,$(PARTITION_GRADE_VIEWS)))
+$(eval $(call grade_spare_rules,sitar_ord,$(PARTITION_GRADE_VIEWS) $(GRADE_ord_port)/spares.gds,$(TOP_GRADE_VIEWS)))
+
+.PHONY: grade
+grade: grade-ord_port grade-sitar_ord
+
 # check the ordering models
 model:
 	scripts/run_models.sh
@@ -795,29 +925,35 @@ lock:
 	$(SIGNOFF) lock
 
 # The top's netlist is that of RELEASE: 1.0's, the 1.1 copy's for 1.1 and
-# 1.2, and the 1.3 copy's for 1.3. Sign-off reads it and the copy's
-# sources, which the layout stages of 1.3 don't build.
-release_synth = $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(if $(filter 1.3,$(RELEASE)),$(ECO13),$(ECO))/synth/synth.v)
+# 1.2, and the 1.3 copy's for 1.3 and 1.4. Sign-off reads it and the copy's
+# sources, which the layout stages of 1.3 don't build. The grade's bench
+# runs on the 1.4 copy, and its [frozen] tables start from the 1.2
+# partition and the 1.3 top.
+release_synth = $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(if $(filter 1.3 1.4,$(RELEASE)),$(ECO13),$(ECO))/synth/synth.v)
+release_sources = $(release_synth) $(if $(filter 1.4,$(RELEASE)),eco14-source $(SPARES_PARTITION)/spares.odb $(SATURATE)/saturate.odb)
 
 early: synth $(release_synth)
 	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) --early $(B)/ord_port/synth/synth.v
 	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(release_synth)
 
 # The partition signs off first, because the top's check of levels reads its
-# report. Each level of release 1.3 signs off with its own configuration,
+# report. Each level of release 1.4 signs off with its own configuration,
 # and the own checks then run on the finished layouts. Every step runs even
 # after a failure of another, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
 # release bars. Sign-off takes the two only in runs of their own. make
-# signoff-1.2, signoff-1.1 and signoff-1.0 do the same for the earlier
-# releases.
+# signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 do the same for the
+# 1.0 GHz releases.
 SIGNOFF_FLAGS ?=
+# The partition of release 1.4 is laid out anew, so its views are not
+# compared with those of 1.0.
 OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views \
-    $(if $(filter 1.2 1.3,$(RELEASE)),spares-ord_port spares-sitar_ord compare-partition-views) \
-    $(if $(filter 1.3,$(RELEASE)),offset-analysis-sitar_ord)
+    $(if $(filter 1.2 1.3 1.4,$(RELEASE)),spares-ord_port spares-sitar_ord) \
+    $(if $(filter 1.2 1.3,$(RELEASE)),compare-partition-views) \
+    $(if $(filter 1.3 1.4,$(RELEASE)),offset-analysis-sitar_ord)
 
 signoff:
-	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views $(release_synth)
+	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views $(release_sources)
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_TOP) $(SIGNOFF_FLAGS) || status=1; \
@@ -836,6 +972,10 @@ signoff-1.1:
 signoff-1.2:
 	$(MAKE) --no-print-directory RELEASE=1.2 signoff
 
+.PHONY: signoff-1.3
+signoff-1.3:
+	$(MAKE) --no-print-directory RELEASE=1.3 signoff
+
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
@@ -849,18 +989,18 @@ own-checks:
 
 # run the landing checks
 # Every step runs even after a failure, so that one landing shows all faults.
-# The checks run on the release 1.3 configurations: the top's design is the
-# patched copy of release 1.3, which ships.
+# The checks run on the grade's configurations of release 1.4: the top's
+# design is the 1.4 copy, and the partition is placed at the grade.
 CI_STEPS := \
-    "$(MAKE) --no-print-directory eco13-source" \
+    "$(MAKE) --no-print-directory eco14-source" \
     "$(MAKE) --no-print-directory unit-bench" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_saturate.toml --only lock,design,bench,mutants,coverage" \
-    "$(SIGNOFF_RUN) signoff/ord_port_spares.toml --only lock,design,coverage" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_grade.toml --only lock,design,bench,mutants,coverage" \
+    "$(SIGNOFF_RUN) signoff/ord_port_grade.toml --only lock,design,coverage" \
     "$(MAKE) --no-print-directory synth eco13-synth" \
-    "$(MAKE) --no-print-directory place-ord_port" \
+    "$(MAKE) --no-print-directory grade-place-ord_port" \
     "$(MAKE) --no-print-directory equivalence-ord_port" \
-    "$(SIGNOFF_RUN) signoff/ord_port_spares.toml --early $(B)/ord_port/layout/place.def" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_saturate.toml --early $(ECO13)/synth/synth.v" \
+    "$(SIGNOFF_RUN) signoff/ord_port_grade.toml --early $(B)/ord_port/grade/place.def" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_grade.toml --early $(ECO13)/synth/synth.v" \
     "$(MAKE) --no-print-directory check-floorplan-ord_port" \
     "$(MAKE) --no-print-directory check-floorplan-bad-ord_port"
 
@@ -891,7 +1031,7 @@ NETLIST_MODELS := $(KIT_CELL_MODELS) $(NETLIST_CELLS)/cells_L.v $(NETLIST_CELLS)
 
 # shift a pattern through every scan chain of a level
 # SCAN_EDIT names a script that changes the database before the trace.
-scan_folder = $(B)/$(1)/scan_shift/$(2)$(if $(SCAN_EDIT),_edited)
+scan_folder = $(B)/$(1)/scan_shift$(grade_suffix)/$(2)$(if $(SCAN_EDIT),_edited)
 scan_sources_ord_port :=
 scan_sources_sitar_ord = $(MODEL_FILES) $(call scan_folder,ord_port,$(call check_stage,ord_port,$(ABSTRACT_FROM)))/netlist.v
 
@@ -926,15 +1066,15 @@ scan-trace-ord_port-partition:
 # must fail on the chain that holds that flop.
 .PHONY: scan-shift-bad-ord_port
 scan-shift-bad-ord_port:
-	@mkdir -p $(B)/ord_port/scan_shift
+	@mkdir -p $(B)/ord_port/scan_shift$(grade_suffix)
 	@if SCAN_EDIT=$(CURDIR)/tests/cases/scan_enable_cut.tcl \
-	    $(MAKE) --no-print-directory scan-shift-ord_port > $(B)/ord_port/scan_shift/bad.log 2>&1; then \
+	    $(MAKE) --no-print-directory scan-shift-ord_port > $(B)/ord_port/scan_shift$(grade_suffix)/bad.log 2>&1; then \
 	    echo "the scan shift passed with a scan enable tied low"; exit 1; \
-	elif grep -q '^scan shift: chain .*FAIL$$' $(B)/ord_port/scan_shift/bad.log; then \
-	    grep '^scan shift: chain .*FAIL$$' $(B)/ord_port/scan_shift/bad.log; \
+	elif grep -q '^scan shift: chain .*FAIL$$' $(B)/ord_port/scan_shift$(grade_suffix)/bad.log; then \
+	    grep '^scan shift: chain .*FAIL$$' $(B)/ord_port/scan_shift$(grade_suffix)/bad.log; \
 	    echo "the scan shift failed on the chain with the scan enable tied low, as it must"; \
 	else \
-	    tail -20 $(B)/ord_port/scan_shift/bad.log; \
+	    tail -20 $(B)/ord_port/scan_shift$(grade_suffix)/bad.log; \
 	    echo "the scan shift failed with the scan enable tied low for another reason"; exit 1; \
 	fi
 
@@ -943,7 +1083,7 @@ scan-shift-bad-ord_port:
 # on that flop. The shift with two unclaimed spares added must pass and
 # set both apart. The three share the edited scan folder, so they must
 # not run at once.
-SCAN_SHIFT_LOGS := $(B)/ord_port/scan_shift
+SCAN_SHIFT_LOGS := $(B)/ord_port/scan_shift$(grade_suffix)
 
 # The chain views hold the spare rule too.
 $(foreach level,$(LEVELS),$(views_$(level))/$(level)_scan_chains.txt): scripts/scan_spares.tcl
@@ -986,9 +1126,9 @@ scan-shift-spare-loaded-bad-ord_port:
 	fi
 
 # simulate the RTL in four states and look for unknown outputs after each reset
-# The RTL is that of RELEASE, the patched copy from 1.1 on. XCHECK_PATCH
-# names a change to a copy of it.
-XCHECK_SOURCE := $(if $(filter 1.0,$(RELEASE)),.,$(if $(filter 1.3,$(RELEASE)),$(ECO13_SRC),$(ECO_SRC)))
+# The RTL is that of RELEASE, the patched copy from 1.1 on, and the 1.3
+# copy for the grade of 1.4. XCHECK_PATCH names a change to a copy of it.
+XCHECK_SOURCE := $(if $(filter 1.0,$(RELEASE)),.,$(if $(filter 1.3 1.4,$(RELEASE)),$(ECO13_SRC),$(ECO_SRC)))
 XCHECK_DIR = $(B)/xcheck-$(RELEASE)$(if $(XCHECK_PATCH),_patched)
 XCHECK_RTL = $(addprefix $(if $(XCHECK_PATCH),$(XCHECK_DIR),$(XCHECK_SOURCE))/,$(TOP_FILES))
 
@@ -1029,21 +1169,23 @@ $(foreach level,$(LEVELS),$(eval $(call target_rules,$(level))))
 
 # Count the partition with a third of its cells swapped to SLVT. It must
 # fail on the SLVT share.
+TARGETS_BAD_LOG := $(call check_layout,ord_port,place)/targets_bad.log
+
 .PHONY: targets-bad-ord_port
 targets-bad-ord_port:
-	@mkdir -p $(B)/ord_port/layout
+	@mkdir -p $(dir $(TARGETS_BAD_LOG))
 	@if TARGET_EDIT=$(CURDIR)/tests/cases/targets_slvt_swap.tcl \
-	    $(MAKE) --no-print-directory targets-ord_port > $(B)/ord_port/layout/targets_bad.log 2>&1; then \
+	    $(MAKE) --no-print-directory targets-ord_port > $(TARGETS_BAD_LOG) 2>&1; then \
 	    echo "the target report passed a third of the cells in SLVT"; exit 1; \
-	elif grep -q '^target slvt: FAIL' $(B)/ord_port/layout/targets_bad.log; then \
-	    grep '^target slvt: FAIL' $(B)/ord_port/layout/targets_bad.log; \
+	elif grep -q '^target slvt: FAIL' $(TARGETS_BAD_LOG); then \
+	    grep '^target slvt: FAIL' $(TARGETS_BAD_LOG); \
 	    echo "the target report failed on the SLVT share, as it must"; \
 	else \
-	    tail -20 $(B)/ord_port/layout/targets_bad.log; \
+	    tail -20 $(TARGETS_BAD_LOG); \
 	    echo "the target report failed on the SLVT swap for another reason"; exit 1; \
 	fi
 
-# check the spare islands of releases 1.2 and 1.3
+# check the spare islands of releases 1.2 to 1.4
 # SPARES_DB_LEVEL names the database under check. Its log and the spare list
 # LEVEL_spares.txt go to SPARES_OUT_LEVEL, never beside a database that
 # may belong to another build. The area share is taken against the
@@ -1052,14 +1194,19 @@ targets-bad-ord_port:
 # names the list of the cells that a metal-only change claimed, and turns
 # on the rule of release 1.3. With RELEASE=1.3 the top's check reads the
 # saturate stage's database and its list.
-SPARES_DB_ord_port ?= $(SPARES_PARTITION)/spares.odb
-SPARES_DB_sitar_ord ?= $(if $(filter 1.3,$(RELEASE)),$(SATURATE)/saturate.odb,$(SPARES_TOP)/spares.odb)
+# With RELEASE=1.4 both checks read the grade's spares stage by the rule of
+# release 1.2. Sign-off records the grade's layouts only with their spares,
+# so SPARES_AREA_LEVEL is then "layout": the share is taken against the
+# area of the checked layout's cells other than spares, taps, fillers and
+# decaps, which is the cell area of the layout that the spares went into.
+SPARES_DB_ord_port ?= $(if $(grade_suffix),$(finished_layout_ord_port)/spares.odb,$(SPARES_PARTITION)/spares.odb)
+SPARES_DB_sitar_ord ?= $(if $(grade_suffix),$(finished_layout_sitar_ord)/spares.odb,$(if $(filter 1.3,$(RELEASE)),$(SATURATE)/saturate.odb,$(SPARES_TOP)/spares.odb))
 SPARES_CLAIMED_ord_port ?=
 SPARES_CLAIMED_sitar_ord ?= $(if $(filter 1.3,$(RELEASE)),$(SATURATE)/saturate_claimed.txt)
-SPARES_OUT_ord_port ?= $(B)/ord_port/spare_check
-SPARES_OUT_sitar_ord ?= $(B)/sitar_ord/spare_check
-SPARES_AREA_ord_port ?= ord_port
-SPARES_AREA_sitar_ord ?= sitar_ord_lane_hold
+SPARES_OUT_ord_port ?= $(B)/ord_port/spare_check$(grade_suffix)
+SPARES_OUT_sitar_ord ?= $(B)/sitar_ord/spare_check$(grade_suffix)
+SPARES_AREA_ord_port ?= $(if $(grade_suffix),layout,ord_port)
+SPARES_AREA_sitar_ord ?= $(if $(grade_suffix),layout,sitar_ord_lane_hold)
 export SPARES_EDIT
 
 define spare_rules
@@ -1119,8 +1266,8 @@ spares-claimed-bad-sitar_ord: $(SPARES_DB_sitar_ord)
 # names a script that is read after the constraints, and FLAT_INSTANCE_SPEF
 # ("INSTANCE FILE") a SPEF read for one partition instance in place of its
 # own.
-FLAT_TOP := $(B)/sitar_ord/flat/$(call check_stage,sitar_ord,$(CHECK_STAGE))
-FLAT_PARTITION := $(B)/ord_port/flat/$(call check_stage,ord_port,$(ABSTRACT_FROM))
+FLAT_TOP := $(B)/sitar_ord/flat$(grade_suffix)/$(call check_stage,sitar_ord,$(CHECK_STAGE))
+FLAT_PARTITION := $(B)/ord_port/flat$(grade_suffix)/$(call check_stage,ord_port,$(ABSTRACT_FROM))
 FLAT_OUT ?= $(FLAT_TOP)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
@@ -1213,6 +1360,17 @@ flat-timing-bad-parasitics: flat-views-ord_port flat-views-sitar_ord
 	    tail -20 $(FLAT_TOP)/timing_bad_parasitics.log; \
 	    echo "flat timing failed without u_port0's parasitics of fab_valid for another reason"; exit 1; \
 	fi
+
+# give the own checks of release 1.4 the grade's settings over each
+# level's own
+ifeq ($(RELEASE),1.4)
+grade_checks_ord_port := targets-ord_port scan-trace-ord_port spares-ord_port flat-views-ord_port \
+    $(addprefix $(views_ord_port)/ord_port,_func.sdc _shift.sdc _pins.txt _scan_chains.txt)
+grade_checks_sitar_ord := targets-sitar_ord scan-trace-sitar_ord spares-sitar_ord flat-views-sitar_ord $(FLAT_RUNS) \
+    offset-analysis-sitar_ord $(addprefix check-views-,$(VIEW_CORNERS)) \
+    $(addprefix $(views_sitar_ord)/sitar_ord,_func.sdc _shift.sdc _pins.txt _scan_chains.txt)
+$(foreach level,$(LEVELS),$(eval $(grade_checks_$(level)): export GRADE_SETTINGS := $(CURDIR)/flow/$(level)/grade.tcl))
+endif
 
 # compare the partition's views of release 1.2 with those of release 1.0
 # The views are rebuilt from the layout with spare cells. The view writer

@@ -178,12 +178,15 @@ dict for {pin levels} $missing {
 
 # read the top's constraints of the mode, on the tree where there is one
 # Before the tree the planned offsets stand as ideal latencies, as in
-# the flow.
-set sdc_file $root/constraints/sitar_ord_$mode.sdc
+# the flow. A speed grade's settings name its own functional constraints.
+if {$mode ne "func" || ![info exists ::env(GRADE_SETTINGS)] || $::env(GRADE_SETTINGS) eq ""} {
+    set sdc_file $root/constraints/sitar_ord_$mode.sdc
+}
 if {$tree} {
     set ::clock_tree_built 1
 }
 read_constraints
+puts [format "flat timing: constraints from %s, core_clk period %.1f ps" $sdc_file [get_property [get_clocks core_clk] period]]
 if {$tree} {
     set_propagated_clock [all_clocks]
 } else {

@@ -11,7 +11,11 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 set out $::env(OUT)
 file mkdir $out
-set sdc_file $root/constraints/${level}_$mode.sdc
+
+# A speed grade's settings name its own functional constraints.
+if {$mode ne "func" || ![info exists ::env(GRADE_SETTINGS)] || $::env(GRADE_SETTINGS) eq ""} {
+    set sdc_file $root/constraints/${level}_$mode.sdc
+}
 
 # open the stage with its extracted wires
 set database $build/$stage.odb

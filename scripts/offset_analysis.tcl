@@ -336,6 +336,7 @@ foreach corner {slow fast} {
 set lines {}
 lappend lines "offset analysis of $level after $stage"
 lappend lines "database $build/$stage.odb, partition views $partition_views, wires $parasitics"
+lappend lines [format "constraints %s, core_clk period %.1f ps" $sdc_file [get_property [get_clocks core_clk] period]]
 lappend lines [format "planned offsets: SRAM clocks %+d ps, scoreboard %+d ps" $sram_offset $scoreboard_offset]
 lappend lines ""
 lappend lines "slack in ps: setup at slow, hold at fast, with the failing endpoints of each"

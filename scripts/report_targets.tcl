@@ -22,6 +22,14 @@ set offset_limit 20.0
 set offset_plan {sram -80 scoreboard 40}
 set scoreboard_registers {u_scoreboard.count* u_scoreboard.departed*}
 
+# take the offsets that a build gave the clock plan
+foreach {name group} {SRAM_OFFSET sram SCOREBOARD_OFFSET scoreboard} {
+    if {[info exists ::env($name)]} {
+        dict set offset_plan $group $::env($name)
+        puts "targets: $group offset planned at $::env($name) ps by $name"
+    }
+}
+
 set passed 0
 set failed 0
 set unmeasured 0
@@ -55,6 +63,7 @@ load_stage $stage
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "targets: $level after $stage"
+puts [format "targets: constraints from %s, core_clk period %.1f ps" $sdc_file [get_property [get_clocks core_clk] period]]
 
 # apply an edit of the test cases
 if {[info exists ::env(TARGET_EDIT)] && $::env(TARGET_EDIT) ne ""} {

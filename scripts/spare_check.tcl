@@ -431,7 +431,20 @@ foreach inst $left {
 set figures $root/runs/signoff.csv
 set row_name $::env(SPARES_AREA)
 set reference {}
-if {[file exists $figures]} {
+set reference_name "cell_area_um2 of $row_name"
+set missing "no cell_area_um2 of $row_name in $figures"
+if {$row_name eq "layout"} {
+    # count the cells of the layout other than the spares
+    # Taps, fillers and decaps count in neither, as in cell_area_um2.
+    set missing "no cells other than spares in $database"
+    if {$logic ne {}} {
+        set reference 0.0
+        foreach inst $logic {
+            set reference [expr {$reference + [master_area $inst]}]
+        }
+    }
+    set reference_name "cell area of the [llength $logic] cells other than spares"
+} elseif {[file exists $figures]} {
     set channel [open $figures]
     foreach line [split [read $channel] \n] {
         lassign [split $line ,] name figure value
@@ -442,12 +455,12 @@ if {[file exists $figures]} {
     close $channel
 }
 if {$reference eq {}} {
-    verdict area 0 "no cell_area_um2 of $row_name in $figures"
+    verdict area 0 $missing
 } else {
     set share [expr {100.0 * $spare_area / $reference}]
     verdict area [expr {$share >= $area_least && $share <= $area_most}] \
-        [format "%.2f um2 of spare cells other than ties, %.2f%% of %.2f um2 (cell_area_um2 of %s), within %.0f to %.0f%%" \
-            $spare_area $share $reference $row_name $area_least $area_most]
+        [format "%.2f um2 of spare cells other than ties, %.2f%% of %.2f um2 (%s), within %.0f to %.0f%%" \
+            $spare_area $share $reference $reference_name $area_least $area_most]
 }
 
 # count the kinds in each island
