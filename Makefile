@@ -1133,10 +1133,19 @@ XCHECK_DIR = $(B)/xcheck-$(RELEASE)$(if $(XCHECK_PATCH),_patched)
 XCHECK_RTL = $(addprefix $(if $(XCHECK_PATCH),$(XCHECK_DIR),$(XCHECK_SOURCE))/,$(TOP_FILES))
 
 .PHONY: xcheck xcheck-bad
-xcheck: $(CELL_MODELS) $(if $(filter 1.0,$(RELEASE)),,$(XCHECK_SOURCE)/applied)
+# The grade's check runs core_clk at 0.952 ns, by a patch of its own on a
+# copy of the check's bench.
+XCHECK_BENCH := $(if $(filter 1.4,$(RELEASE)),$(B)/xcheck-grade/xcheck_tb.sv,tb/xcheck_tb.sv)
+
+$(B)/xcheck-grade/xcheck_tb.sv: tb/xcheck_tb.sv eco/xcheck_grade.patch
+	@mkdir -p $(@D)
+	cp tb/xcheck_tb.sv $@
+	patch --fuzz=0 --no-backup-if-mismatch $@ < eco/xcheck_grade.patch
+
+xcheck: $(CELL_MODELS) $(XCHECK_BENCH) $(if $(filter 1.0,$(RELEASE)),,$(XCHECK_SOURCE)/applied)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	$(if $(XCHECK_PATCH),cp -r $(XCHECK_SOURCE)/rtl $(XCHECK_DIR)/ && patch -p1 -d $(XCHECK_DIR) < $(XCHECK_PATCH))
-	$(call simulate,$(CELL_MODELS) $(XCHECK_RTL) $(MODEL_FILES) tb/xcheck_tb.sv,xcheck_tb,1,) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+	$(call simulate,$(CELL_MODELS) $(XCHECK_RTL) $(MODEL_FILES) $(XCHECK_BENCH),xcheck_tb,1,) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { echo "the four-state check found unknown outputs"; exit 1; }
 
 # Run it with the credit counter of the link side left without reset. It
