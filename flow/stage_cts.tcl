@@ -131,6 +131,16 @@ if {$port_branches} {
 # and the report below shows the group at the tree's mean.
 set tree_options {}
 run_hook cts_options
+
+# A level may give the tree builder a skew group's latency with a
+# correction, where the builder is seen to land the group off its plan.
+if {[info exists skew_correction]} {
+    foreach {group offset kind clusters} $offset_groups {
+        if {$kind ne "skew"} continue
+        set_clock_latency [expr {$offset + $skew_correction}] [concat {*}$clusters]
+        puts "clock plan: $group built with [expr {$offset + $skew_correction}] ps for its plan of $offset ps"
+    }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_sink_cluster {*}$tree_options
 run_hook cts_tree
@@ -313,6 +323,40 @@ foreach {group offset kind clusters} $offset_groups {
     }
 }
 
+# take a chain that arrives late off its upstream buffers, or up to the
+# net that drives its tap, until it lies within the limit of the target
+# A tree buffer left without loads is removed.
+proc raise_chain {name pins chain target limit} {
+    set arrival [lindex [arrival_spread $pins slow] 0]
+    while {$arrival > $target + $limit && $chain ne {}} {
+        set upstream [lindex $chain end]
+        unset_dont_touch [list $upstream]
+        if {[llength $chain] > 1} {
+            remove_buffers [list $upstream]
+            set chain [lrange $chain 0 end-1]
+        } else {
+            set input [get_pins -of_objects $upstream -filter "direction == input"]
+            set net [get_nets -of_objects $input]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq {} || ![get_property [get_cells -of_objects $driver] is_buffer]} break
+            set parent [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+            disconnect_pin [get_full_name $net] [get_full_name $input]
+            connect_pin [get_full_name $parent] [get_full_name $input]
+            while {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+                set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+                set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+                delete_instance [get_full_name $cell]
+            }
+        }
+        estimate_parasitics -placement
+        set later $arrival
+        set arrival [lindex [arrival_spread $pins slow] 0]
+        puts [format "clock plan: %s raised from %.1f to %.1f ps against %.1f" $name $later $arrival $target]
+    }
+    set_dont_touch $chain
+    return $chain
+}
+
 # The taps load the upper tree and make every register later, so the tap
 # chains are lengthened once more against the final mean.
 if {$tap_chains ne {}} {
@@ -320,6 +364,9 @@ if {$tap_chains ne {}} {
     puts [format "clock plan: registers of core_clk arrive at %.1f ps on average once the offsets stand" $reference]
     dict for {name entry} $tap_chains {
         lassign $entry offset pins chain
+        if {[info exists tap_raise_limit]} {
+            set chain [raise_chain $name $pins $chain [expr {$reference + $offset}] $tap_raise_limit]
+        }
         set chain [lengthen_chain $name $pins $chain [expr {$reference + $offset}] $offset_buffer]
         puts [format "clock plan: %s with %d buffers, %.1f ps against %.1f" $name [llength $chain] \
             [lindex [arrival_spread $pins slow] 0] [expr {$reference + $offset}]]
@@ -379,6 +426,17 @@ proc report_tree {stage} {
     tee -file $build/reports/${stage}_clock.rpt -append -quiet {report_clock_skew -digits 1}
 }
 report_tree cts_tree
+
+# read the port budgets again against the finished tree
+# The budgets count from the register that arrives nearest the mean, which
+# the constraints pick when they are read. Read before the offsets and
+# with no wire estimates, the pick can lie tens of ps off the mean at FF
+# later, and hold repair then pads port paths that need nothing.
+if {[info exists reread_port_reference] && $reread_port_reference} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 # repair setup at the slow corner and hold at both
 repair_timing -setup

@@ -17,6 +17,11 @@ global_route -guide_file $build/route.guide \
     -congestion_report_file $build/reports/route_congestion.rpt \
     -allow_congestion -verbose
 estimate_parasitics -global_routing
+if {[info exists reread_port_reference] && $reread_port_reference} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
 tee -file $build/reports/route_global.rpt -quiet {report_design_area}
 puts [format "route: global route setup worst slack %.1f ps, hold worst slack %.1f ps" \
     [worst_slack -max] [worst_slack -min]]

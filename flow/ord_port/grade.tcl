@@ -6,11 +6,12 @@ set sdc_file $root/constraints/ord_port_grade_func.sdc
 # The grade keeps the outline of release 1.2.
 set kept_outline {71.982 105.300}
 
-# routing
-# Repair leaves a net under case analysis alone, so the global-route repair
-# frees the scan enable as placement does. Without it the enable reached
-# the clock gates' SE pins at 329 ps, over the 320 ps limit.
-set route_repair_scan_enable 1
+# placement
+# Slew and capacitance are repaired at placement with a fifth of each
+# limit in hand for the routes to come. Without it the scan enable reached
+# the FIFO clock gates' SE pins at 329 ps in sign-off's extraction, over
+# the 320 ps limit, while the flow's estimate stayed under it.
+set slew_margin 20
 
 # finish
 # Threshold swaps on the routed database bring every path within 20 ps of

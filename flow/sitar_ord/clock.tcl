@@ -12,7 +12,10 @@ set offset_buffer BUFx4_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 
 # margins in ps
-set hold_margin 15
+# A grade's settings may give a hold margin of their own.
+if {![info exists hold_margin]} {
+    set hold_margin 15
+}
 
 # Port registers of each interface are held within 25 ps of their own
 # mean. The link and fabric buses have theirs in the partitions. The tree

@@ -6,9 +6,29 @@ set sdc_file $root/constraints/sitar_ord_grade_func.sdc
 # The grade keeps the outline of release 1.3.
 set kept_outline {332.640 166.320}
 
+# clock tree
+# Each later tap loads the upper tree, so SRAM taps that met their target
+# when hung ended 17 to 29 ps late. A tap chain more than 10 ps late is
+# taken off its upstream buffers, or up one net, and lengthened again.
+set tap_raise_limit 10
+
+# The tree builder landed the scoreboard group at +63 ps for a latency of
+# +40 ps on this placement, and at +43 ps built with 15 ps less.
+set skew_correction -15
+
+# The port budgets count from the register nearest the mean arrival, which
+# the constraints pick when they are read. Picked again on the estimated
+# wires, it no longer lies tens of ps off the mean at FF, where hold repair
+# had padded scheduler outputs by up to 58 ps that needed none.
+set reread_port_reference 1
+
+# A 10 ps hold margin leaves about 10 ps of hold at FF on the extracted
+# wires. With 15 ps the repair's buffers on the scheduler lanes cost the
+# routed top 33 ps of setup against 9 ps.
+set hold_margin 10
+
 # finish
 # Threshold swaps on the routed database bring every path within 20 ps of
-# failing up to that margin, in place of the 5 ps of release 1.0. The
-# scheduler grant inputs ended 10 ps positive in the flow.
+# failing up to that margin, in place of the 5 ps of release 1.0.
 set eco_script $flow_dir/eco/threshold_swap.tcl
 set eco_setup_margin 20
