@@ -417,6 +417,20 @@ pictures: $(B)/ord_port/layout/finish.odb $(B)/sitar_ord/layout/finish.odb $(ECO
 	$(MAKE) --no-print-directory OFFSET_STAGE=finish PICTURE=$(CURDIR)/doc/images/sitar_ord_clock.png clock-picture-sitar_ord
 	$(MAKE) --no-print-directory PICTURE=$(CURDIR)/doc/images/sitar_ord_saturate.png saturate-picture
 
+# draw both levels of the grade with their spare islands, and the grade
+# top's clock tree with the offset groups marked
+.PHONY: grade-pictures
+grade-pictures: $(B)/ord_port/grade/spares.odb $(B)/sitar_ord/grade/spares.odb
+	LEVEL=ord_port BUILD='$(GRADE_ord_port)' PICTURE_STAGE=spares PICTURE=$(CURDIR)/doc/images/ord_port_grade.png \
+	    GRADE_SETTINGS=$(CURDIR)/flow/ord_port/grade.tcl QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl
+	LEVEL=sitar_ord BUILD='$(GRADE_sitar_ord)' PICTURE_STAGE=spares PICTURE=$(CURDIR)/doc/images/sitar_ord_grade.png \
+	    GRADE_SETTINGS=$(CURDIR)/flow/sitar_ord/grade.tcl PARTITION_VIEWS='$(PARTITION_VIEWS_1.4)' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl
+	LEVEL=sitar_ord BUILD='$(GRADE_sitar_ord)' PICTURE_STAGE=spares PICTURE=$(CURDIR)/doc/images/sitar_ord_grade_clock.png \
+	    GRADE_SETTINGS=$(CURDIR)/flow/sitar_ord/grade.tcl PARTITION_VIEWS='$(PARTITION_VIEWS_1.4)' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash scripts/clock_picture.tcl
+
 # draw a level's spare islands
 .PHONY: spares-picture-ord_port spares-picture-sitar_ord
 spares-picture-ord_port: $(SPARES_PARTITION)/spares.odb
@@ -855,7 +869,7 @@ GRADE_NETLIST_sitar_ord := $(ECO13)/synth/synth.v
 PARTITION_VIEWS_1.4 := $(CURDIR)/$(GRADE_ord_port)/abstract
 PARTITION_GRADE_VIEWS := $(call view_names,$(GRADE_ord_port),ord_port)
 TOP_GRADE_VIEWS := $(call view_names,$(GRADE_sitar_ord),sitar_ord)
-grade_inputs = flow/$(1)/grade.tcl flow/eco/threshold_swap.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
+grade_inputs = $(wildcard flow/$(1)/grade*.tcl) flow/eco/threshold_swap.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
 
 define grade_rules
 $(GRADE_$(1))/$(2).sha256: $(3) FORCE

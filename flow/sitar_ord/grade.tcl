@@ -27,8 +27,16 @@ set reread_port_reference 1
 # routed top 33 ps of setup against 9 ps.
 set hold_margin 10
 
+# spares
+# An island that finds no free place within 6 um of its centre goes into
+# the gaps between cells, and the wires over it are routed again. With the
+# 4 um of release 1.2, 985 nets were routed again and one of them kept a
+# V6 cut spacing violation over the partitions through three router calls.
+set spare_wire_reach 6.0
+
 # finish
 # Threshold swaps on the routed database bring every path within 20 ps of
-# failing up to that margin, in place of the 5 ps of release 1.0.
-set eco_script $flow_dir/eco/threshold_swap.tcl
+# failing up to that margin, in place of the 5 ps of release 1.0, and the
+# scheduler grant inputs go to SLVT.
+set eco_script $flow_dir/sitar_ord/grade_eco.tcl
 set eco_setup_margin 20

@@ -15,9 +15,11 @@ set reach 22.0
 set bin_size 2.0
 
 # The band's rows are full of M2 wires. An island that finds no free place
-# within 4 um of its centre goes into the gaps between cells, and the
-# wires over it are routed again.
-set spare_wire_reach 4.0
+# within 4 um of its centre, or the reach that the settings give, goes
+# into the gaps between cells, and the wires over it are routed again.
+if {![info exists spare_wire_reach]} {
+    set spare_wire_reach 4.0
+}
 
 # collect the logic cells in bins
 set bins [dict create]
