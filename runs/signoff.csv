@@ -18,6 +18,25 @@ ord_port,setup_slack_ns,0.022021
 ord_port,synth_cells,19606
 ord_port,timed_endpoints,30682
 ord_port,wire_length_um,167937
+ord_port_grade,bench_completion_burst_per_cycle,0.952
+ord_port_grade,bench_cycles,8566
+ord_port_grade,bench_descriptors_per_cycle,3.75
+ord_port_grade,bench_request_burst_per_cycle,0.952
+ord_port_grade,bench_workload_end_ns,5894.8
+ord_port_grade,bench_workload_start_ns,3038.8
+ord_port_grade,cell_area_um2,4820.99
+ord_port_grade,core_area_um2,7201.44
+ord_port_grade,die_area_um2,7579.7
+ord_port_grade,excepted_endpoints,572
+ord_port_grade,exceptions,16
+ord_port_grade,hold_slack_ns,0.009618
+ord_port_grade,max_delays_ns,0.8
+ord_port_grade,period_ns,0.952
+ord_port_grade,power_mw,4.68187
+ord_port_grade,setup_slack_ns,0.020162
+ord_port_grade,synth_cells,19606
+ord_port_grade,timed_endpoints,30682
+ord_port_grade,wire_length_um,167358
 ord_port_spares,bench_completion_burst_per_cycle,0.999
 ord_port_spares,bench_cycles,8345
 ord_port_spares,bench_descriptors_per_cycle,3.93
