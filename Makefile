@@ -859,9 +859,10 @@ saturate-top: $(TOP_SATURATE_VIEWS)
 # lay out both levels anew at the 1.05 GHz grade of release 1.4
 # Each level runs the flow's stages in a folder of its own with the
 # grade's settings over its own: the grade's functional constraints and
-# the kept outline. The RTL is that of release 1.3, so the stages start
-# from the 1.3 netlists. The partition gets its spare islands and its
-# views before the top is laid out with them.
+# the kept outline, and at the top the pins of the 1.3 layout. The RTL is
+# that of release 1.3, so the stages start from the 1.3 netlists. The
+# partition gets its spare islands and its views before the top is laid
+# out with them.
 GRADE_ord_port := $(B)/ord_port/grade
 GRADE_sitar_ord := $(B)/sitar_ord/grade
 GRADE_NETLIST_ord_port := $(B)/ord_port/synth/synth.v
@@ -869,7 +870,7 @@ GRADE_NETLIST_sitar_ord := $(ECO13)/synth/synth.v
 PARTITION_VIEWS_1.4 := $(CURDIR)/$(GRADE_ord_port)/abstract
 PARTITION_GRADE_VIEWS := $(call view_names,$(GRADE_ord_port),ord_port)
 TOP_GRADE_VIEWS := $(call view_names,$(GRADE_sitar_ord),sitar_ord)
-grade_inputs = $(wildcard flow/$(1)/grade*.tcl) flow/eco/threshold_swap.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
+grade_inputs = $(wildcard flow/$(1)/grade*.tcl) flow/eco/threshold_swap.tcl flow/eco/clock_trim.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
 
 define grade_rules
 $(GRADE_$(1))/$(2).sha256: $(3) FORCE
@@ -888,7 +889,7 @@ endef
 
 GRADE_CHAIN := floorplan:NETLIST pdn:floorplan.odb place:pdn.odb cts:place.odb route:cts.odb finish:route.odb
 grade_input = $(if $(filter NETLIST,$(2)),$(GRADE_NETLIST_$(1)),$(GRADE_$(1))/$(2)) \
-    $(if $(filter sitar_ord,$(1)),$(if $(filter floorplan,$(3)),$(PARTITION_GRADE_VIEWS))$(if $(filter finish,$(3)),$(GRADE_ord_port)/spares.gds))
+    $(if $(filter sitar_ord,$(1)),$(if $(filter floorplan,$(3)),$(PARTITION_GRADE_VIEWS) $(SATURATE)/saturate.odb)$(if $(filter finish,$(3)),$(GRADE_ord_port)/spares.gds))
 $(foreach level,$(LEVELS),$(foreach link,$(GRADE_CHAIN), \
     $(eval $(call grade_rules,$(level),$(word 1,$(subst :, ,$(link))),$(call grade_input,$(level),$(word 2,$(subst :, ,$(link))),$(word 1,$(subst :, ,$(link))))))))
 

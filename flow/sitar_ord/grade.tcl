@@ -3,8 +3,11 @@
 set sdc_file $root/constraints/sitar_ord_grade_func.sdc
 
 # floorplan
-# The grade keeps the outline of release 1.3.
+# The grade keeps the outline and the pins of release 1.3. The pin placer
+# put 1,136 pins elsewhere for the 1.3 netlist than for the 1.0 one, which
+# the 1.3 layout kept, so they are copied from its DEF.
 set kept_outline {332.640 166.320}
+set kept_pins_def $root/build/sitar_ord/saturate/saturate.def
 
 # clock tree
 # Each later tap loads the upper tree, so SRAM taps that met their target

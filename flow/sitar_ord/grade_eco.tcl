@@ -22,3 +22,30 @@ foreach name [lsort -unique $grant_cells] {
 }
 puts [format "eco: %d cells of the scheduler grant inputs in SLVT, setup worst slack %.1f ps" \
     [llength [lsort -unique $grant_cells]] [worst_slack -max]]
+
+# trim the clock of the offset and scheduler groups on the routed wires
+# The routed wires moved single leaves of these groups up to 24 ps from
+# where the tree stage, timing on estimated wires, had put them. Each such
+# leaf's buffer goes one threshold faster or slower, within 15 ps of the
+# plan for the offset groups and 20 ps of their own mean for the
+# scheduler's port registers.
+source $flow_dir/$level/clock.tcl
+source $flow_dir/eco/clock_trim.tcl
+set scheduler_pins {}
+foreach endpoint [get_fanout -from [get_ports sched_gnt*] -endpoints_only -flat] {
+    if {![get_property $endpoint is_port]} {
+        lappend scheduler_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock"]
+    }
+}
+foreach startpoint [get_fanin -to [get_ports {sched_req* sched_valid* sched_data* sched_src* sched_perr*}] -startpoints_only -flat] {
+    if {![get_property $startpoint is_port] && [get_property $startpoint is_register_clock]} {
+        lappend scheduler_pins $startpoint
+    }
+}
+set scheduler_pins [get_pins [lsort -unique [lmap pin $scheduler_pins {get_full_name $pin}]]]
+set grouped [lmap pin [concat $sram_clock_pins $scoreboard_clock_pins] {get_full_name $pin}]
+set reference [trim_reference $grouped]
+trim_group sram $sram_clock_pins [expr {$reference + $sram_offset}] 15
+trim_group scoreboard $scoreboard_clock_pins [expr {$reference + $scoreboard_offset}] 15
+trim_group scheduler $scheduler_pins {} 20
+puts [format "eco: clock trims done, reference %.1f ps, setup worst slack %.1f ps" [trim_reference $grouped] [worst_slack -max]]
