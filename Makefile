@@ -109,7 +109,7 @@ STAGE_SETTINGS_cts := setup clock
 STAGE_SETTINGS_route := setup
 STAGE_SETTINGS_finish := setup eco
 STAGE_SETTINGS_abstract := setup
-STAGE_SCRIPTS_finish := flow/eco/threshold_swap.tcl
+STAGE_SCRIPTS_finish := flow/eco/threshold_swap.tcl flow/eco/clock_trim.tcl $(wildcard flow/*/grade_eco.tcl)
 stage_inputs = flow/stage_$(2).tcl $(STAGE_SCRIPTS_$(2)) $(sort $(filter-out flow/stage_%,$(wildcard flow/*.tcl)) \
     $(wildcard $(foreach name,$(STAGE_SETTINGS_$(2)),flow/$(1)/$(name).tcl)) $(wildcard tools/hooks/$(2)*.tcl))
 
@@ -870,7 +870,7 @@ GRADE_NETLIST_sitar_ord := $(ECO13)/synth/synth.v
 PARTITION_VIEWS_1.4 := $(CURDIR)/$(GRADE_ord_port)/abstract
 PARTITION_GRADE_VIEWS := $(call view_names,$(GRADE_ord_port),ord_port)
 TOP_GRADE_VIEWS := $(call view_names,$(GRADE_sitar_ord),sitar_ord)
-grade_inputs = $(wildcard flow/$(1)/grade*.tcl) flow/eco/threshold_swap.tcl flow/eco/clock_trim.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
+grade_inputs = flow/$(1)/grade.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
 
 define grade_rules
 $(GRADE_$(1))/$(2).sha256: $(3) FORCE

@@ -31,7 +31,14 @@ proc trim_step {cell direction} {
     if {$swapped eq {}} {
         return 0
     }
+    set kept [[sta::sta_to_db_inst $cell] isDoNotTouch]
+    if {$kept} {
+        unset_dont_touch $cell
+    }
     replace_cell $cell [lindex $swapped 0]
+    if {$kept} {
+        set_dont_touch $cell
+    }
     return 1
 }
 
