@@ -134,6 +134,10 @@ layout_input = $(B)/$(1)/$(word 2,$(subst :, ,$(2))) \
 $(foreach level,$(LEVELS),$(foreach link,$(LAYOUT_CHAIN), \
     $(eval $(call layout_rules,$(level),$(word 1,$(subst :, ,$(link))),$(call layout_input,$(level),$(link)),$(B)/$(level)/layout/$(word 1,$(subst :, ,$(link))).odb))))
 $(eval $(call layout_rules,ord_port,abstract,$(B)/ord_port/layout/$(ABSTRACT_FROM).odb,$(word 1,$(PARTITION_VIEW_FILES))))
+# The 1.0 partition's views come from the stage that the command line
+# names, even where a later release's target that reaches them through its
+# prerequisites sets ABSTRACT_FROM to a stage of its own.
+$(word 1,$(PARTITION_VIEW_FILES)): override ABSTRACT_FROM := $(ABSTRACT_FROM)
 $(wordlist 2,$(words $(PARTITION_VIEW_FILES)),$(PARTITION_VIEW_FILES)): $(word 1,$(PARTITION_VIEW_FILES))
 $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 
