@@ -13,7 +13,9 @@ to SP10. The first request of release 1.3, a read-only lane idle status
 made in the metal layers, gave cases LI1 to LI8, and its first case
 dropped that register. Its replacement, saturating decode-miss counts made
 in the metal layers, gave cases MS1 to MS7. Cases SA1 to SA6 were found
-while the 1.3 change was made. Each row gives
+while the 1.3 change was made. The request of release 1.4, a 1.05 GHz
+grade of both levels laid out anew with the 1.3 testbench locked, gave
+cases G1 to G5. Each row gives
 the failing case, its severity, the fix that the specification adopted,
 and the test or run that covers it. Bench runs are named by the
 ``+test=NAME`` argument of ``sitar_ord_tb``. The README's results table
@@ -323,3 +325,28 @@ gives the state of each run.
      - The APB unit bench still treats 0x030 as unlisted, so it fails on the 1.1 copy, which holds ``LANE_HOLD`` at that address.
      - The 1.3 bench patch corrects it in the 1.3 copy. The 1.1 copy is released and stays as it is, and ``make unit-bench`` does not run it there.
      - ``make unit-bench``, and the weakness listed in ``release.rst``.
+   * - G1
+     - serious
+     - Both locked limits give ``core_clk`` a setup uncertainty of at least 30 ps, and 3% of 0.952 ns is 28.6 ps, so constraints written at 3% fail ``sdc`` at both levels.
+     - Setup uncertainty stays 30 ps at the grade, above 3% of the period (``constraints/ord_port_grade_func.sdc``, ``constraints/sitar_ord_grade_func.sdc``).
+     - The ``sdc`` check of both grade configurations.
+   * - G2
+     - serious
+     - The bench sets each link period to the core period times 0.9997 to 1.0003, so at ``+period_ns=0.952`` the links run at 0.952 ns against 0.9997 ns in the design description. The bench check's 1% rule fails, and the power run would run the links faster than the constraints.
+     - ``eco/grade_bench.patch``, written by another author than the grade's other changes, adds ``+link_period_ns`` with the same four offsets around it and the 1.3 behaviour without it. The grade's design descriptions run ``core_clk`` at 0.952 ns and the links at 0.9997 ns.
+     - Sign-off's ``bench``, ``gatesim`` and ``power`` at both levels; ``verification.rst`` shows the patch whole. A scratch run without ``+link_period_ns`` fails the bench check on all four links.
+   * - G3
+     - serious
+     - The partition floorplan derives its height from the cell area at 58%, with about 7 um2 of headroom in the 1.2 die, so a grade netlist 0.2% larger grows the die past the locked 7,580 um2 goal and the frozen outline, and the top's die follows.
+     - Both grade floorplans take die and core from the kept outlines (``kept_outline`` in ``flow/LEVEL/grade.tcl``). The RTL is unchanged, so the 1.3 netlists are the start and the starting utilization stays.
+     - ``frozen`` (ports, pins, pin order, outline) and the ``die_area_um2`` goals at both levels; the floorplan check's utilization report.
+   * - G4
+     - serious
+     - The request named the APB read crossing (+14.8 ps at the top, +8.4 ps flat) as the path to close, but it is bounded by its 800 ps ``max_delay``, which the period does not move. The ``core_clk`` worst paths were the SRAM read into ``u_scoreboard.departed`` and the partition's window decode, estimated at -26, -26 and -32 ps at 0.952 ns.
+     - The gap was measured by class at placement, after the tree and on the routed layouts, the partition's classes in flat timing too.
+     - ``runs/2026-12-22-grade-gap.rst``; flat timing at the grade (``make own-checks``).
+   * - G5
+     - minor
+     - The partition's port budgets were derived against 1,000 ps: the enqueue budget leaves 170 ps for clock to output and the pin buffer (122 ps at the grade against about 90 ps of clock to output), and the departed-token budget counts an 80 ps scoreboard offset where +40 ps was built.
+     - The budgets are derived again at 0.952 ns, with the 48 ps shared between the levels (``spec.rst``, "Partition budgets at the grade"): enqueue 776 ps, departed tokens 310 ps.
+     - The partition's grade constraints and sign-off, and flat timing of the path between the levels.

@@ -703,3 +703,87 @@ the loads of their wires, and the tightest counter first. The flag flops
 have a whole cycle, so their trees may reach islands up to 75 um away.
 The RTL of release 1.3 holds the flag register too, so that ``equiv``
 and ``rtl`` compare the layout with it register by register.
+
+Release 1.4 speed grade
+-----------------------
+
+Release 1.4 is the switch's faster bin. It runs ``core_clk`` at 1.05 GHz
+(0.952 ns) from the same PLL, with the function of release 1.3, and lays
+both levels out anew. The link clocks stay at their PHYs' 1.0 GHz
+±300 ppm, ``pclk`` at 100 MHz and scan shift at 100 MHz, so the grade is
+the same block with a faster core clock. Release 1.3 stays the 1.0 GHz
+part.
+
+==============================  ====================  ====================
+item                            1.0 GHz (1.3)         grade (1.4)
+==============================  ====================  ====================
+``core_clk`` period, ``func``   1,000 ps              952 ps
+setup and hold uncertainty      30 ps, 8 ps           30 ps, 8 ps
+link clocks in the SDC          999.7 ps              999.7 ps
+``pclk``, ``shift`` clocks      10 ns                 10 ns
+scheduler ports, inside         350 ps                302 ps
+fabric bus, inside              500 ps                452 ps
+link and APB budgets            400 ps, 4.5 ns        400 ps, 4.5 ns
+==============================  ====================  ====================
+
+Setup uncertainty stays 30 ps, the least that the locked limits allow,
+which is above 3% of 0.952 ns (28.6 ps). The budgets outside the block,
+the fixed latencies in cycles, the throughput per core cycle and every
+other target of this specification hold at the grade. The outlines,
+ports, pins and pin order are those of the 1.2 partition and the 1.3 top,
+so the grade drops into the same station floorplan. Each level has its
+own functional constraints (``constraints/LEVEL_grade_func.sdc``) and
+settings (``flow/LEVEL/grade.tcl``), which the flow reads over the
+level's own, and its own sign-off configuration
+(``signoff/LEVEL_grade.toml``). The shift constraints are those of 1.0.
+
+The RTL is that of release 1.3, unchanged, so both levels start from the
+1.3 netlists and the starting utilization stays that of 1.3. No report
+called for an RTL change so far: every class of the gap closed in the
+layout at each level's own timing, and the one path still open, a
+scheduler data output 1.6 ps short in flat timing at SS, is a placement
+and threshold matter of the finish stage (``runs/2026-12-22-grade-closure.rst``).
+The offset plan stays that of 1.3, -80 ps on the SRAM group and +40 ps on
+the scoreboard group: a trial at -105 ps missed the routed top by 14.9 ps
+and landed the SRAM group at -93.6 ps with a spread of 44 ps.
+
+Partition budgets at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets count from the mean clock arrival at its
+port registers, like every port budget. Each is the station's budget at
+the die pin, or the top's share of a path that ends inside the top band,
+plus the top's wire and buffers to the partition pin at about 1 ps per um
+of repeated wire at SS. The 48 ps that the grade takes from the period
+are shared between the levels where both have logic on the path:
+
+==================  =======  =======  ===============================================
+pin                 1.3      grade    derivation at the grade
+==================  =======  =======  ===============================================
+``link_*``          430 ps   430 ps   400 at the pin + 30 for the port buffer and
+                                      the few um to the south edge, on ``lclk``
+``fab_*``           600 ps   600 ps   500 at the pin + 80 for about 55 um to the
+                                      north pins + 20 of skew between the levels,
+                                      so the partition keeps 322 ps, 48 ps less
+``enq_*``,          800 ps   776 ps   the top keeps 776 for up to 150 um to the
+``stat_*``                            crossbar and counters (24 ps less), which
+                                      leaves the partition 146 ps for clock to
+                                      output and the pin buffer (24 ps less)
+``enq_ready``       300 ps   276 ps   70 clock to output of the skid register +
+                                      150 um + 56 margin (24 ps less), so the
+                                      partition keeps 646 ps (24 ps less)
+``sb_dep_*``        350 ps   310 ps   40 scoreboard offset + 70 clock to output +
+                                      150 um + 50 margin; 1.3 counted the 80 ps
+                                      offset of the first plan where +40 ps was
+                                      built, so the partition keeps 612 ps, 8 ps
+                                      less than in 1.3
+``cfg_*``,          500 ps   476 ps   70 clock to output + 290 um from the west end
+``port_index``                        of the band + 116 margin (24 ps less), so the
+                                      partition keeps 446 ps (24 ps less)
+``scan_*``          500 ps   476 ps   half a period; the ports carry nothing in
+                                      ``func``
+==================  =======  =======  ===============================================
+
+The fabric bus leaves the top without another stage, so the top's share
+(the wire to the north pins and the skew between the levels) can't shrink,
+and the partition takes the whole 48 ps there.

@@ -11,6 +11,21 @@ left, and then go out on the port's fabric bus. The block is a top,
 16 `fakeregfile_128x64` macros.
 
 
+**Release 1.4, the 1.05 GHz grade, is not finished, and release 1.3
+below stays the released part at 1.0 GHz.** The grade runs `core_clk` at
+0.952 ns with the links at 0.9997 ns, with release 1.3's RTL, both levels
+laid out anew inside the kept outlines and pins
+(`doc/spec.rst`, "Release 1.4 speed grade"). Its partition ends
+`SIGNOFF PASS` (`signoff/ord_port_grade.toml`, setup +20.2 ps at SS, hold
++9.6 ps at FF). Its top passed sign-off's timing, clock, electrical,
+frozen and corner checks (setup +11.0 ps, hold +7.2 ps at FF) but has not
+had its full sign-off, and flat timing of both levels still fails func
+setup at SS by 1.6 ps on one scheduler data output. The own checks on the
+final grade layouts, the views, the pictures and a clean release run have
+not been made (`runs/2026-12-22-grade-closure.rst`). `make` and
+`make signoff` name the grade (`RELEASE=1.4`) and so do not pass yet;
+`make signoff-1.3` signs off the 1.0 GHz release.
+
 **Release 1.3 is commit `91fe904`.** Each decode-miss count,
 `MISS_COUNT N`, now holds at 0xFFFF until a core reset instead of
 wrapping (`doc/interface.rst`). The change is made in the metal and via
