@@ -112,15 +112,17 @@ from 0. The 1.3 bench takes about 19 s in Verilator, 7.8 s of it in
 
 Where each bench runs:
 
-======================================  ====================================
-bench                                   RTL
-======================================  ====================================
-``sitar_ord_tb`` (``make bench``)       1.0 (``rtl/``)
-``sitar_ord_tb`` (``make eco-bench``)   the 1.1 copy, which is also 1.2's
-``sitar_ord_tb`` (``make eco13-bench``) the 1.3 copy
-unit benches (``make unit-bench``)      1.0, and ``ord_apb_tb`` also on the
-                                        1.3 copy
-======================================  ====================================
+=========================================  =============================================
+bench                                      RTL
+=========================================  =============================================
+``sitar_ord_tb`` (``make bench``)          1.0 (``rtl/``)
+``sitar_ord_tb`` (``make eco-bench``)      the 1.1 copy, which is also 1.2's
+``sitar_ord_tb`` (``make eco13-bench``)    the 1.3 copy
+``sitar_ord_tb`` (``make eco14-bench``)    the 1.4 copy: the 1.3 copy with the grade's
+                                           bench patch, ``eco/grade_bench.patch``
+unit benches (``make unit-bench``)         1.0, and ``ord_apb_tb`` also on the
+                                           1.3 copy
+=========================================  =============================================
 
 ``make unit-bench`` compiles each unit bench from its file list in the
 folder where it runs, and a bench passes when the simulator exits without
