@@ -109,7 +109,8 @@ STAGE_SETTINGS_cts := setup clock
 STAGE_SETTINGS_route := setup
 STAGE_SETTINGS_finish := setup eco
 STAGE_SETTINGS_abstract := setup
-STAGE_SCRIPTS_finish := flow/eco/threshold_swap.tcl flow/eco/clock_trim.tcl $(wildcard flow/*/grade_eco.tcl)
+# A level's grade ECO goes into its own grade finish stage's hash alone.
+STAGE_SCRIPTS_finish := flow/eco/threshold_swap.tcl flow/eco/clock_trim.tcl
 stage_inputs = flow/stage_$(2).tcl $(STAGE_SCRIPTS_$(2)) $(sort $(filter-out flow/stage_%,$(wildcard flow/*.tcl)) \
     $(wildcard $(foreach name,$(STAGE_SETTINGS_$(2)),flow/$(1)/$(name).tcl)) $(wildcard tools/hooks/$(2)*.tcl))
 
@@ -878,7 +879,7 @@ grade_inputs = flow/$(1)/grade.tcl constraints/$(1)_grade_func.sdc constraints/$
 
 define grade_rules
 $(GRADE_$(1))/$(2).sha256: $(3) FORCE
-	$$(call content_stamp,$(call stage_inputs,$(1),$(2)) $(call grade_inputs,$(1)) $(3),$(1) $(2) grade)
+	$$(call content_stamp,$(call stage_inputs,$(1),$(2)) $(call grade_inputs,$(1)) $(if $(filter finish,$(2)),$(wildcard flow/$(1)/grade_eco.tcl)) $(3),$(1) $(2) grade)
 
 $(GRADE_$(1))/$(2).odb: export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
 $(GRADE_$(1))/$(2).odb: export NETLIST := $(CURDIR)/$(GRADE_NETLIST_$(1))

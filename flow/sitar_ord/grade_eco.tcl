@@ -23,6 +23,38 @@ foreach name [lsort -unique $grant_cells] {
 puts [format "eco: %d cells of the scheduler grant inputs in SLVT, setup worst slack %.1f ps" \
     [llength [lsort -unique $grant_cells]] [worst_slack -max]]
 
+# swap the data paths of the scheduler outputs to SLVT
+# Flat timing counts these output budgets from the mean clock arrival over
+# the partitions' registers as well as the top's. On the routed grade top
+# that put the worst of them, from u_queue3's sched_data[90] register to
+# the output sched_data[426], 12.6 ps below the top's own timing (-1.6 ps
+# flat against +11.0 ps at sign-off), past the margin of the swaps above.
+# The data paths to these outputs within that margin plus 15 ps go to
+# SLVT. Their hold budget is 0 ps behind the launch clock's insertion, so
+# the swaps cost no hold.
+set output_margin [expr {$eco_setup_margin + 15}]
+set output_cells {}
+foreach path_end [find_timing_paths -to [get_ports {sched_req[*] sched_valid[*] sched_data[*] sched_src[*] sched_perr[*]}] \
+    -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $output_margin] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {![string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+            lappend output_cells [get_full_name $cell]
+        }
+    }
+}
+set output_cells [lsort -unique $output_cells]
+foreach name $output_cells {
+    set faster [regsub {_75t_(R|L)$} [get_property [get_cells $name] ref_name] _75t_SL]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+}
+puts [format "eco: %d cells of the scheduler outputs within %.0f ps in SLVT, setup worst slack %.1f ps" \
+    [llength $output_cells] $output_margin [worst_slack -max]]
+
 # trim the clock of the offset and scheduler groups on the routed wires
 # The routed wires moved single leaves of these groups up to 24 ps from
 # where the tree stage, timing on estimated wires, had put them. Each such
