@@ -360,7 +360,7 @@ check-views-bad:
 # Release 1.4 checks the partition placed at the grade, with its settings.
 PLACED_PARTITION := $(B)/ord_port/$(if $(filter 1.4,$(RELEASE)),grade,layout)
 ifeq ($(RELEASE),1.4)
-check-floorplan-ord_port: export GRADE_SETTINGS := $(CURDIR)/flow/ord_port/grade.tcl
+check-floorplan-ord_port: private export GRADE_SETTINGS := $(CURDIR)/flow/ord_port/grade.tcl
 endif
 check-floorplan-ord_port: $(PLACED_PARTITION)/place.odb
 	$(call layout_stage,scripts/check_floorplan.tcl,ord_port,$(PLACED_PARTITION),$(PLACED_PARTITION)/check_floorplan.log)
@@ -881,9 +881,9 @@ define grade_rules
 $(GRADE_$(1))/$(2).sha256: $(3) FORCE
 	$$(call content_stamp,$(call stage_inputs,$(1),$(2)) $(call grade_inputs,$(1)) $(if $(filter finish,$(2)),$(wildcard flow/$(1)/grade_eco.tcl)) $(3),$(1) $(2) grade)
 
-$(GRADE_$(1))/$(2).odb: export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
-$(GRADE_$(1))/$(2).odb: export NETLIST := $(CURDIR)/$(GRADE_NETLIST_$(1))
-$(GRADE_$(1))/$(2).odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(GRADE_$(1))/$(2).odb: private export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
+$(GRADE_$(1))/$(2).odb: private export NETLIST := $(CURDIR)/$(GRADE_NETLIST_$(1))
+$(GRADE_$(1))/$(2).odb: private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
 $(GRADE_$(1))/$(2).odb: $(GRADE_$(1))/$(2).sha256
 	$$(call layout_stage,flow/stage_$(2).tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/$(2).log)
 	@test -s $$@ || { echo "the grade's $(2) stage of $(1) left no $$@"; exit 1; }
@@ -905,11 +905,11 @@ $(GRADE_$(1))/spares.sha256: $(GRADE_$(1))/finish.odb $(2) FORCE
 	$$(call content_stamp,$(call stage_inputs,$(1),spares) $(SPARES_SCRIPTS) $(call grade_inputs,$(1)) \
 	    $(GRADE_$(1))/finish.odb $(GRADE_$(1))/finish.def $(2),$(1) spares grade)
 
-$(GRADE_$(1))/spares.odb: export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
-$(GRADE_$(1))/spares.odb: export START_DATABASE := $(GRADE_$(1))/finish.odb
-$(GRADE_$(1))/spares.odb: export START_DEF := $(GRADE_$(1))/finish.def
-$(GRADE_$(1))/spares.odb: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
-$(GRADE_$(1))/spares.odb: export PARTITION_GDS := $(if $(filter sitar_ord,$(1)),$(GRADE_ord_port)/spares.gds)
+$(GRADE_$(1))/spares.odb: private export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
+$(GRADE_$(1))/spares.odb: private export START_DATABASE := $(GRADE_$(1))/finish.odb
+$(GRADE_$(1))/spares.odb: private export START_DEF := $(GRADE_$(1))/finish.def
+$(GRADE_$(1))/spares.odb: private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(GRADE_$(1))/spares.odb: private export PARTITION_GDS := $(if $(filter sitar_ord,$(1)),$(GRADE_ord_port)/spares.gds)
 $(GRADE_$(1))/spares.odb: $(GRADE_$(1))/spares.sha256
 	$$(call layout_stage,flow/stage_spares.tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/spares.log)
 	@test -s $$@ || { echo "the grade's spares stage of $(1) left no $$@"; exit 1; }
@@ -918,9 +918,9 @@ $(GRADE_$(1))/spares.gds $(GRADE_$(1))/spares.def: $(GRADE_$(1))/spares.odb
 $(GRADE_$(1))/abstract.sha256: $(GRADE_$(1))/spares.odb $(2) FORCE
 	$$(call content_stamp,$(call stage_inputs,$(1),abstract) $(call grade_inputs,$(1)) $(GRADE_$(1))/spares.odb $(2),$(1) abstract grade)
 
-$(word 1,$(3)): override ABSTRACT_FROM := spares
-$(word 1,$(3)): export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
-$(word 1,$(3)): export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(word 1,$(3)): override private ABSTRACT_FROM := spares
+$(word 1,$(3)): private export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
+$(word 1,$(3)): private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
 $(word 1,$(3)): $(GRADE_$(1))/abstract.sha256
 	$$(call layout_stage,flow/stage_abstract.tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/abstract.log)
 	@test -s $$@ || { echo "the grade's abstract of $(1) left no $$@"; exit 1; }
