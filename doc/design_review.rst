@@ -334,7 +334,7 @@ gives the state of each run.
      - serious
      - The bench sets each link period to the core period times 0.9997 to 1.0003, so at ``+period_ns=0.952`` the links run at 0.952 ns against 0.9997 ns in the design description. The bench check's 1% rule fails, and the power run would run the links faster than the constraints.
      - ``eco/grade_bench.patch``, written by another author than the grade's other changes, adds ``+link_period_ns`` with the same four offsets around it and the 1.3 behaviour without it. The grade's design descriptions run ``core_clk`` at 0.952 ns and the links at 0.9997 ns.
-     - Sign-off's ``bench``, ``gatesim`` and ``power`` at both levels; ``verification.rst`` shows the patch whole. A scratch run without ``+link_period_ns`` fails the bench check on all four links.
+     - Sign-off's ``bench``, ``gatesim`` and ``power`` at both levels; ``verification.rst`` shows the patch whole. A scratch run without ``+link_period_ns`` failed the bench check on ``lclk`` at the partition and on all four links at the top (``runs/2026-12-22-grade-closure.rst``).
    * - G3
      - serious
      - The partition floorplan derives its height from the cell area at 58%, with about 7 um2 of headroom in the 1.2 die, so a grade netlist 0.2% larger grows the die past the locked 7,580 um2 goal and the frozen outline, and the top's die follows.

@@ -140,3 +140,24 @@ queue's band and the budget counts from the mean arrival over the
 partitions' registers too, which sign-off's run of the top alone does not
 see (the same reason as the grant inputs above). It is the next fix,
 at its cause in the finish stage's swaps, before the top's full sign-off.
+
+The bench check without the link period
+---------------------------------------
+
+Review row G2 says that the locked bench, run at the grade's core period
+without ``+link_period_ns``, would not run the links at their own period.
+Scratch copies of both grade configurations, whose design descriptions had
+every ``+link_period_ns=0.9997`` taken out (``sed`` on copies under
+``build/scratch/g2``, not committed), were run with ``--only bench``
+(sign-off 1.6d, two cores, 97 s each). Both failed, and on the link clocks
+alone:
+
+::
+
+    partition  FAIL  bench  15 of 16 items passed
+               fail clock/lclk: period_ns is 0.9997; the runs applied 0.9521 ns
+    top        FAIL  bench  16 of 20 items passed
+               fail clock/lclk0: period_ns is 0.9997; the runs applied 0.9517 ns
+               fail clock/lclk1: period_ns is 0.9997; the runs applied 0.9523 ns
+               fail clock/lclk2: period_ns is 0.9997; the runs applied 0.9519 ns
+               fail clock/lclk3: period_ns is 0.9997; the runs applied 0.9521 ns
