@@ -142,7 +142,14 @@ while {[dict size $covered] < [dict size $bins]} {
     lassign [lindex $best 0] column row
     set x [expr {($column + 0.5) * $bin_size}]
     set y [expr {($row + 0.5) * $bin_size}]
-    lappend targets [list $x $y 1 2]
+    # An island whose cells may land in the band is one of the band's
+    # islands to a change that crosses it, so it gets the band's buffers.
+    # Its cells spread up to the wire reach from the target.
+    set buffers 2
+    if {$y > $band_low - $spare_wire_reach && $y < $band_high + $spare_wire_reach} {
+        set buffers $band_buffers
+    }
+    lappend targets [list $x $y 1 $buffers]
     cover $x $y
 }
 
