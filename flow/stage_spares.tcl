@@ -19,6 +19,7 @@ if {[info exists ::env(SPARES_STEP)]} {
 }
 set tie_list $build/spares_tie_nets.txt
 set released_list $build/spares_released_nets.txt
+set over_list $build/spares_over_nets.txt
 
 # island contents
 # A group gives two flops each a load enable (AO22), a gate before it
@@ -357,11 +358,40 @@ if {$step eq "place"} {
     run_step route
     splice_nets $build/spares_placed.def $build/spares_ties.def $route_names $build/spares_routed.def
     run_step finish
+
+    # route again, alone, the nets of the start that came back over a limit
+    # Routed together with the others around the islands, a long net can
+    # wind: at the grade top one 57 um net came back with 44 fF of wire and
+    # a slew of 341 ps at its load, over the 320 ps limit, where routed
+    # alone with the rest held it took 26 fF and 141 ps. The finish step
+    # lists such nets; each round routes them with every other wire held
+    # and finishes again.
+    for {set round 1} {$round <= 2} {incr round} {
+        set channel [open $over_list]
+        set over [split [string trim [read $channel]] \n]
+        close $channel
+        if {$over eq {}} {
+            break
+        }
+        puts "spares: round $round, [llength $over] nets of the start over a slew or capacitance limit are routed again: [lrange $over 0 4]"
+        run_step reroute
+        file rename -force $build/spares_routed.def $build/spares_routed_$round.def
+        set again [dict create]
+        foreach name $over {
+            dict set again $name 1
+        }
+        splice_nets $build/spares_routed_$round.def $build/spares_again.def $again $build/spares_routed.def
+        run_step finish
+    }
     exit
 }
 
 if {$step eq "route"} {
     route_held $build/spares_placed.def $tie_list $build/spares_ties.def
+    exit
+}
+if {$step eq "reroute"} {
+    route_held $build/spares_routed.def $over_list $build/spares_again.def
     exit
 }
 if {$step ne "finish"} {
@@ -371,6 +401,28 @@ set channel [open $released_list]
 set released [split [string trim [read $channel]] \n]
 close $channel
 finish_held spares $build/spares_routed.def $start_def $released 1
+
+# list the nets of the start that the routing here left over a slew or
+# capacitance limit
+set over {}
+tee -quiet -variable listing {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $listing \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq {}} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getName] in $released && [$net getName] ni $over} {
+        lappend over [$net getName]
+    }
+}
+set channel [open $over_list w]
+puts $channel [join $over \n]
+close $channel
+puts "spares: [llength $over] nets of the start over a slew or capacitance limit"
 
 # count the spares
 set counts [dict create]
