@@ -739,10 +739,13 @@ level's own, and its own sign-off configuration
 
 The RTL is that of release 1.3, unchanged, so both levels start from the
 1.3 netlists and the starting utilization stays that of 1.3. No report
-called for an RTL change so far: every class of the gap closed in the
-layout at each level's own timing, and the one path still open, a
-scheduler data output 1.6 ps short in flat timing at SS, is a placement
-and threshold matter of the finish stage (``runs/2026-12-22-grade-closure.rst``).
+called for an RTL change: every class of the gap closed in the layout.
+The last path to close was a scheduler data output, 1.6 ps short in flat
+timing at SS on an earlier layout, because flat timing counts the
+output budgets from the mean clock arrival over the partitions' registers
+as well. The top's finish stage now swaps the data paths to the scheduler
+outputs that lie within 35 ps of their budget to SLVT, and flat timing
+meets setup with +8.1 ps (``runs/2026-12-22-grade-closure.rst``).
 The offset plan stays that of 1.3, -80 ps on the SRAM group and +40 ps on
 the scoreboard group: a trial at -105 ps missed the routed top by 14.9 ps
 and landed the SRAM group at -93.6 ps with a spread of 44 ps.
