@@ -325,7 +325,8 @@ export LIBERTY_UNDER_TEST
 .PHONY: check-views check-views-bad $(addprefix check-views-,$(VIEW_CORNERS))
 check-views:
 	@$(MAKE) --no-print-directory views
-	@$(MAKE) --no-print-directory -k $(addprefix check-views-,$(VIEW_CORNERS))
+	@$(MAKE) --no-print-directory -k $(addprefix check-views-,$(VIEW_CORNERS)) \
+	    $(if $(grade_suffix),$(addprefix check-views-ord_port-,$(VIEW_CORNERS)))
 
 define view_check_rules
 check-views-$(1): export CORNER := $(1)
@@ -337,6 +338,20 @@ check-views-$(1):
 	$$(call layout_stage,scripts/check_view_arcs.tcl,sitar_ord,$(B)/sitar_ord/layout,$$(OUT)/check_$(1).log)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_rules,$(corner))))
+
+# The partition of release 1.4 is laid out anew, so its views are timed
+# against its own layout too, in place of the comparison with 1.0's views.
+PARTITION_VIEW_CHECK := $(views_ord_port)-check
+define partition_view_check_rules
+.PHONY: check-views-ord_port-$(1)
+check-views-ord_port-$(1): export CORNER := $(1)
+check-views-ord_port-$(1): export VIEWS := $(CURDIR)/$(views_ord_port)
+check-views-ord_port-$(1): export OUT := $(PARTITION_VIEW_CHECK)
+check-views-ord_port-$(1):
+	@mkdir -p $$(OUT)
+	$$(call layout_stage,scripts/check_view_arcs.tcl,ord_port,$(B)/ord_port/$(if $(grade_suffix),grade,layout),$$(OUT)/check_$(1).log)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view_check_rules,$(corner))))
 
 # Compare a copy of the slow view with one setup table scaled by a fifth.
 # It must fail on that arc.
@@ -1394,6 +1409,7 @@ flat-timing-bad-parasitics: flat-views-ord_port flat-views-sitar_ord
 # level's own
 ifeq ($(RELEASE),1.4)
 grade_checks_ord_port := targets-ord_port scan-trace-ord_port spares-ord_port flat-views-ord_port \
+    $(addprefix check-views-ord_port-,$(VIEW_CORNERS)) \
     $(addprefix $(views_ord_port)/ord_port,_func.sdc _shift.sdc _pins.txt _scan_chains.txt)
 grade_checks_sitar_ord := targets-sitar_ord scan-trace-sitar_ord spares-sitar_ord flat-views-sitar_ord $(FLAT_RUNS) \
     offset-analysis-sitar_ord $(addprefix check-views-,$(VIEW_CORNERS)) \
