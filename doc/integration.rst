@@ -196,13 +196,60 @@ each link bus carries 113 inputs with a 400 ps budget, and its north edge
 facing the fabric and the scheduler. Keep ``core_clk`` short into the
 clock pin on the north edge, which lies in its middle.
 
+The 1.05 GHz grade
+------------------
+
+Release 1.4 is the same block with ``core_clk`` at 1.05 GHz (952 ps), from
+the same PLL (``spec.rst``, "Release 1.4 speed grade"). Its function is
+release 1.3's, and both levels were laid out anew. What changes for you:
+
+- ``core_clk`` runs at 952 ps with 30 ps of setup uncertainty. The link
+  clocks stay at 1.0 GHz within 300 ppm, ``pclk`` at 100 MHz and scan
+  shift at 100 MHz.
+- The budgets at the pins are those of "Budgets" above, in ps, so the
+  block keeps 302 ps inside for the scheduler ports and 452 ps for the
+  fabric bus; the budgets outside don't move.
+- Ports, pins, pin order, outline and supply straps are those of release
+  1.3's top, and its partitions keep those of release 1.2's partition:
+  sign-off's ``frozen`` check holds both levels to them. The grade drops
+  into the same place in the station floorplan.
+- The timing views, SPEF, netlist, GDS, chains and spare lists are the
+  grade's own, in ``build/LEVEL/views-1.4`` (``make views``, whose default
+  is release 1.4; ``RELEASE=1.3`` builds the 1.0 GHz set). Don't mix the
+  two sets: the grade's cells, trees and wires differ throughout.
+- The mean clock arrival behind each clock pin at the grade
+  (``sitar_ord_CORNER.insertion`` in ``views-1.4``):
+
+  =============  ==========  ==========  ==========
+  clock          FF          TT          SS
+  =============  ==========  ==========  ==========
+  ``core_clk``   215.9 ps    261.4 ps    344.1 ps
+  ``lclkN``      84.1 ps     105.6 ps    144.3 ps
+  ``pclk``       32.8 ps     39.6 ps     51.7 ps
+  =============  ==========  ==========  ==========
+
+  ``lclkN`` differs by up to 0.2 ps over the four ports. At the top the
+  link budgets count from the partition's ``lclk`` pin plus the grade
+  partition's insertion, 74.0 ps at FF, 93.6 ps at TT and 128.7 ps at SS.
+- Sign-off's power at the uniform workload, with ``core_clk`` at 952 ps
+  and the links at 999.7 ps, is 4.68 mW for one partition and
+  176.6 mW for the whole block (17.2 mW in the top's cells, 92.7 mW in
+  the SRAMs' view, 48.0 mW from the 3 mW estimate of each SRAM and 18.7 mW
+  from the four partitions); the static drop was
+  0.10% (0.67 mV) inside the partition and 1.63% (11.4 mV) at the
+  top, against 1% and 2%.
+- Every spare of the grade is free. The saturation of release 1.3 is in
+  the grade's synthesized logic, not in claimed spares. The top has 49
+  islands with 1,812 spare cells, the partition 24 with 1,152.
+
 Views
 -----
 
-``make views`` builds the hand-off set of each level under
-``build/LEVEL/views`` from the finished layout of release 1.2, the spare
-stage of each level (``RELEASE=1.1`` or ``1.0`` builds an earlier release's
-set in ``build/LEVEL/views-1.1`` or ``views-1.0``):
+``make views`` builds the hand-off set of each level from its finished
+layout: for release 1.4, the grade, from the spare stage of each grade
+layout into ``build/LEVEL/views-1.4``. ``RELEASE=1.3`` builds the 1.0 GHz
+set, the 1.2 partition's and the 1.3 top's, into ``build/LEVEL/views``,
+and ``RELEASE=1.2``, ``1.1`` or ``1.0`` an earlier release's set:
 
 ============================  ================================================
 file                          contents and how it was made

@@ -1,6 +1,88 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Sitar-ORD is the 1.05 GHz grade: ``core_clk`` at 0.952 ns,
+the links at 0.9997 ns, release 1.3's function from the same RTL, and
+both levels laid out anew from the 1.3 netlists inside the kept outlines
+and pins (``spec.rst``, "Release 1.4 speed grade"). Release 1.3 stays the
+1.0 GHz part. The grade's figures come from a clean checkout of commit
+``1c5d9b8``, built and signed off with ``make -j3 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record signoff`` (``runs/2026-12-22-grade-closure.rst``).
+That run was first started with ``--release`` and stopped during the
+layout stages, since the top's configuration had no row in
+``runs/signoff.csv`` yet, which the release bars' record check needs; it
+was then resumed in the same checkout with ``--record``, the finished
+stages kept by their content stamps. No run of 1.4 under the release bars (``SIGNOFF_FLAGS=--release``) was made; under them the top would fail on its open ``sdc`` rows, as 1.3's did. The whole run took 88 minutes after the resumption, and its own checks passed 10 of 10. Its DEFs of the 1.2 partition, the 1.2 and 1.3 tops and both grade levels, and its target, flat timing, offset and view reports, equal those of the working build.
+
+==========  ==============================================================
+level       verdict
+==========  ==============================================================
+partition   ``SIGNOFF PASS``, 28 passed (``signoff/ord_port_grade.toml``)
+top         every check passes but ``sdc``, open on the link budgets in both modes as in 1.0 to 1.3: ``SIGNOFF OPEN``, 30 passed (``signoff/sitar_ord_grade.toml``)
+==========  ==============================================================
+
+Each grade configuration includes its level's locked limits, times the
+grade's functional constraints and its level's shift constraints, and
+keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` against the 1.2
+partition and the 1.3 top in its ``[frozen]`` table. The design
+descriptions run ``core_clk`` at 0.952 ns and the links at 0.9997 ns, so
+the bench, gate-level and power runs are at the grade's clocks; the
+bench reaches that ratio only with ``eco/grade_bench.patch``
+(``verification.rst``). The top's configuration carries the ``sdc`` rows
+of 1.0 to 1.3 for the same cause, early rows included, and its faults file
+plants the nine lane hold and ten saturation faults in the 1.4 copy.
+
+================================  ===================  ===================
+figure                            1.3 at 1.0 GHz       1.4 at 1.05 GHz
+================================  ===================  ===================
+partition setup, hold             +22.0, +11.1 ps      +20.2, +9.6 ps
+top setup, hold                   +14.8, +11.6 ps      +12.1, +4.6 ps
+flat setup, hold                  +8.4, +11.4 ps       +7.3, +4.7 ps
+SRAM read into the scoreboard     +26.5 ps             +29.8 ps
+SLVT share, partition and top     3.8%, 12.0%          5.4%, 15.7%
+hold buffers, partition and top   5.82%, 4.71%         5.54%, 4.01%
+power of the whole block          170.9 mW             176.6 mW
+throughput per core cycle         3.93                 3.75
+================================  ===================  ===================
+
+No report called for an RTL change. The top's worst setup path is the
+crossbar skid's pointer into ``u_xbar.push_word``, the partition's the
+input ``fab_cpl_ready`` into the fabric bus register, and the worst hold
+path at both the top and in flat timing is a scan shift path between two
+``sched_data`` registers of ``u_queue6``. Both are SLVT since the finish
+stage's swap of the scheduler output paths, which takes their launch
+registers too, and their clocks arrive 32 ps apart at FF (203 and 235 ps).
+
+``make views`` writes the grade's views into ``build/LEVEL/views-1.4``;
+``make grade-pictures`` draws the layouts.
+
+Known misses and weaknesses of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top is not signed off, for the sdc check's reading of the link
+  budgets, as in 1.0 to 1.3; the rows were tried again and still fail.
+* Hold is thin at the top: +4.6 ps at FF in sign-off and +4.7 ps in
+  flat timing, on a scan shift path between scheduler port registers in
+  the functional mode. The flow's hold margin is 10 ps, but the finish
+  stage's SLVT swaps and clock trims come after the hold repair, and no
+  hold repair follows them.
+* The tree builder's landing of the scoreboard group is corrected by a
+  figure measured on this placement (``skew_correction``, 15 ps), not by a
+  model. A new placement may need it measured again.
+* The finish stage swaps 827 cells on the scheduler output paths to SLVT,
+  a blunt fix for paths within 35 ps of their budget; the share stays at
+  15.7% against 25%.
+* Flat timing's setup margin is 7.3 ps at SS; the grade's margins are
+  thinner everywhere than 1.3's at 1.0 GHz.
+* The throughput per core cycle drops with the period, because the links
+  keep their rate; per second it is the same as 1.3's.
+* The weaknesses of 1.3 and the releases before still hold, but for those
+  of its metal-only change, which the grade does not carry: its
+  saturation is synthesized logic.
+
 Release 1.3
 -----------
 

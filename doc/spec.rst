@@ -790,3 +790,25 @@ pin                 1.3      grade    derivation at the grade
 The fabric bus leaves the top without another stage, so the top's share
 (the wire to the north pins and the skew between the levels) can't shrink,
 and the partition takes the whole 48 ps there.
+
+What limits the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+On the grade's final layouts (``runs/2026-12-22-grade-closure.rst``):
+
+- The top's worst setup path, +12.1 ps at SS, runs from a crossbar skid's
+  pointer register through the skid's word select into
+  ``u_xbar.push_word``, the 512-bit word register of the crossbar. Flat
+  timing meets the same class with +7.3 ps. The SRAM read into the
+  scoreboard, the loop that the offsets serve, keeps +29.8 ps.
+- The partition's worst setup path, +20.2 ps, is the fabric ready input
+  ``fab_cpl_ready`` into the fabric bus register, within the 600 ps
+  budget of ``fab_*``.
+- Hold is thinnest at the top's scheduler port registers: +4.6 ps at FF on
+  a scan shift path between two ``sched_data`` registers, which the finish
+  stage made SLVT to meet the output budgets in flat timing.
+
+A faster grade would most likely first meet the crossbar's word select,
+which only an RTL change (the select decoded a cycle early, or split over
+two cycles, which moves a fixed latency) would relieve, and would need a
+hold repair after the finish stage's swaps. Neither was tried.

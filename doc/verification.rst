@@ -453,5 +453,9 @@ Note that the held intake in ``queues`` is exact only on links clocked no
 slower than ``core_clk``. At the grade all four links are slower, so the
 bench accepts 145 or 146 on every link. The log of a run prints the core
 period only, and sign-off's bench check is what shows the link periods.
-Coverage, mutants, the gate-level runs and the power run were not made at
-the grade.
+Coverage, mutants, the gate-level runs and the power run at the grade are
+parts of each level's whole sign-off run with its grade configuration, in
+the clean run of commit ``1c5d9b8`` (``runs/2026-12-22-grade-closure.rst``):
+line and branch coverage 100% at both levels, mutants caught 97% and 90%
+at the partition and 97% and 95% at the top, the gate-level runs
+24 of 24 items at the top, and the power run at 0.952 ns at both levels.

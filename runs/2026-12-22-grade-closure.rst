@@ -100,46 +100,101 @@ and the scoreboard at +68 ps, so -80 ps stands. The loop that -105 ps was
 meant to relieve, the SRAM read into the scoreboard, had 69 ps at
 -80 ps on the first routed top.
 
-Where the grade stands
-----------------------
+Rebuilt and finished on a new machine
+-------------------------------------
 
-The figures above and below come from the working builds of this closure
-on a machine that was then replaced; none of those databases survive.
-The committed files rebuild them, and the partition's grade chain ran
-again from its synthesized netlist on the new machine (floorplan to
-views in about three minutes at four threads).
+The figures above come from the working builds of this closure on a
+machine that was then replaced; none of those databases survive. On the
+new machine the committed files rebuilt both levels, and the work below
+finished the grade. Every layout run used four threads.
+
+- A clean ``make grade`` stopped at the 1.0 partition's floorplan, which
+  had read the grade top's netlist: make hands a target's exported
+  variables down to its prerequisites, and the grade top's floorplan
+  reaches the 1.0 to 1.3 chain through the 1.3 top that it keeps the pins
+  of. The grade's stage variables are now ``private``. Earlier builds had
+  the 1.0 to 1.3 layouts already in place and never met it.
+- The top's finish stage read -29.0 ps before its swaps and -6.0 ps after
+  the threshold swaps to a 20 ps margin, on the scheduler data outputs.
+  The swap of the data paths to the scheduler outputs within 35 ps took
+  827 cells to SLVT and left +8.8 ps in the flow; the SLVT share rose from
+  14.1% to 15.7%. Flat timing then met setup with +7.3 ps at SS.
+- The top's spare check failed its band rule: one island that the reach
+  rule had added (``r5c14``, at x = 318 um) fell into the band with two
+  buffers, where the band's islands carry eight. Such an island now gets
+  the band's eight buffers (``flow/sitar_ord/spares.tcl``).
+- The top's first sign-off on that layout failed ``electrical``:
+  ::
+
+      fail slew/func/SS: 1 pins over; worst rebuffer2555/A 0.3281 ns (at most 0.32)
+
+  The net into it, ``net19264``, 57 um from a BUFx6f, was one of 976 nets
+  that the spare stage released over its islands and routed again with
+  every other wire held. Among them it wound to 44 fF of wire (the flow
+  read 341 ps at the load); routed again alone, with the rest held, it
+  took 26 fF and 141 ps. The spare stage now lists such nets after its
+  finish step and routes them again alone, for up to two rounds
+  (``flow/stage_spares.tcl``). At the grade top one round served; the 1.2
+  layouts have no such net, and their spare and 1.3 stages rebuilt byte
+  for byte as before.
+- The partition's timing views are new, so ``make check-views`` now times
+  them against the partition's own layout at each corner as well as the
+  top's. Every arc lay within 2.41 ps of the layout at the partition and
+  2.13 ps at the top, against 3 ps.
+
+On the working build of commit ``1c5d9b8`` every own check passed
+(scan shift through all 4 and 20 chains, the four-state check, targets,
+flat timing in six runs, the views against the layout, the spare checks
+and the offset analysis), and the top's sign-off passed every check but
+the carried ``sdc`` rows and ``levels``. ``levels`` failed because the
+partition's GDS had been written again (with new time stamps, the same
+layout) after its own sign-off, so the partition power was also left out
+of the top's total. The clean run below supersedes that run.
+
+The clean run
+-------------
+
+A clean checkout of commit ``1c5d9b8`` was built and signed off with
+``make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record signoff``: releases 1.0
+to 1.3 on the way, both grade levels, the grade partition's sign-off, then
+the grade top's, then the own checks. It was first started with
+``--release`` and stopped during the layout stages, because the top's
+configuration had no row in ``runs/signoff.csv`` yet, which the record
+check needs; it was resumed in the same checkout with ``--record`` and
+took 88 minutes from there. Its record of the top is the committed
+``runs/signoff.csv``; the partition's figures equalled the record already
+there.
 
 =============================================  ==========================================
-check on the grade                             last result
+check on the grade                             result of the clean run
 =============================================  ==========================================
-partition, full sign-off with ``--record``     ``SIGNOFF PASS``, setup +20.2 ps SS,
-                                               hold +9.6 ps FF (``runs/signoff.csv``)
-partition, own targets and spares              pass: utilization 57.9%, SLVT 5.4%, hold
-                                               buffers 5.54%, skew 25.7 ps, insertion
-                                               240.5 ps; spare reach 26.8 um, 1.65%
-top, sign-off ``--only slack,clocks,``         pass but the carried ``sdc`` rows: setup
-``electrical,frozen,corners``                  +11.0 ps (crossbar skid), hold +7.2 ps FF
-top, own targets                               pass: SRAM group -86.6 ps (-91.7 to
-                                               -76.4), scoreboard +32.8 ps (+25.1 to
-                                               +41.2), SLVT 14.1%, hold buffers 4.01%,
-                                               skew 38.7 ps, insertion 406.9 ps,
-                                               starting utilization 52.3%
-flat timing, both modes, three corners         FAIL: func SS setup -1.6 ps from
-                                               ``u_queue3`` ``sched_data[90]`` to the
-                                               output ``sched_data[426]``; the other
-                                               five runs pass, worst hold +7.2 ps FF
-                                               (``sched_gnt[3]`` to the grant register)
-top, full sign-off                             not run
-own checks (scan shift, four-state check,      not run on the final grade layouts
-views against layout, offset analysis)
-views, pictures, clean release run             not made
+partition, sign-off                            ``SIGNOFF PASS``, 28 passed: setup +20.2 ps
+                                               SS, hold +9.6 ps FF, power 4.68 mW, drop
+                                               0.10%
+top, sign-off                                  ``SIGNOFF OPEN``, 30 passed, only the four
+                                               carried ``sdc`` rows open: setup +12.1 ps
+                                               SS, hold +4.6 ps FF, power 176.6 mW, drop
+                                               1.63%, 19 of 19 faults caught
+own checks                                     10 of 10 passed
+flat timing, both modes, three corners         pass: setup +7.3 ps func SS (crossbar
+                                               skid into ``u_xbar.push_word``), hold
+                                               +4.7 ps FF (a scan path between two
+                                               ``sched_data`` registers of ``u_queue6``)
+top, own targets                               SRAM group -86.6 ps (-91.7 to -76.4),
+                                               scoreboard +32.8 ps (+25.1 to +41.0),
+                                               SLVT 15.7%, hold buffers 4.01%, skew
+                                               38.7 ps, insertion 406.9 ps
+offset analysis, setup SS and hold FF          SRAM in +163.7 / +21.3 ps, out +29.8 /
+                                               +105.4 ps; scoreboard in +29.8 / +7.5 ps,
+                                               out +52.9 / +14.1 ps
+views against the layout                       within 2.41 ps (partition) and 2.13 ps
+                                               (top) at every corner
 =============================================  ==========================================
 
-The open flat path is a scheduler data output: the register sits in the
-queue's band and the budget counts from the mean arrival over the
-partitions' registers too, which sign-off's run of the top alone does not
-see (the same reason as the grant inputs above). It is the next fix,
-at its cause in the finish stage's swaps, before the top's full sign-off.
+The clean run's DEFs of the 1.2 partition, the 1.2 and 1.3 tops and both
+grade levels equal the working build's byte for byte, and so do its
+target, flat timing, offset and view reports. The excerpts of its timing
+reports are in ``runs/excerpts/release-1.4``.
 
 The bench check without the link period
 ---------------------------------------

@@ -616,3 +616,133 @@ column says what was run, what failed and what followed.
      - 0
      - 6,896
      - ``2026-12-22-saturate.rst``
+   * - grade-gap
+     - ord_port
+     - sign-off, electrical failed (scan enable slew 329 ps)
+     - +9.1
+     - 0
+     - +11.8
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-22-grade-gap.rst``
+   * - grade-gap
+     - sitar_ord
+     - route
+     - +9.8
+     - 0
+     - +14.2
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-22-grade-gap.rst``
+   * - grade-closure-1
+     - sitar_ord
+     - route, as in 1.3: stopped after the tree (offsets beyond 20 ps)
+     - +26.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-closure-2
+     - sitar_ord
+     - route, late taps raised, builder given 25 ps less
+     - -40.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-closure-3
+     - sitar_ord
+     - route, port budgets read again on wires
+     - -11.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-closure-4
+     - sitar_ord
+     - route, builder given 15 ps less
+     - -33.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-closure-5
+     - sitar_ord
+     - route, hold margin 10 ps
+     - -9.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-closure
+     - ord_port
+     - sign-off with the record, pass
+     - +20.2
+     - 0
+     - +9.6
+     - n/a
+     - 0
+     - 4,821
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-rebuild
+     - sitar_ord
+     - finish: SLVT on the scheduler outputs within 35 ps (827 cells)
+     - +8.8
+     - 0
+     - +17.7 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-rebuild
+     - sitar_ord
+     - sign-off, electrical failed (one released net at 328.1 ps of slew)
+     - +12.1
+     - 0
+     - +4.6
+     - n/a
+     - 0
+     - 6,766
+     - ``2026-12-22-grade-closure.rst``
+   * - grade-rebuild-2
+     - sitar_ord
+     - sign-off after the spare stage's second route: sdc open, levels failed (partition GDS written again)
+     - +12.1
+     - 0
+     - +4.6
+     - n/a
+     - 0
+     - 6,766
+     - ``2026-12-22-grade-closure.rst``
+   * - release-1.4
+     - ord_port
+     - sign-off, pass
+     - +20.2
+     - 0
+     - +9.6
+     - n/a
+     - 0
+     - 4,821
+     - ``2026-12-22-grade-closure.rst``
+   * - release-1.4
+     - sitar_ord
+     - sign-off, open only on the carried sdc rows
+     - +12.1
+     - 0
+     - +4.6
+     - n/a
+     - 0
+     - 6,766
+     - ``2026-12-22-grade-closure.rst``

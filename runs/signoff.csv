@@ -75,6 +75,25 @@ sitar_ord,setup_slack_ns,0.029872
 sitar_ord,synth_cells,27467
 sitar_ord,timed_endpoints,36040
 sitar_ord,wire_length_um,788917
+sitar_ord_grade,bench_completion_burst_per_cycle,0.952
+sitar_ord_grade,bench_cycles,8566
+sitar_ord_grade,bench_descriptors_per_cycle,3.75
+sitar_ord_grade,bench_request_burst_per_cycle,0.952
+sitar_ord_grade,bench_workload_end_ns,5894.8
+sitar_ord_grade,bench_workload_start_ns,3038.8
+sitar_ord_grade,cell_area_um2,6766.1
+sitar_ord_grade,core_area_um2,53187.8
+sitar_ord_grade,die_area_um2,55324.7
+sitar_ord_grade,excepted_endpoints,4076
+sitar_ord_grade,exceptions,16
+sitar_ord_grade,hold_slack_ns,0.004618
+sitar_ord_grade,max_delays_ns,0.8
+sitar_ord_grade,period_ns,0.952
+sitar_ord_grade,power_mw,176.592
+sitar_ord_grade,setup_slack_ns,0.012099
+sitar_ord_grade,synth_cells,27575
+sitar_ord_grade,timed_endpoints,36088
+sitar_ord_grade,wire_length_um,726696
 sitar_ord_lane_hold,bench_completion_burst_per_cycle,0.999
 sitar_ord_lane_hold,bench_cycles,8345
 sitar_ord_lane_hold,bench_descriptors_per_cycle,3.93

@@ -1,7 +1,8 @@
 # Sitar-ORD
 
 Sitar-ORD is the peer-to-peer ordering unit of one four-port station of a
-128-lane PCIe Gen5 switch, built in ASAP7 at 1.0 GHz. Each port hands its
+128-lane PCIe Gen5 switch, built in ASAP7 at 1.0 GHz and, as release 1.4,
+at 1.05 GHz. Each port hands its
 TLP descriptors over from its data link layer. Posted writes go through a
 4-to-8 crossbar into eight per-egress queues of two SRAMs each and on to
 the fabric scheduler. Non-posted requests and completions wait in their
@@ -11,22 +12,23 @@ left, and then go out on the port's fabric bus. The block is a top,
 16 `fakeregfile_128x64` macros.
 
 
-**Release 1.4, the 1.05 GHz grade, is not finished, and release 1.3
-below stays the released part at 1.0 GHz.** The grade runs `core_clk` at
-0.952 ns with the links at 0.9997 ns, with release 1.3's RTL, both levels
-laid out anew inside the kept outlines and pins
-(`doc/spec.rst`, "Release 1.4 speed grade"). Its partition ends
-`SIGNOFF PASS` (`signoff/ord_port_grade.toml`, setup +20.2 ps at SS, hold
-+9.6 ps at FF). Its top passed sign-off's timing, clock, electrical,
-frozen and corner checks (setup +11.0 ps, hold +7.2 ps at FF) but has not
-had its full sign-off, and flat timing of both levels still fails func
-setup at SS by 1.6 ps on one scheduler data output. The own checks on the
-final grade layouts, the views, the pictures and a clean release run have
-not been made (`runs/2026-12-22-grade-closure.rst`). `make` and
-`make signoff` name the grade (`RELEASE=1.4`) and so do not pass yet;
-`make signoff-1.3` signs off the 1.0 GHz release.
+**Release 1.4 is the 1.05 GHz grade; release 1.3 is the 1.0 GHz part.**
+Release 1.4 runs `core_clk` at 0.952 ns with the links at 0.9997 ns. Its
+function is release 1.3's, from the same RTL, and both levels are laid
+out anew from the 1.3 netlists inside the kept outlines and pins, so the
+grade drops into the same station floorplan (`doc/spec.rst`, "Release 1.4
+speed grade"). No RTL change was needed. The figures below come from a
+clean checkout of commit `1c5d9b8`, built and signed off with
+`make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record signoff` (started with
+`--release`, stopped and resumed in the same checkout with `--record`,
+since the release bars' record check needs the top's row in
+`runs/signoff.csv`; `runs/2026-12-22-grade-closure.rst`). The partition ends `SIGNOFF PASS`
+(`signoff/ord_port_grade.toml`). The top (`signoff/sitar_ord_grade.toml`)
+passes 30 checks and is open only on the `sdc` rows that 1.0 to 1.3 carried for the same cause: `SIGNOFF OPEN` (see below). Every own check passes on
+the grade's layouts. `make signoff` builds and signs off the grade;
+`make signoff-1.3` the 1.0 GHz part.
 
-**Release 1.3 is commit `91fe904`.** Each decode-miss count,
+**Release 1.3, the 1.0 GHz part, is commit `91fe904`.** Each decode-miss count,
 `MISS_COUNT N`, now holds at 0xFFFF until a core reset instead of
 wrapping (`doc/interface.rst`). The change is made in the metal and via
 layers of the routed 1.2 top alone, with 68 of its spare cells: per
@@ -45,42 +47,113 @@ commit was built with `make SIGNOFF_FLAGS=--release signoff`, which builds
 bars and runs the own checks, in 45 minutes. Later commits add records
 and documents.
 
-**The top is not signed off.** The partition `ord_port` ends
-`SIGNOFF PASS` under the release bars. The top, signed off with
-`signoff/sitar_ord_saturate.toml`, passes every check but one, `sdc`,
-which fails on four items: `SIGNOFF OPEN` with `--record` (30 passed), and
-`SIGNOFF FAIL` under the release bars, which allow nothing open (31
-passed). Those items are the link budgets. Sign-off's check reads them against the top's
-own registers, which `lclkN` doesn't reach, and can't read them as the
-requirements give them, from the partitions' link registers. This is a
-fault of the command, listed in `signoff/pending` with a `tool:` reason,
-as it was for 1.0 to 1.2, and sign-off 1.6d refused the budgets again in
-this release. Flat timing of both levels' layouts stands in and meets the
-link budgets in both modes at every corner. Every own check passes on the
-1.3 layouts.
+**Neither release's top is signed off.** The partition `ord_port` ends
+`SIGNOFF PASS` in both. The top, signed off with
+`signoff/sitar_ord_grade.toml` for 1.4 and `signoff/sitar_ord_saturate.toml`
+for 1.3, passes every check but one, `sdc`, which fails on four items and
+so ends `SIGNOFF OPEN` with `--record`; under the release bars, which
+allow nothing open, 1.3's top ended `SIGNOFF FAIL` with 31 checks passed.
+Those items are the link budgets. Sign-off's check reads them against the
+top's own registers, which `lclkN` doesn't reach, and can't read them as
+the requirements give them, from the partitions' link registers. This is
+a fault of the command, listed in `signoff/pending` with a `tool:` reason,
+as it was for 1.0 to 1.2; sign-off 1.6d refused the budgets again on the
+1.3 top and on the grade top. Flat timing of both levels' layouts stands
+in and meets the link budgets in both modes at every corner, at both
+speeds.
 
-Releases 1.2 (commit `8f91528`), 1.1 (`4209bf4`) and 1.0 (`9bb1e46`)
-still build from this commit, since `make` builds their databases first,
-and their configurations are unchanged. `make signoff-1.2`,
-`make signoff-1.1` and `make signoff-1.0` sign each off again
-(`doc/release.rst`).
+Releases 1.3 (commit `91fe904`), 1.2 (`8f91528`), 1.1 (`4209bf4`) and 1.0
+(`9bb1e46`) still build from this commit, since `make` builds their
+databases on the way to the grade, and their configurations are
+unchanged. `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1` and
+`make signoff-1.0` sign each off again (`doc/release.rst`). This
+release's edits of the spare stage leave the 1.2 and 1.3 layouts as they
+were: on the working build, the 1.2 spare stages and the 1.3 stage, run
+again after each edit, wrote the same DEFs byte for byte. None of
+`make signoff-1.3` to `make signoff-1.0` had been run again on this
+commit when these figures were written.
 
-![Top of release 1.2 with its spare islands](doc/images/sitar_ord_spares.png)
+![Top of release 1.4, the 1.05 GHz grade](doc/images/sitar_ord_grade.png)
 
-*The top `sitar_ord` (332.6 x 166.3 um) with its 54 spare islands marked
-and named: the four partitions on the south edge above the strip of rows
-for the link ports' buffers, the band with the top's cells above them,
-and the 16 SRAMs in mirrored pairs along the north edge. The base layers
-of release 1.3 are these. `doc/images/sitar_ord_saturate.png` shows the
-68 spares that 1.3 claimed, its four flag flops, the count registers and
-the change's nets; `doc/images/ord_port_spares.png` the partition
-(72.0 x 105.3 um) with its 24 islands, `doc/images/sitar_ord_lane_hold_patch.png`
-the 1.1 ECO's cells and nets, and `doc/images/sitar_ord_clock.png` the
+*The grade's top `sitar_ord` (332.6 x 166.3 um, the outline of 1.3) after
+its spare stage: the four grade partitions on the south edge above the
+strip of rows for the link ports' buffers, the band with the top's cells
+above them, and the 16 SRAMs along the north edge under the top's wiring.
+`doc/images/ord_port_grade.png` shows the grade partition
+(72.0 x 105.3 um) and `doc/images/sitar_ord_grade_clock.png` the grade
 top's clock tree with the SRAM taps, the partition clock pins and the
-scoreboard registers marked. `make pictures` draws them, here from the
-working build.*
+scoreboard registers marked; `make grade-pictures` drew the three from the
+working build of commit `1c5d9b8`, whose layouts the clean run rebuilt.
+The pictures of 1.0 to 1.3 are `doc/images/sitar_ord_spares.png` (the 1.2
+top with its 54 spare islands, the base layers of 1.3),
+`sitar_ord_saturate.png` (the 68 spares that 1.3 claimed),
+`ord_port_spares.png`, `sitar_ord_lane_hold_patch.png` and
+`sitar_ord_clock.png` (`make pictures`).*
 
-## Changes since 1.2
+## Changes since 1.3
+
+| change | where |
+|---|---|
+| `core_clk` at 0.952 ns in each level's own functional constraints, the partition's port budgets derived again | `constraints/ord_port_grade_func.sdc`, `constraints/sitar_ord_grade_func.sdc`, `doc/spec.rst` "Partition budgets at the grade" |
+| the grade's settings over each level's own: kept outline and pins, slew and hold margins, port budgets read again on estimated wires, late SRAM taps raised, the tree builder's correction | `flow/ord_port/grade.tcl`, `flow/sitar_ord/grade.tcl`, `flow/README.rst` "The 1.05 GHz grade" |
+| the finish stage's ECOs on the routed database: threshold swaps to a 20 ps margin, clock trims of the offset and scheduler groups, SLVT on the scheduler grant inputs and on the output paths within 35 ps | `flow/eco/threshold_swap.tcl`, `flow/eco/clock_trim.tcl`, `flow/sitar_ord/grade_eco.tcl` |
+| the spare stage routes again, alone, a released net that comes back over a slew or capacitance limit, and gives a top island within the band the band's buffers (the 1.2 layouts are unchanged) | `flow/stage_spares.tcl`, `flow/sitar_ord/spares.tcl` |
+| a bench patch that lets the link periods be given apart from the core period (`+link_period_ns`), on a 1.4 copy with its own design description | `eco/grade_bench.patch`, `eco/design-1.4.json`, `designs/ord_port_grade.json`, `make eco14-source`, `eco14-bench` |
+| each level's grade configuration with its locked limits and a frozen table on the 1.2 partition's and 1.3 top's boundary; the top's faults file (nine lane hold, ten saturation faults) | `signoff/ord_port_grade.toml`, `signoff/sitar_ord_grade.toml`, `signoff/sitar_ord_grade.faults.toml` |
+| the grade's own checks: the partition's new views timed against its layout, every other check at 0.952 ns | `make own-checks`, `make check-views` |
+| `make grade`, `make grade-pictures`, `make signoff-1.3`; `make` and `make signoff` now mean release 1.4 | `Makefile` |
+
+## Targets and results of release 1.4
+
+Every figure is from the clean run of commit `1c5d9b8` named above, unless
+the row names another run. "Sign-off" is the whole `signoff run` of the
+level with its grade configuration. "Own" is `make own-checks` of that
+run, and "flat" its flat timing of both levels' layouts. "Bench" is the
+top-level testbench on the 1.4 copy with `core_clk` at 0.952 ns and the
+links at 0.9997 ns. Setup slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derate and 30 ps of setup uncertainty, hold at the fast corner.
+Figures on SRAM paths rest on the macros' typical view and are estimates.
+
+| target | limit | partition `ord_port` | top `sitar_ord` | run |
+|---|---|---|---|---|
+| `core_clk` period | 0.952 ns, links 0.9997 ns | 0.952 ns | 0.952 ns | sign-off's clocks and bench |
+| Throughput, uniform workload | at least 3.0 descriptors per core cycle | | 3.75 (3.93 at 1.0 GHz: the links keep their rate, so a core cycle carries 0.952 of a link cycle's descriptors) | bench `+test=workload` |
+| Grant to descriptor at the pins | at most 4 cycles | | 2 | bench, every run |
+| Size | estimates 20,000 and 17,000 cells, locked ceilings 40,000 and 34,000 | 19,606 | 27,575 (the 1.3 copy's synthesis) | sign-off's size check |
+| Placed cells | about 97,000 in the whole block | 26,718 each, 1,152 of them spares and their ties | 50,593 in the top, 1,812 of them spares and their ties; 157,465 placed cells in all | sign-off |
+| Setup slack | at least 0 in both modes at every corner | +20.2 ps, the input `fab_cpl_ready` into the fabric bus register | +12.1 ps, the crossbar skid's pointer into `u_xbar.push_word` | sign-off |
+| Hold slack | at least 0 in both modes at every corner | +9.6 ps, decode to a wait entry | +4.6 ps, a scan path between two `sched_data` registers of `u_queue6` | sign-off |
+| Flat timing, both levels, both modes, SS, TT, FF | setup and hold met | | setup +7.3 ps (func SS, crossbar skid into `u_xbar.push_word`), hold +4.7 ps (FF, the same scan path) | flat |
+| Link budgets, 400 ps from the partitions' link registers | met | | setup +174.7 ps at SS, hold +28.8 ps at FF | flat (sign-off's sdc check open, see below) |
+| Scheduler ports and fabric bus inside the block | 302 ps and 452 ps | | met in sign-off and flat | sign-off, flat |
+| Skew, sign-off's figure | | 22.5 ps | 47.3 ps over all registers, the +40 ps group among them | sign-off |
+| Skew without the offset groups | 80 ps in a level, 100 ps across | 25.7 ps | 38.7 ps in the top, 41.4 ps flat over 30,239 registers | own, flat |
+| Port registers from their mean | 30 ps (sign-off), 25 ps planned | 12.2 ps | 22.3 ps; scheduler group -14.1 to +19.5 ps | sign-off, own |
+| Insertion delay | 350 ps partition, 600 ps block | 240.5 ps | 406.9 ps in the top and flat | own, flat |
+| SRAM read data into the scoreboard, the top's tightest loop | setup met | | +29.8 ps (1.3: +26.5 ps at 1.0 GHz) | own `offset-analysis-sitar_ord` |
+| Planned offsets, each register within 20 ps | SRAM clocks -80 ps, scoreboard +40 ps | | SRAM clocks -86.6 ps (-91.7 to -76.4); scoreboard +32.8 ps (+25.1 to +41.0) | own |
+| Offset groups' margins, setup at SS and hold at FF | met | | SRAM group in +163.7 / +21.3 ps, out +29.8 / +105.4 ps; scoreboard in +29.8 / +7.5 ps, out +52.9 / +14.1 ps | own `offset-analysis-sitar_ord` |
+| Hold buffers | under 10% of cell area | 5.54% | 4.01% | own |
+| SLVT cells | at most 25% | 5.4% | 15.7% | own |
+| Static IR drop | 1% partition, 2% top | 0.10% | 1.63% (11.4 mV) | sign-off |
+| Power, uniform workload at TT | | 4.68 mW | 176.6 mW for the whole block: 17.2 mW in the top's cells, 92.7 mW in the SRAMs' view, 48.0 mW from the 3 mW estimate of each SRAM and 18.7 mW from the four partitions (`doc/integration.rst`) | sign-off |
+| Starting utilization | 58% partition, 52% top | 57.9% | 52.3% of the band's rows | own |
+| Finished utilization with the spares | reported | 67.4% of the core (66.0% without) | 37.9% of the core outside macros and partitions (37.1% without) | own `spares-LEVEL` |
+| Die area | 7,580 and 55,325 um2 at most | 7,579.7 um2 | 55,324.7 um2 | sign-off |
+| Ports, pins, pin order, outline | those of the 1.2 partition and the 1.3 top | kept | kept | sign-off's frozen check |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off |
+| Timing views against the layout | within 3 ps | 2.41 ps at most | 2.13 ps at most | own `check-views` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% | 97%, 95% | sign-off |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
+| Faults planted | each caught | | 9 of 9 in the lane hold by `lane_hold`, 10 of 10 in the saturation by `registers`, planted in the 1.4 copy | sign-off's faults check |
+| Spares | 2% of area and 30 um reach (1.2 rule) | 24 islands, 26.8 um at most, 1.65% | 49 islands, 28.1 um at most, 1.60% | own `spares-LEVEL` |
+
+The grade's outlines, supply straps and pins are those of release 1.3
+below. The 1.3 figures follow for comparison.
+
+## Release 1.3 at 1.0 GHz
+
+### Changes of release 1.3 since 1.2
 
 | change | where |
 |---|---|
@@ -94,7 +167,7 @@ working build.*
 | a picture of the claimed spares and their nets | `scripts/saturate_picture.tcl`, `make saturate-picture` |
 | `make signoff-1.2` | `Makefile` |
 
-## Targets and results
+### Targets and results of release 1.3
 
 Every figure is from the working build of release 1.3, whose layouts
 equal the release build's (`runs/2026-12-22-saturate.rst`), unless the
@@ -157,11 +230,11 @@ top on its 31 VDD and 31 VSS M7 straps.
 |---|---|
 | `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), integration notes, the design review table and the ordering models |
 | `rtl/` | the SystemVerilog RTL of release 1.0, one module per file, frozen at commit `491850b` |
-| `eco/` | the release 1.1 and 1.3 changes as patches to copies of the RTL, model and bench, and each copy's design description |
+| `eco/` | the release 1.1 and 1.3 changes as patches to copies of the RTL, model and bench, the grade's bench patch for the link periods, and each copy's design description |
 | `model/` | the reference model, the SRAM's simulation model and the Murphi models |
 | `tb/` | the top-level testbench, unit benches and the benches of the own checks |
-| `constraints/` | SDC for both levels in the functional and shift modes |
-| `flow/` | the layout flow, with per-level settings, the lane hold ECO stage, the spare stage, the metal-only trial and the 1.3 saturation stage (`flow/README.rst`) |
+| `constraints/` | SDC for both levels in the functional and shift modes, and the grade's functional SDC of each level |
+| `flow/` | the layout flow, with per-level settings, the lane hold ECO stage, the spare stage, the metal-only trial, the 1.3 saturation stage and the grade's settings and ECOs (`flow/README.rst`) |
 | `scripts/` | the floorplan, scan, target, spare, view and flat timing checks, the pictures and the model runs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table, a record of each run that decided something and `signoff.csv`, the figures of the last recorded sign-off |
@@ -176,17 +249,19 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform under
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test: the 1.3 copy, every unit bench, sign-off's lock, design, bench, mutant and coverage checks of the 1.3 top on its patched design, the 1.2 partition's lock, design and coverage, synthesis, the partition through placement, equivalence of that netlist, the early checks of both levels with their 1.3 configurations and the floorplan check |
-| `make signoff` | release 1.3: both levels from the RTL to GDS, the lane hold ECO, the spare stages, the saturation stage and the views, the whole sign-off of the 1.2 partition and then of the 1.3 top, then the own checks on the 1.3 layouts. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars, in a run of its own after the record |
-| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release, with its own configurations, views in `build/LEVEL/views-1.2`, `views-1.1` or `views-1.0`, and the own checks on its layouts |
-| `make views` | the hand-off views of release 1.3 in `build/LEVEL/views`: GDS, LEF, netlist, Liberty, SPEF and clock insertion for each corner, SDC for both modes, scan chains, pin order and the spare list without the claimed cells |
+| `make ci` | the landing test, on the grade's configurations: the 1.4 copy, every unit bench, sign-off's lock, design, bench, mutant and coverage checks of the grade top on the 1.4 copy, the grade partition's lock, design and coverage, synthesis, the grade partition through placement, equivalence of the partition's netlist, the early checks of both levels and the floorplan check |
+| `make signoff` | release 1.4, the grade: releases 1.0 to 1.3 from the RTL to GDS (the grade top keeps the 1.3 top's pins), both grade layouts with their spare stages and views, the whole sign-off of the grade partition and then of the grade top, then the own checks on the grade layouts. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars, in a run of its own after the record. `-j3` runs three layout stages side by side, each on four threads |
+| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for a 1.0 GHz release, with its own configurations, views in `build/LEVEL/views` (1.3), `views-1.2`, `views-1.1` or `views-1.0`, and the own checks on its layouts |
+| `make grade`, `make grade-ord_port`, `make grade-sitar_ord` | the grade's layouts of both levels, or of one, with their spare stages and views, in `build/LEVEL/grade` |
+| `make views` | the hand-off views of release 1.4 in `build/LEVEL/views-1.4` (of 1.3 with `RELEASE=1.3`, in `build/LEVEL/views`): GDS, LEF, netlist, Liberty, SPEF and clock insertion for each corner, SDC for both modes, scan chains, pin order and the spare list (for 1.3 without the claimed cells) |
 | `make saturate`, `make saturate-top` | the 1.3 stage on the routed 1.2 top, and the top's views from it |
 | `make spares` | the spare stages of both levels and their views, after the 1.0 layouts and the lane hold ECO (`make lane-hold`, after `make eco-source` and `make eco-synth`) |
 | `make trial` | the metal-only trial on a scratch copy of the 1.2 top, in `build/sitar_ord/trial`; `signoff run signoff/sitar_ord_trial.toml --only frozen,timing` checks it |
-| `make own-checks` | scan shift through every chain of both levels, the four-state check, the target reports, flat timing in both modes at three corners, the top's timing views against its layout, and from 1.2 on the spare checks of both levels and the partition's views against 1.0's; for 1.3 also the offset analysis |
+| `make own-checks` | scan shift through every chain of both levels, the four-state check, the target reports, flat timing in both modes at three corners, the top's timing views against its layout, and from 1.2 on the spare checks of both levels; for 1.2 and 1.3 the partition's views against 1.0's, for 1.4 the grade partition's views against its own layout; for 1.3 and 1.4 the offset analysis |
 | `make offset-analysis-sitar_ord` | slack on both sides of the clock offset groups, their hold cells and every group's achieved offset; `OFFSET_STAGE=saturate`, `spares` or `trial` for the 1.3 or 1.2 top or the trial |
+| `make grade-pictures` | both grade layouts and the grade top's clock tree, into `doc/images` |
 | `make pictures` | the finished layouts, the ECO top with its patch marked, both levels' spare islands, the 1.3 claimed spares and the top's clock tree, into `doc/images` |
-| `make bench` | every bench run on the 1.0 RTL in both simulators; `make eco-bench` on the 1.1 copy and `make eco13-bench` on the 1.3 copy |
+| `make bench` | every bench run on the 1.0 RTL in both simulators; `make eco-bench` on the 1.1 copy, `make eco13-bench` on the 1.3 copy and `make eco14-bench` on the 1.4 copy at the grade's clocks |
 | `make unit-bench` | every unit bench on the 1.0 RTL, and the APB unit bench on the 1.3 copy |
 | `make model` | the Murphi models (about five minutes, outside CI) |
 | `make synth` | both levels' netlists; `make eco13-synth` the 1.3 copy's top |
@@ -200,22 +275,24 @@ it needs.
 
 - The top's `sdc` check is open on the link budgets in both modes
   (`input_delay/func`, `output_delay/func`, `input_delay/shift`,
-  `output_delay/shift`, and the same four in the early run), for 1.3
-  under `sitar_ord_saturate`, for 1.2 under `sitar_ord_spares`, for the
+  `output_delay/shift`, and the same four in the early run), for the
+  grade under `sitar_ord_grade`, for 1.3 under `sitar_ord_saturate`, for 1.2 under `sitar_ord_spares`, for the
   trial under `sitar_ord_trial`, for 1.1 under `sitar_ord_lane_hold` and
   for 1.0 under `sitar_ord`. The check reads each port budget against the
   mean clock arrival at the level's own registers. At the top `lclkN`
   reaches only the partitions, which the check reads as timing views, so
   a budget that counts from the partitions' link registers, as the
   requirements give it, reads as [0.1386, 0.5386] ns in place of
-  [0, 0.4] ns. The constraints keep the requirements' reference, and flat
+  [0, 0.4] ns (at the grade [0.1287, 0.5287] ns). The constraints keep the requirements' reference, and flat
   timing meets the link budgets at every corner in both modes. These rows
   begin with `tool:`, and sign-off 1.6d refused the same budgets again on
-  the 1.2 and 1.3 tops. For the same reason the top's `signoff run
-  --release`, which allows nothing open, ends `SIGNOFF FAIL` with only
-  `sdc` failed, so the top is not signed off.
+  the 1.2 and 1.3 tops and on the grade top, so they were tried again in
+  this release and are still open. For the same reason the top's
+  `signoff run --release`, which allows nothing open, ends `SIGNOFF FAIL`
+  with only `sdc` failed, so the top is not signed off.
 
-Nothing else is open. The size of the top, 27,569 cells against the
+Nothing else is open. The size of the top, 27,575 cells in the 1.3 copy's
+synthesis (27,569 logic cells) against the
 requirements' estimate of 17,000, is within the locked ceiling and is
 explained in `doc/spec.rst`.
 
