@@ -116,9 +116,12 @@ finished the grade. Every layout run used four threads.
   the 1.0 to 1.3 layouts already in place and never met it.
 - The top's finish stage read -29.0 ps before its swaps and -6.0 ps after
   the threshold swaps to a 20 ps margin, on the scheduler data outputs.
-  The swap of the data paths to the scheduler outputs within 35 ps took
-  827 cells to SLVT and left +8.8 ps in the flow; the SLVT share rose from
-  14.1% to 15.7%. Flat timing then met setup with +7.3 ps at SS.
+  The grant inputs' swap took 24 cells here (32 on the earlier machine's
+  layout). The swap of the data paths to the scheduler outputs within
+  35 ps took 827 cells to SLVT and left +8.8 ps in the flow; the SLVT
+  share is 15.7%, against 14.1% on the earlier machine's layout without
+  this swap. Flat timing of the final layouts met
+  setup with +7.3 ps at SS.
 - The top's spare check failed its band rule: one island that the reach
   rule had added (``r5c14``, at x = 318 um) fell into the band with two
   buffers, where the band's islands carry eight. Such an island now gets
