@@ -59,6 +59,16 @@ registers too, and their clocks arrive 32 ps apart at FF (203 and 235 ps).
 ``make views`` writes the grade's views into ``build/LEVEL/views-1.4``;
 ``make grade-pictures`` draws the layouts.
 
+Release 1.3 still signs off as released: ``make signoff-1.3``, run again
+on the working build of commit ``7e24fd4`` (whose flow is that of
+``1c5d9b8``), gave the 1.2 partition ``SIGNOFF PASS`` (29 passed) and the
+1.3 top ``SIGNOFF OPEN`` (31 passed, only its ``sdc`` rows open), each
+with its record check passed and the recorded figures to the last digit:
+setup +22.0 and +14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW for the
+whole block. Its own checks on the 1.3 layouts passed 11 of 11. ``make signoff-1.2``, ``-1.1`` and ``-1.0`` were
+not run again on this release's commits; their layouts are the start of
+1.3's, which rebuilt the same.
+
 Known misses and weaknesses of 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -199,6 +199,17 @@ grade levels equal the working build's byte for byte, and so do its
 target, flat timing, offset and view reports. The excerpts of its timing
 reports are in ``runs/excerpts/release-1.4``.
 
+Release 1.3 again
+-----------------
+
+``make signoff-1.3`` ran on the working build of commit ``7e24fd4``,
+whose flow is that of ``1c5d9b8``, to see that the grade's edits left the
+1.0 GHz part as it was. The 1.2 partition ended ``SIGNOFF PASS`` (29
+passed) and the 1.3 top ``SIGNOFF OPEN`` (31 passed, only its ``sdc`` rows
+open), each with its record check passed and the recorded figures to the
+last digit: setup +22.0 and +14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW
+for the whole block. Its own checks on the 1.3 layouts passed 11 of 11.
+
 The bench check without the link period
 ---------------------------------------
 

@@ -746,3 +746,23 @@ column says what was run, what failed and what followed.
      - 0
      - 6,766
      - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.3-again
+     - ord_port
+     - sign-off of the 1.2 partition, pass, equal to its record
+     - +22.0
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 4,860
+     - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.3-again
+     - sitar_ord
+     - sign-off of the 1.3 top, open only on its sdc rows, equal to its record
+     - +14.8
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-22-grade-closure.rst``
