@@ -74,7 +74,8 @@ signoff-1.3`, run again on the working build of commit `7e24fd4`, whose
 flow is that of `1c5d9b8`, gave the 1.2 partition `SIGNOFF PASS` (29
 passed) and the 1.3 top `SIGNOFF OPEN` (31 passed, only its `sdc` rows
 open), with the recorded figures to the last digit (setup +22.0 and
-+14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW). `make signoff-1.2`,
++14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW), and its own checks passed
+11 of 11. `make signoff-1.2`,
 `-1.1` and `-1.0` were not run again on this release's commits.
 
 ![Top of release 1.4, the 1.05 GHz grade](doc/images/sitar_ord_grade.png)
