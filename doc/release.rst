@@ -65,9 +65,27 @@ on the working build of commit ``7e24fd4`` (whose flow is that of
 1.3 top ``SIGNOFF OPEN`` (31 passed, only its ``sdc`` rows open), each
 with its record check passed and the recorded figures to the last digit:
 setup +22.0 and +14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW for the
-whole block. Its own checks on the 1.3 layouts passed 11 of 11. ``make signoff-1.2``, ``-1.1`` and ``-1.0`` were
-not run again on this release's commits; their layouts are the start of
-1.3's, which rebuilt the same.
+whole block. Its own checks on the 1.3 layouts passed 11 of 11. Releases 1.2, 1.1
+and 1.0 were signed off again one after another on the working build of
+commit ``85aa046``, whose flow is that of ``1c5d9b8``; each record check
+passed, with the recorded setup, hold and power to the last digit:
+
+=======================  ===========================================================
+target                   result
+=======================  ===========================================================
+``make signoff-1.2``     partition ``SIGNOFF PASS`` (29 passed), 1.2 top ``SIGNOFF
+                         OPEN`` (31 passed, only its ``sdc`` rows open), own checks
+                         10 of 10, in 73 minutes
+``make signoff-1.1``     partition ``SIGNOFF PASS`` (28 passed), 1.1 top ``SIGNOFF
+                         OPEN`` (30 passed, only its ``sdc`` rows open), own checks 7
+                         of 7, in 70 minutes
+``make signoff-1.0``     partition ``SIGNOFF PASS`` (28 passed), 1.0 top ``SIGNOFF
+                         OPEN`` (29 passed, only its ``sdc`` rows open), own checks 7
+                         of 7, in 62 minutes
+=======================  ===========================================================
+
+Each run's time includes writing the release's views and its own checks;
+no stage from synthesis to the finished layout was run again.
 
 Known misses and weaknesses of 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

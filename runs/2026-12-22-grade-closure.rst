@@ -210,6 +210,34 @@ open), each with its record check passed and the recorded figures to the
 last digit: setup +22.0 and +14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW
 for the whole block. Its own checks on the 1.3 layouts passed 11 of 11.
 
+Releases 1.2, 1.1 and 1.0 again
+-------------------------------
+
+``make SIGNOFF_CORES=8 signoff-1.2``, then ``signoff-1.1``, then
+``signoff-1.0`` ran one after another on the working build of commit
+``85aa046``, whose flow is that of ``1c5d9b8``, to see that the grade's
+edits left the earlier releases as they were. No stage from synthesis to
+the finished layout ran again; each run wrote its release's views and ran
+its own checks. Every record check passed (21 of 21 items), and the
+figures below, read from each run's ``report.json``, equal the rows of
+``runs/signoff.csv`` to the last digit. Each top was open only on the four
+``sdc`` items listed in ``signoff/pending``, with the figures given there
+(23 of 27 items passed).
+
+=============================  =========================  ========  ========  ========  ==========  ========
+configuration                  verdict                    setup ps  hold ps   mW        own checks  minutes
+=============================  =========================  ========  ========  ========  ==========  ========
+``ord_port_spares`` (1.2)      ``SIGNOFF PASS``, 29       +22.0     +11.1     4.672     10 of 10    73
+``sitar_ord_spares`` (1.2)     ``SIGNOFF OPEN``, 31       +22.1     +11.6     170.94
+``ord_port`` (1.1)             ``SIGNOFF PASS``, 28       +22.0     +11.0     4.672     7 of 7      70
+``sitar_ord_lane_hold`` (1.1)  ``SIGNOFF OPEN``, 30       +26.0     +11.6     170.93
+``ord_port`` (1.0)             ``SIGNOFF PASS``, 28       +22.0     +11.0     4.672     7 of 7      62
+``sitar_ord`` (1.0)            ``SIGNOFF OPEN``, 29       +29.9     +11.6     170.91
+=============================  =========================  ========  ========  ========  ==========  ========
+
+The minutes are each make target's whole time, views and own checks
+included.
+
 The bench check without the link period
 ---------------------------------------
 

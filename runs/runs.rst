@@ -766,3 +766,63 @@ column says what was run, what failed and what followed.
      - 0
      - 6,896
      - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.2-again
+     - ord_port
+     - sign-off of the 1.2 partition, pass, equal to its record
+     - +22.0
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 4,860
+     - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.2-again
+     - sitar_ord
+     - sign-off of the 1.2 top, open only on its sdc rows, equal to its record
+     - +22.1
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,896
+     - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.1-again
+     - ord_port
+     - sign-off of the 1.0 partition, pass, equal to its record
+     - +22.0
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 4,757
+     - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.1-again
+     - sitar_ord
+     - sign-off of the 1.1 top, open only on its sdc rows, equal to its record
+     - +26.0
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,738
+     - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.0-again
+     - ord_port
+     - sign-off of the 1.0 partition, pass, equal to its record
+     - +22.0
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 4,757
+     - ``2026-12-22-grade-closure.rst``
+   * - signoff-1.0-again
+     - sitar_ord
+     - sign-off of the 1.0 top, open only on its sdc rows, equal to its record
+     - +29.9
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 6,717
+     - ``2026-12-22-grade-closure.rst``

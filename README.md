@@ -75,8 +75,13 @@ flow is that of `1c5d9b8`, gave the 1.2 partition `SIGNOFF PASS` (29
 passed) and the 1.3 top `SIGNOFF OPEN` (31 passed, only its `sdc` rows
 open), with the recorded figures to the last digit (setup +22.0 and
 +14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW), and its own checks passed
-11 of 11. `make signoff-1.2`,
-`-1.1` and `-1.0` were not run again on this release's commits.
+11 of 11. `make signoff-1.2`, `make signoff-1.1` and `make
+signoff-1.0`, run one after another on the working build of commit
+`85aa046` (the flow of `1c5d9b8`), gave each release's partition
+`SIGNOFF PASS` (29, 28 and 28 passed) and its top `SIGNOFF OPEN` (31, 30
+and 29 passed, only the `sdc` rows open), each with its record check
+passed and the recorded setup, hold and power to the last digit, and
+their own checks passed 10 of 10, 7 of 7 and 7 of 7.
 
 ![Top of release 1.4, the 1.05 GHz grade](doc/images/sitar_ord_grade.png)
 
