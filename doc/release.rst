@@ -15,13 +15,21 @@ That run was first started with ``--release`` and stopped during the
 layout stages, since the top's configuration had no row in
 ``runs/signoff.csv`` yet, which the release bars' record check needs; it
 was then resumed in the same checkout with ``--record``, the finished
-stages kept by their content stamps. No run of 1.4 under the release bars (``SIGNOFF_FLAGS=--release``) was made; under them the top would fail on its open ``sdc`` rows, as 1.3's did. The whole run took 88 minutes after the resumption, and its own checks passed 10 of 10. Its DEFs of the 1.2 partition, the 1.2 and 1.3 tops and both grade levels, and its target, flat timing, offset and view reports, equal those of the working build.
+stages kept by their content stamps. A run under the release bars followed later on that checkout's build,
+after it was moved to commit ``85aa046`` (records and documents only
+since ``1c5d9b8``): ``make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release
+signoff`` built no stage again and took 82 minutes. The partition ended
+``SIGNOFF PASS`` with 29 passed, the record check among them; the top
+ended ``SIGNOFF FAIL`` with 31 passed and only ``sdc`` failed, on the
+same four link-budget items, since the release bars allow nothing open;
+every figure equalled the record to the last digit, and the own checks
+passed 10 of 10. The whole run took 88 minutes after the resumption, and its own checks passed 10 of 10. Its DEFs of the 1.2 partition, the 1.2 and 1.3 tops and both grade levels, and its target, flat timing, offset and view reports, equal those of the working build.
 
 ==========  ==============================================================
 level       verdict
 ==========  ==============================================================
-partition   ``SIGNOFF PASS``, 28 passed (``signoff/ord_port_grade.toml``)
-top         every check passes but ``sdc``, open on the link budgets in both modes as in 1.0 to 1.3: ``SIGNOFF OPEN``, 30 passed (``signoff/sitar_ord_grade.toml``)
+partition   ``SIGNOFF PASS``, 28 passed with ``--record`` and 29 under the release bars (``signoff/ord_port_grade.toml``)
+top         every check passes but ``sdc``, open on the link budgets in both modes as in 1.0 to 1.3: ``SIGNOFF OPEN``, 30 passed, with ``--record``, and ``SIGNOFF FAIL``, 31 passed, under the release bars (``signoff/sitar_ord_grade.toml``)
 ==========  ==============================================================
 
 Each grade configuration includes its level's locked limits, times the

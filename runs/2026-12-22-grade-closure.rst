@@ -199,6 +199,27 @@ grade levels equal the working build's byte for byte, and so do its
 target, flat timing, offset and view reports. The excerpts of its timing
 reports are in ``runs/excerpts/release-1.4``.
 
+The release bars
+----------------
+
+The clean checkout's folder was later moved to commit ``85aa046``, whose
+changes since ``1c5d9b8`` are records and documents alone, and ``make -j3
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`` ran on its build. No
+stage was built again; the sign-offs and own checks took 82 minutes.
+
+==========  ================================================================
+level       result under the release bars
+==========  ================================================================
+partition   ``SIGNOFF PASS``, 29 passed (the record check among them): setup
+            +20.2 ps, hold +9.6 ps, 4.68 mW, each equal to its record
+top         ``SIGNOFF FAIL``, 31 passed, ``sdc`` failed on its four
+            link-budget items ("[0.1287, 0.5287] ns against the mean clock
+            arrival at SS" for the link inputs in the functional mode),
+            which the release bars don't let stand open: setup +12.1 ps,
+            hold +4.6 ps, 176.59 mW, each equal to its record
+own checks  10 of 10
+==========  ================================================================
+
 Release 1.3 again
 -----------------
 

@@ -826,3 +826,23 @@ column says what was run, what failed and what followed.
      - 0
      - 6,717
      - ``2026-12-22-grade-closure.rst``
+   * - release-1.4-bars
+     - ord_port
+     - sign-off under the release bars, pass
+     - +20.2
+     - 0
+     - +9.6
+     - n/a
+     - 0
+     - 4,821
+     - ``2026-12-22-grade-closure.rst``
+   * - release-1.4-bars
+     - sitar_ord
+     - sign-off under the release bars, failed only on the sdc rows
+     - +12.1
+     - 0
+     - +4.6
+     - n/a
+     - 0
+     - 6,766
+     - ``2026-12-22-grade-closure.rst``

@@ -23,7 +23,12 @@ clean checkout of commit `1c5d9b8`, built and signed off with
 `--release`, stopped and resumed in the same checkout with `--record`,
 since the release bars' record check needs the top's row in
 `runs/signoff.csv`; `runs/2026-12-22-grade-closure.rst`). The partition ends `SIGNOFF PASS`
-(`signoff/ord_port_grade.toml`). The top (`signoff/sitar_ord_grade.toml`)
+(`signoff/ord_port_grade.toml`). Under the release bars, in a
+checkout of commit `85aa046` on that clean checkout's build (`make -j3
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`, 82 minutes, no stage
+built again), the partition ends `SIGNOFF PASS` with 29 passed and the
+top `SIGNOFF FAIL` with 31 passed and only `sdc` failed, with the same
+figures to the last digit and own checks 10 of 10. The top (`signoff/sitar_ord_grade.toml`)
 passes 30 checks and is open only on the `sdc` rows that 1.0 to 1.3 carried for the same cause: `SIGNOFF OPEN` (see below). Every own check passes on
 the grade's layouts. `make signoff` builds and signs off the grade;
 `make signoff-1.3` the 1.0 GHz part.
@@ -52,7 +57,8 @@ and documents.
 `signoff/sitar_ord_grade.toml` for 1.4 and `signoff/sitar_ord_saturate.toml`
 for 1.3, passes every check but one, `sdc`, which fails on four items and
 so ends `SIGNOFF OPEN` with `--record`; under the release bars, which
-allow nothing open, 1.3's top ended `SIGNOFF FAIL` with 31 checks passed.
+allow nothing open, 1.3's top and 1.4's each ended `SIGNOFF FAIL` with 31
+checks passed.
 Those items are the link budgets. Sign-off's check reads them against the
 top's own registers, which `lclkN` doesn't reach, and can't read them as
 the requirements give them, from the partitions' link registers. This is
