@@ -78,9 +78,11 @@ to be driven by ``BUFx4_ASAP7_75t_R`` and every output to see 10 fF.
 The fabric must keep to the ready rule of ``interface.rst``: a class ready
 rises without waiting for ``fabN_valid`` and stays high until a descriptor
 of that class transfers. The scheduler answers ``sched_req[E]`` of cycle t
-only in cycle t+1. Both rules are checked by the block's testbench on its
-own models of the fabric and the scheduler, so a neighbour that breaks
-them is not covered by any test of the block.
+only in cycle t+1, and must grant a lane that keeps asking within a
+bounded time (Sitar-ORD interface, "Scheduler bus"). These rules are
+checked by the block's testbench on its own models of the fabric and the
+scheduler, so a neighbour that breaks them is not covered by any test of
+the block.
 
 Lane hold
 ---------

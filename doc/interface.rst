@@ -105,7 +105,8 @@ The readies are registered. ``linkN_ready`` stays high as long as the
 crossing FIFO can take a descriptor in every cycle. ``linkN_np_ready`` is
 high while fewer non-posted requests are held by the port than its
 non-posted credit (``WAIT_DEPTH``/2, which is 15), counting a
-request from the cycle it is taken until it transfers on the fabric bus.
+request from the cycle it is taken until at most 5 link cycles after it
+transfers on the fabric bus.
 ``linkN_cpl_ready`` does the same for completions. A class without credit
 never blocks the other class or posted writes.
 
@@ -157,12 +158,20 @@ A grant in cycle t+1 puts the granted descriptor on the lane in cycle t+3:
 ``sched_valid[E]`` is high for that one cycle, with the descriptor on lane E
 of ``sched_data``, the ingress switch port on lane E of ``sched_src`` and
 the parity result on ``sched_perr[E]``. Grant to descriptor is therefore two
-cycles. A lane can be granted in every cycle, and each queue delivers its
-descriptors in the order in which they entered it.
+cycles. ``sched_src`` is formed when the descriptor leaves its queue, from
+``STATION`` as it is in cycle t+2, so a ``CTRL`` write also applies to
+descriptors queued before it. A lane can be granted in every cycle, and
+each queue delivers its descriptors in the order in which they entered it.
 
 ``sched_req[E]`` is high in cycle t only if queue E holds a descriptor for
 it after every earlier grant, including those that may still arrive for
 requests of cycle t-1.
+
+The scheduler must grant a lane that keeps asking within a bounded time,
+whatever the cycles in which it asks. A lane whose queue holds one
+descriptor asks in only one of every three cycles, and a lane with two
+descriptors in two of every three, so a scheduler that grants a lane only
+in fixed slots may never grant it.
 
 Lane hold
 ---------
@@ -214,8 +223,10 @@ descriptor bits 62:0 and parity B over descriptor bits 111:63, the token and
 the ingress number. A parity A error sets ``sched_perr[E]`` with the
 descriptor and sets ``PERR_A[E]``. A parity B error sets ``sched_perr[E]``,
 ``PERR_B[E]`` and ``FATAL[E]``. The ingress of that word is unknown, so the
-scoreboard is not stepped, and the lane asks for nothing more until the
-next core reset. Grants for requests already made are still served. Since
+scoreboard is not stepped and the word stays counted in ``SB`` until the
+next core reset. ``sched_req[E]`` is low from the cycle in which
+``sched_perr[E]`` shows the error, and the lane asks for nothing more until
+the next core reset. Grants for requests already made are still served. Since
 the departure is not counted, no held request waits for the wrong write.
 
 Ordering tokens
@@ -327,7 +338,8 @@ reset alone               what happens
                           ``sched_valid`` are low. APB transfers are
                           answered with ``apb_pslverr``.
 ``prst_n``                The APB bridge is reset. A transfer in progress is
-                          lost and none is invented or repeated. The
+                          lost and none is invented or repeated. A lost
+                          write may or may not have been done. The
                           registers keep their values.
 ========================  ===================================================
 

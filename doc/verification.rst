@@ -24,7 +24,13 @@ misses.
 =============  ==============================================================
 run            what it drives and checks
 =============  ==============================================================
-workload       uniform traffic at full rate; prints
+workload       uniform traffic. Each link presents a descriptor in 128
+               of every 130 link cycles. At random, half of them are
+               posted writes, a quarter non-posted requests (one in four
+               of those class 11) and a quarter completions, and each
+               goes to one of the seven egresses other than the port's
+               own with equal chance. Every request is granted and the
+               fabric readies stay high. Prints
                ``FIGURE descriptors_per_cycle`` (3.93, goal 3.0)
 reset_link     each link reset alone in mid-traffic, with credits held in
                both classes, and a transfer in the first cycle after it

@@ -133,7 +133,7 @@ Figures on SRAM paths rest on the macros' typical view and are estimates.
 | target | limit | partition `ord_port` | top `sitar_ord` | run |
 |---|---|---|---|---|
 | `core_clk` period | 0.952 ns, links 0.9997 ns | 0.952 ns | 0.952 ns | sign-off's clocks and bench |
-| Throughput, uniform workload | at least 3.0 descriptors per core cycle | | 3.75 (3.93 at 1.0 GHz: the links keep their rate, so a core cycle carries 0.952 of a link cycle's descriptors) | bench `+test=workload` |
+| Throughput, uniform workload (each link presents in 128 of every 130 link cycles, half posted writes, a quarter non-posted requests and a quarter completions, each to one of the seven other egresses with equal chance) | at least 3.0 descriptors per core cycle | | 3.75 (3.93 at 1.0 GHz: the links keep their rate, so a core cycle carries 0.952 of a link cycle's descriptors) | bench `+test=workload` |
 | Grant to descriptor at the pins | at most 4 cycles | | 2 | bench, every run |
 | Size | estimates 20,000 and 17,000 cells, locked ceilings 40,000 and 34,000 | 19,606 | 27,575 (the 1.3 copy's synthesis) | sign-off's size check |
 | Placed cells | about 97,000 in the whole block | 26,718 each, 1,152 of them spares and their ties | 50,593 in the top, 1,812 of them spares and their ties; 157,465 placed cells in all | sign-off |
@@ -199,7 +199,7 @@ are estimates. The partition is release 1.2's, and its column gives its
 
 | target | limit | partition `ord_port` | top `sitar_ord` | run |
 |---|---|---|---|---|
-| Throughput, uniform workload | at least 3.0 descriptors per cycle | | 3.93 | bench `+test=workload` |
+| Throughput, uniform workload (each link presents in 128 of every 130 link cycles, half posted writes, a quarter non-posted requests and a quarter completions, each to one of the seven other egresses with equal chance) | at least 3.0 descriptors per cycle | | 3.93 | bench `+test=workload` |
 | Grant to descriptor at the pins | at most 4 cycles | | 2 | bench, every run |
 | Size | estimates 20,000 and 17,000 cells, locked ceilings 40,000 and 34,000 | 19,606 at 30 wait entries | 27,569 (62% over the estimate) | sign-off's size check |
 | Cells of the whole block | about 97,000 placed | 26,795 placed each, 1,152 of them spares and their ties (19,600 logic cells) | 51,224 placed in the top, 1,960 of them spares and their ties, 68 spares claimed by 1.3 (27,569 logic cells); 105,969 logic cells and 158,404 placed cells in all, taps, buffers, hold cells and spares included | sign-off |
