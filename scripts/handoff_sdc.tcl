@@ -25,7 +25,10 @@ foreach file [list $database $spef] {
         error "hand-off constraints: $file not found; run the $stage stage of $level first"
     }
 }
-read_libraries
+# Every corner is loaded, so that a delay that counts from a partition's
+# insertion takes the fast corner's as the earliest and the slow corner's
+# as the latest, and the one file serves every corner.
+read_libraries {slow typical fast}
 read_db $database
 read_spef $spef
 
