@@ -148,7 +148,7 @@ $(B)/ord_port/layout/finish.gds: $(B)/ord_port/layout/finish.odb
 # views go to a folder of their own. A check with CHECK_STAGE=finish reads
 # these, and the top's checks read the partition's views that
 # PARTITION_VIEWS names.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 ifeq ($(RELEASE),1.0)
 finished_layout_ord_port := $(B)/ord_port/layout
 finished_stage_ord_port := finish
@@ -189,28 +189,35 @@ views_sitar_ord := $(B)/sitar_ord/views
 PARTITION_VIEWS := $(PARTITION_VIEWS_1.2)
 SIGNOFF_PARTITION := signoff/ord_port_spares.toml
 SIGNOFF_TOP := signoff/sitar_ord_saturate.toml
-else ifeq ($(RELEASE),1.4)
+else ifeq ($(RELEASE),1.5)
 finished_layout_ord_port := $(B)/ord_port/grade
 finished_stage_ord_port := spares
-views_ord_port := $(B)/ord_port/views-1.4
+views_ord_port := $(B)/ord_port/views-1.5
 finished_layout_sitar_ord := $(B)/sitar_ord/grade
 finished_stage_sitar_ord := spares
-views_sitar_ord := $(B)/sitar_ord/views-1.4
+views_sitar_ord := $(B)/sitar_ord/views-1.5
 PARTITION_VIEWS := $(CURDIR)/$(B)/ord_port/grade/abstract
-SIGNOFF_PARTITION := signoff/ord_port_grade.toml
-SIGNOFF_TOP := signoff/sitar_ord_grade.toml
+SIGNOFF_PARTITION := signoff/ord_port_handshake.toml
+SIGNOFF_TOP := signoff/sitar_ord_handshake.toml
+else ifeq ($(RELEASE),1.4)
+$(error release 1.4 builds from commit 516720a, since its layouts start from the 1.3 netlists)
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.5, not $(RELEASE))
 endif
 export PARTITION_VIEWS
+
+# The partition's netlist is that of the 1.5 copy for 1.5, else 1.0's.
+ECO15 := $(B)/eco-1.5
+release_port_synth := $(if $(filter 1.5,$(RELEASE)),$(ECO15)/ord_port,$(B)/ord_port)/synth/synth.v
+
 check_layout = $(if $(filter finish,$(2)),$(finished_layout_$(1)),$(if $(filter trial,$(2)),$(TRIAL),$(if $(grade_suffix),$(finished_layout_$(1)),$(B)/$(1)/layout)))
 check_stage = $(if $(filter finish,$(2)),$(finished_stage_$(1)),$(2))
 
-# Release 1.4 lays both levels out anew at the 1.05 GHz grade, with every
+# Release 1.5 lays both levels out anew at the 1.05 GHz grade, with every
 # stage in the finished layout's folder. Its checks read the grade's
 # settings over each level's own, which name the grade's functional
 # constraints, and write to folders of their own.
-grade_suffix := $(if $(filter 1.4,$(RELEASE)),-1.4)
+grade_suffix := $(if $(filter 1.5,$(RELEASE)),-1.5)
 mode_sdc = constraints/$(1)_$(if $(grade_suffix),$(if $(filter func,$(2)),grade_))$(2).sdc
 
 # The top's views for the chip are written from its finished layout.
@@ -246,7 +253,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 view_files = $(addprefix $(views_$(1))/$(1),.gds .lef .v _scan_chains.txt _pins.txt \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _$(corner).insertion) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
-    $(if $(filter 1.2 1.3 1.4,$(RELEASE)),_spares.txt))
+    $(if $(filter 1.2 1.3 1.5,$(RELEASE)),_spares.txt))
 
 ifneq ($(filter views check-views%,$(MAKECMDGOALS)),)
 ifneq ($(ABSTRACT_FROM),finish)
@@ -339,7 +346,7 @@ check-views-$(1):
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_rules,$(corner))))
 
-# The partition of release 1.4 is laid out anew, so its views are timed
+# The partition of release 1.5 is laid out anew, so its views are timed
 # against its own layout too, in place of the comparison with 1.0's views.
 PARTITION_VIEW_CHECK := $(views_ord_port)-check
 define partition_view_check_rules
@@ -372,9 +379,9 @@ check-views-bad:
 
 # check the placed partition against the floorplan and scan targets
 .PHONY: check-floorplan-ord_port
-# Release 1.4 checks the partition placed at the grade, with its settings.
-PLACED_PARTITION := $(B)/ord_port/$(if $(filter 1.4,$(RELEASE)),grade,layout)
-ifeq ($(RELEASE),1.4)
+# Release 1.5 checks the partition placed at the grade, with its settings.
+PLACED_PARTITION := $(B)/ord_port/$(if $(filter 1.5,$(RELEASE)),grade,layout)
+ifeq ($(RELEASE),1.5)
 check-floorplan-ord_port: private export GRADE_SETTINGS := $(CURDIR)/flow/ord_port/grade.tcl
 endif
 check-floorplan-ord_port: $(PLACED_PARTITION)/place.odb
@@ -388,7 +395,7 @@ offset-slack-sitar_ord: $(B)/sitar_ord/layout/place.odb
 # analyse the planned offset groups of the top at a stage with a tree
 # OFFSET_STAGE names the stage: cts, route or finish. A build made with
 # SRAM_OFFSET or SCOREBOARD_OFFSET set needs them set here too. With
-# RELEASE=1.4 every stage is the grade's.
+# RELEASE=1.5 every stage is the grade's.
 OFFSET_STAGE ?= finish
 offset_layout_of = $(if $(grade_suffix),$(finished_layout_sitar_ord),$(or $(offset_layout_$(1)),$(B)/sitar_ord/layout))
 offset_layout = $(call offset_layout_of,$(OFFSET_STAGE))
@@ -445,10 +452,10 @@ grade-pictures: $(B)/ord_port/grade/spares.odb $(B)/sitar_ord/grade/spares.odb
 	    GRADE_SETTINGS=$(CURDIR)/flow/ord_port/grade.tcl QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl
 	LEVEL=sitar_ord BUILD='$(GRADE_sitar_ord)' PICTURE_STAGE=spares PICTURE=$(CURDIR)/doc/images/sitar_ord_grade.png \
-	    GRADE_SETTINGS=$(CURDIR)/flow/sitar_ord/grade.tcl PARTITION_VIEWS='$(PARTITION_VIEWS_1.4)' QT_QPA_PLATFORM=offscreen \
+	    GRADE_SETTINGS=$(CURDIR)/flow/sitar_ord/grade.tcl PARTITION_VIEWS='$(PARTITION_VIEWS_1.5)' QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl
 	LEVEL=sitar_ord BUILD='$(GRADE_sitar_ord)' PICTURE_STAGE=spares PICTURE=$(CURDIR)/doc/images/sitar_ord_grade_clock.png \
-	    GRADE_SETTINGS=$(CURDIR)/flow/sitar_ord/grade.tcl PARTITION_VIEWS='$(PARTITION_VIEWS_1.4)' QT_QPA_PLATFORM=offscreen \
+	    GRADE_SETTINGS=$(CURDIR)/flow/sitar_ord/grade.tcl PARTITION_VIEWS='$(PARTITION_VIEWS_1.5)' QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash scripts/clock_picture.tcl
 
 # draw a level's spare islands
@@ -499,16 +506,20 @@ check-floorplan-bad-ord_port: $(PLACED_PARTITION)/place.odb
 # the RTL ties them low and the layout stitches its chains into them.
 EQUIV_DIR = $(realpath $(B))/ord_port/equivalence
 
+# Release 1.5's partition is proved against the RTL of its copy.
+EQUIV_PORT_FILES = $(if $(filter 1.5,$(RELEASE)),$(ECO15_FILES_ord_port),$(PORT_FILES))
+EQUIV_SYNTH := $(dir $(release_port_synth))
+
 $(B)/ord_port/equivalence/inputs.sha256: FORCE
-	$(call content_stamp,$(PORT_FILES) $(PLACED_PARTITION)/place.def,ord_port)
+	$(call content_stamp,$(EQUIV_PORT_FILES) $(PLACED_PARTITION)/place.def,ord_port)
 
 $(B)/ord_port/equivalence/inputs.sha256: $(PLACED_PARTITION)/place.odb
 
-$(B)/ord_port/equivalence/report.json: $(B)/ord_port/equivalence/inputs.sha256 $(B)/ord_port/synth/synth.v
+$(B)/ord_port/equivalence/report.json: $(B)/ord_port/equivalence/inputs.sha256 $(release_port_synth)
 	@rm -rf $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/stages
-	$(call equivalence_reference,ord_port,$(EQUIV_DIR)/ref/ref.v,$(PORT_FILES),,scan_out)
+	$(call equivalence_reference,ord_port,$(EQUIV_DIR)/ref/ref.v,$(EQUIV_PORT_FILES),,scan_out)
 	$(call netlist_from_def,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef),$(PLACED_PARTITION)/place.def,$(EQUIV_DIR)/net/net.v,scan_out)
-	cp -r $(B)/ord_port/synth/stages $(EQUIV_DIR)/stages
+	cp -r $(EQUIV_SYNTH)stages $(EQUIV_DIR)/stages
 	$(call equivalence_job,$(EQUIV_DIR),ord_port,$(ord_port_CLOCKS),scan_en: 0,stages)
 	$(call prove_equivalent,$(EQUIV_DIR))
 
@@ -672,16 +683,119 @@ eco14-source: $(ECO14_SRC)/applied
 eco14-bench: eco14-source
 	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO14_DESIGN) BENCH_DIR=$(ECO14)/bench bench
 
+# apply the release 1.5 change to a copy of its own
+# The link readies and the APB answer drop at once on reset. The patch
+# follows those of 1.4 in build/eco-1.5, which eco/design-1.5.json and
+# designs/ord_port_1.5.json describe, and both levels are synthesized
+# from it.
+ECO15_SRC := $(ECO15)/src
+ECO15_PATCHES := $(ECO14_PATCHES) eco/reset_handshake_rtl.patch
+ECO15_DESIGN := eco/design-1.5.json
+ECO15_PORT_DESIGN := designs/ord_port_1.5.json
+
+$(ECO15)/source.sha256: FORCE
+	$(call content_stamp,$(ECO15_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/unit/*)),eco 1.5 source)
+
+$(ECO15_SRC)/applied: $(ECO15)/source.sha256
+	@rm -rf $(ECO15_SRC) && mkdir -p $(ECO15_SRC)
+	cp -r rtl model tb $(ECO15_SRC)/
+	for patch in $(ECO15_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO15_SRC) < $$patch; done
+	touch $@
+
+.PHONY: eco15-source eco15-bench eco15-synth
+eco15-source: $(ECO15_SRC)/applied
+
+eco15-bench: eco15-source
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO15_DESIGN) BENCH_DIR=$(ECO15)/bench bench
+
+# synthesize both levels of the copy
+ECO15_FILES_sitar_ord := $(call json_field,$(ECO15_DESIGN),files)
+ECO15_FILES_ord_port := $(call json_field,$(ECO15_PORT_DESIGN),files)
+$(if $(ECO15_FILES_ord_port),,$(error no RTL files read from $(ECO15_PORT_DESIGN)))
+
+define eco15_synth_rules
+$(ECO15)/$(1)/synth/inputs.sha256: $(ECO15_SRC)/applied FORCE
+	$$(call content_stamp,$(ECO15_FILES_$(1)) constraints/$(1)_func.sdc tools/synth.tcl $($(1)_MACRO_LIBS),$(1) $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_DONT_USE) $($(1)_BOXES))
+
+$(ECO15)/$(1)/synth/synth.v: $(ECO15)/$(1)/synth/inputs.sha256
+	$$(call synthesize,$($(1)_TOP),$(ECO15)/$(1)/synth,constraints/$(1)_func.sdc,$(ECO15_FILES_$(1)),$($(1)_BOXES),$($(1)_MACRO_LIBS),$($(1)_MACRO_LEFS),$($(1)_RESETS))
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco15_synth_rules,$(level))))
+
+eco15-synth: $(foreach level,$(LEVELS),$(ECO15)/$(level)/synth/synth.v)
+
+# run the reset handshake bench on RTL
+# It counts every transfer that completes inside a link, core or APB reset,
+# at the grade's clocks. RESET_TAKE_SOURCE names the copy whose RTL it
+# runs, the 1.5 copy unless named. A run passes when its last line is
+# BENCH PASS and no line reads BENCH FAIL.
+RESET_TAKE_RUNS := "+test=link_reset +seed=1" "+test=core_reset +seed=2" "+test=apb_reset +seed=3"
+RESET_TAKE_SOURCE ?= $(ECO15_SRC)
+RESET_TAKE_DIR = $(B)/reset-take/$(notdir $(patsubst %/src,%,$(RESET_TAKE_SOURCE)))
+RESET_TAKE_CLOCKS := +period_ns=0.952 +link_period_ns=0.9997
+
+.PHONY: reset-take reset-take-bad
+reset-take: $(CELL_MODELS) $(RESET_TAKE_SOURCE)/applied
+	@rm -rf $(RESET_TAKE_DIR) && mkdir -p $(RESET_TAKE_DIR)
+	@passed=0; failed=0; \
+	for run in $(RESET_TAKE_RUNS); do \
+	    name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g' | tr -c 'A-Za-z0-9=,\n' '_'); \
+	    log=$(RESET_TAKE_DIR)/$$name.log; \
+	    echo "reset take: $$run"; \
+	    $(call simulate,$(CELL_MODELS) $(addprefix $(RESET_TAKE_SOURCE)/,$(TOP_FILES)) $(MODEL_FILES) tb/reset_take_tb.sv,reset_take_tb,1,$$run $(RESET_TAKE_CLOCKS)) > $$log 2>&1 || true; \
+	    if [ "$$(grep -v -E '$(BENCH_NOTES)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); grep -m 3 "ERROR" $$log || tail -5 $$log; echo "  failed, see $$log"; \
+	    fi; \
+	done; \
+	echo "reset take: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Run it, and the partition's reset bench, on the 1.4 copy, whose readies
+# and APB answer clear an edge or more late. Every run must fail on a
+# transfer inside a reset.
+reset-take-bad: eco14-source
+	@mkdir -p $(B)/reset-take
+	@(cd $(ECO14_SRC) && $(call simulate_list,tb/unit/ord_port_reset_tb.f,ord_port_reset_tb,1,)) > $(B)/reset-take/bad_partition.log 2>&1 || true
+	@if grep -q -E '^[0-9]+ passed, 0 failed$$' $(B)/reset-take/bad_partition.log; then \
+	    echo "the partition's reset bench passed the 1.4 copy"; exit 1; \
+	elif grep -q 'FAIL link reset [0-9]*: [1-9][0-9]* takes inside the reset' $(B)/reset-take/bad_partition.log \
+	    && grep -q 'link took class .. at an edge .* after the core reset fell' $(B)/reset-take/bad_partition.log; then \
+	    grep -m 1 'takes inside the reset' $(B)/reset-take/bad_partition.log; \
+	    grep -m 1 'after the core reset fell' $(B)/reset-take/bad_partition.log; \
+	    grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(B)/reset-take/bad_partition.log; \
+	    echo "the partition's reset bench failed on the 1.4 copy on takes inside a link and a core reset, as it must"; \
+	else \
+	    tail -20 $(B)/reset-take/bad_partition.log; \
+	    echo "the partition's reset bench failed on the 1.4 copy for another reason"; exit 1; \
+	fi
+	@if RESET_TAKE_SOURCE=$(ECO14_SRC) $(MAKE) --no-print-directory reset-take > $(B)/reset-take/bad.log 2>&1; then \
+	    echo "the reset handshake bench passed the 1.4 copy"; exit 1; \
+	elif [ "$$(grep -c -E 'ERROR (link [0-3] took class .. at an edge .* after its (link|core) reset fell|an APB (write|read) ended while prst_n was low)' $(B)/reset-take/bad.log)" -ge 3 ] \
+	    && grep -q '^reset take: 0 passed, 3 failed$$' $(B)/reset-take/bad.log; then \
+	    grep -E 'ERROR|^reset take: [0-9]' $(B)/reset-take/bad.log; \
+	    echo "the reset handshake bench failed every run on the 1.4 copy on a transfer inside a reset, as it must"; \
+	else \
+	    tail -20 $(B)/reset-take/bad.log; \
+	    echo "the reset handshake bench failed on the 1.4 copy for another reason"; exit 1; \
+	fi
+
 # run the unit benches
 # Each tb/unit/NAME.f names the files of bench NAME from the folder that
-# it runs in, which is the checkout for the 1.0 RTL and the 1.3 copy for
-# the benches that also run there. A word of a list that is not an option
-# must name a file or folder after its variables are expanded. A bench
-# passes when the simulator exits 0 and its last count line reads
-# "N passed, 0 failed" with N above zero and nothing skipped.
+# it runs in, which is the checkout for the 1.0 RTL and the 1.3 or 1.5
+# copy for the benches that also run there. A word of a list that is not
+# an option must name a file or folder after its variables are expanded. A
+# bench passes when the simulator exits 0 and its last count line reads
+# "N passed, 0 failed" with N above zero and nothing skipped. The reset
+# bench of the partition tests the readies of release 1.5, so it runs on
+# the 1.5 copy alone. The link side's own bench stays on the 1.0 RTL,
+# because its ord_link has no ready reset input.
 UNIT_DIR := $(B)/unit-bench
-UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
+UNIT_BENCHES_ONLY_1.5 := ord_port_reset_tb
+UNIT_BENCHES := $(filter-out $(UNIT_BENCHES_ONLY_1.5),$(basename $(notdir $(wildcard tb/unit/*.f))))
 UNIT_BENCHES_1.3 := ord_apb_tb
+UNIT_BENCHES_1.5 := ord_apb_tb $(UNIT_BENCHES_ONLY_1.5)
 
 # run one unit bench: release, folder, bench
 define unit_bench
@@ -715,12 +829,12 @@ define unit_bench
 	esac
 endef
 
-# Every bench runs even after another has failed. The 1.3 copy is made
-# after the 1.0 runs, so that a copy that cannot be made fails its own
-# benches alone.
+# Every bench runs even after another has failed. Each copy is made after
+# the 1.0 runs, so that a copy that cannot be made fails its own benches
+# alone.
 .PHONY: unit-bench
 unit-bench:
-	@mkdir -p $(UNIT_DIR)/1.0 $(UNIT_DIR)/1.3
+	@mkdir -p $(UNIT_DIR)/1.0 $(UNIT_DIR)/1.3 $(UNIT_DIR)/1.5
 	@passed=0; failed=0; \
 	if [ -z "$(UNIT_BENCHES)" ]; then echo "no unit benches in tb/unit"; exit 1; fi; \
 	for bench in $(UNIT_BENCHES); do \
@@ -734,6 +848,17 @@ unit-bench:
 	    tail -5 $(UNIT_DIR)/1.3/source.log; \
 	    for bench in $(UNIT_BENCHES_1.3); do \
 	        echo "unit bench $$bench on 1.3: FAIL, the 1.3 copy could not be made, see $(UNIT_DIR)/1.3/source.log"; \
+	        failed=$$((failed + 1)); \
+	    done; \
+	fi; \
+	if $(MAKE) --no-print-directory eco15-source > $(UNIT_DIR)/1.5/source.log 2>&1; then \
+	    for bench in $(UNIT_BENCHES_1.5); do \
+	        $(call unit_bench,1.5,$(ECO15_SRC),$$bench); \
+	    done; \
+	else \
+	    tail -5 $(UNIT_DIR)/1.5/source.log; \
+	    for bench in $(UNIT_BENCHES_1.5); do \
+	        echo "unit bench $$bench on 1.5: FAIL, the 1.5 copy could not be made, see $(UNIT_DIR)/1.5/source.log"; \
 	        failed=$$((failed + 1)); \
 	    done; \
 	fi; \
@@ -876,18 +1001,17 @@ $(wordlist 2,$(words $(TOP_SATURATE_VIEWS)),$(TOP_SATURATE_VIEWS)): $(word 1,$(T
 saturate: $(SATURATE)/saturate.odb
 saturate-top: $(TOP_SATURATE_VIEWS)
 
-# lay out both levels anew at the 1.05 GHz grade of release 1.4
+# lay out both levels anew at the 1.05 GHz grade of release 1.5
 # Each level runs the flow's stages in a folder of its own with the
-# grade's settings over its own: the grade's functional constraints and
-# the kept outline, and at the top the pins of the 1.3 layout. The RTL is
-# that of release 1.3, so the stages start from the 1.3 netlists. The
-# partition gets its spare islands and its views before the top is laid
-# out with them.
+# grade's settings over its own: the grade's functional constraints, the
+# kept outline and the pins of the 1.2 partition and the 1.3 top. The stages
+# start from the netlists of the 1.5 copy. The partition gets its spare
+# islands and its views before the top is laid out with them.
 GRADE_ord_port := $(B)/ord_port/grade
 GRADE_sitar_ord := $(B)/sitar_ord/grade
-GRADE_NETLIST_ord_port := $(B)/ord_port/synth/synth.v
-GRADE_NETLIST_sitar_ord := $(ECO13)/synth/synth.v
-PARTITION_VIEWS_1.4 := $(CURDIR)/$(GRADE_ord_port)/abstract
+GRADE_NETLIST_ord_port := $(ECO15)/ord_port/synth/synth.v
+GRADE_NETLIST_sitar_ord := $(ECO15)/sitar_ord/synth/synth.v
+PARTITION_VIEWS_1.5 := $(CURDIR)/$(GRADE_ord_port)/abstract
 PARTITION_GRADE_VIEWS := $(call view_names,$(GRADE_ord_port),ord_port)
 TOP_GRADE_VIEWS := $(call view_names,$(GRADE_sitar_ord),sitar_ord)
 grade_inputs = flow/$(1)/grade.tcl constraints/$(1)_grade_func.sdc constraints/$(1)_shift.sdc
@@ -898,7 +1022,7 @@ $(GRADE_$(1))/$(2).sha256: $(3) FORCE
 
 $(GRADE_$(1))/$(2).odb: private export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
 $(GRADE_$(1))/$(2).odb: private export NETLIST := $(CURDIR)/$(GRADE_NETLIST_$(1))
-$(GRADE_$(1))/$(2).odb: private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(GRADE_$(1))/$(2).odb: private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.5)
 $(GRADE_$(1))/$(2).odb: $(GRADE_$(1))/$(2).sha256
 	$$(call layout_stage,flow/stage_$(2).tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/$(2).log)
 	@test -s $$@ || { echo "the grade's $(2) stage of $(1) left no $$@"; exit 1; }
@@ -909,7 +1033,8 @@ endef
 
 GRADE_CHAIN := floorplan:NETLIST pdn:floorplan.odb place:pdn.odb cts:place.odb route:cts.odb finish:route.odb
 grade_input = $(if $(filter NETLIST,$(2)),$(GRADE_NETLIST_$(1)),$(GRADE_$(1))/$(2)) \
-    $(if $(filter sitar_ord,$(1)),$(if $(filter floorplan,$(3)),$(PARTITION_GRADE_VIEWS) $(SATURATE)/saturate.odb)$(if $(filter finish,$(3)),$(GRADE_ord_port)/spares.gds))
+    $(if $(filter sitar_ord,$(1)),$(if $(filter floorplan,$(3)),$(PARTITION_GRADE_VIEWS) $(SATURATE)/saturate.odb)$(if $(filter finish,$(3)),$(GRADE_ord_port)/spares.gds)) \
+    $(if $(filter ord_port:floorplan,$(1):$(3)),$(SPARES_PARTITION)/spares.odb)
 $(foreach level,$(LEVELS),$(foreach link,$(GRADE_CHAIN), \
     $(eval $(call grade_rules,$(level),$(word 1,$(subst :, ,$(link))),$(call grade_input,$(level),$(word 2,$(subst :, ,$(link))),$(word 1,$(subst :, ,$(link))))))))
 
@@ -923,7 +1048,7 @@ $(GRADE_$(1))/spares.sha256: $(GRADE_$(1))/finish.odb $(2) FORCE
 $(GRADE_$(1))/spares.odb: private export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
 $(GRADE_$(1))/spares.odb: private export START_DATABASE := $(GRADE_$(1))/finish.odb
 $(GRADE_$(1))/spares.odb: private export START_DEF := $(GRADE_$(1))/finish.def
-$(GRADE_$(1))/spares.odb: private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(GRADE_$(1))/spares.odb: private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.5)
 $(GRADE_$(1))/spares.odb: private export PARTITION_GDS := $(if $(filter sitar_ord,$(1)),$(GRADE_ord_port)/spares.gds)
 $(GRADE_$(1))/spares.odb: $(GRADE_$(1))/spares.sha256
 	$$(call layout_stage,flow/stage_spares.tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/spares.log)
@@ -935,7 +1060,7 @@ $(GRADE_$(1))/abstract.sha256: $(GRADE_$(1))/spares.odb $(2) FORCE
 
 $(word 1,$(3)): override private ABSTRACT_FROM := spares
 $(word 1,$(3)): private export GRADE_SETTINGS := $(CURDIR)/flow/$(1)/grade.tcl
-$(word 1,$(3)): private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.4)
+$(word 1,$(3)): private export PARTITION_VIEWS := $(PARTITION_VIEWS_1.5)
 $(word 1,$(3)): $(GRADE_$(1))/abstract.sha256
 	$$(call layout_stage,flow/stage_abstract.tcl,$(1),$(GRADE_$(1)),$(GRADE_$(1))/abstract.log)
 	@test -s $$@ || { echo "the grade's abstract of $(1) left no $$@"; exit 1; }
@@ -960,19 +1085,19 @@ lock:
 	$(SIGNOFF) lock
 
 # The top's netlist is that of RELEASE: 1.0's, the 1.1 copy's for 1.1 and
-# 1.2, and the 1.3 copy's for 1.3 and 1.4. Sign-off reads it and the copy's
-# sources, which the layout stages of 1.3 don't build. The grade's bench
-# runs on the 1.4 copy, and its [frozen] tables start from the 1.2
-# partition and the 1.3 top.
-release_synth = $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(if $(filter 1.3 1.4,$(RELEASE)),$(ECO13),$(ECO))/synth/synth.v)
-release_sources = $(release_synth) $(if $(filter 1.4,$(RELEASE)),eco14-source $(SPARES_PARTITION)/spares.odb $(SATURATE)/saturate.odb)
+# 1.2, the 1.3 copy's for 1.3 and the 1.5 copy's for 1.5. Sign-off reads
+# it and the copy's sources, which the layout stages of 1.3 don't build.
+# Release 1.5's bench runs on its copy, and its [frozen] tables start from
+# the 1.2 partition and the 1.3 top.
+release_synth = $(if $(filter 1.0,$(RELEASE)),$(B)/sitar_ord/synth/synth.v,$(if $(filter 1.5,$(RELEASE)),$(ECO15)/sitar_ord,$(if $(filter 1.3,$(RELEASE)),$(ECO13),$(ECO)))/synth/synth.v)
+release_sources = $(release_synth) $(if $(filter 1.5,$(RELEASE)),eco15-synth $(SPARES_PARTITION)/spares.odb $(SATURATE)/saturate.odb)
 
-early: synth $(release_synth)
-	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) --early $(B)/ord_port/synth/synth.v
+early: synth $(release_synth) $(release_port_synth)
+	$(SIGNOFF_RUN) $(SIGNOFF_PARTITION) --early $(release_port_synth)
 	$(SIGNOFF_RUN) $(SIGNOFF_TOP) --early $(release_synth)
 
 # The partition signs off first, because the top's check of levels reads its
-# report. Each level of release 1.4 signs off with its own configuration,
+# report. Each level of release 1.5 signs off with its own configuration,
 # and the own checks then run on the finished layouts. Every step runs even
 # after a failure of another, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
@@ -980,12 +1105,12 @@ early: synth $(release_synth)
 # signoff-1.3, signoff-1.2, signoff-1.1 and signoff-1.0 do the same for the
 # 1.0 GHz releases.
 SIGNOFF_FLAGS ?=
-# The partition of release 1.4 is laid out anew, so its views are not
+# The partition of release 1.5 is laid out anew, so its views are not
 # compared with those of 1.0.
 OWN_CHECKS := scan-shift-ord_port scan-shift-sitar_ord xcheck targets-ord_port targets-sitar_ord flat-timing check-views \
-    $(if $(filter 1.2 1.3 1.4,$(RELEASE)),spares-ord_port spares-sitar_ord) \
+    $(if $(filter 1.2 1.3 1.5,$(RELEASE)),spares-ord_port spares-sitar_ord) \
     $(if $(filter 1.2 1.3,$(RELEASE)),compare-partition-views) \
-    $(if $(filter 1.3 1.4,$(RELEASE)),offset-analysis-sitar_ord)
+    $(if $(filter 1.3 1.5,$(RELEASE)),offset-analysis-sitar_ord)
 
 signoff:
 	$(MAKE) --no-print-directory ABSTRACT_FROM=finish views $(release_sources)
@@ -1024,18 +1149,19 @@ own-checks:
 
 # run the landing checks
 # Every step runs even after a failure, so that one landing shows all faults.
-# The checks run on the grade's configurations of release 1.4: the top's
-# design is the 1.4 copy, and the partition is placed at the grade.
+# The checks run on the configurations of release 1.5: both levels' design
+# is the 1.5 copy, and the partition is placed at the grade.
 CI_STEPS := \
-    "$(MAKE) --no-print-directory eco14-source" \
+    "$(MAKE) --no-print-directory eco15-source" \
     "$(MAKE) --no-print-directory unit-bench" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_grade.toml --only lock,design,bench,mutants,coverage" \
-    "$(SIGNOFF_RUN) signoff/ord_port_grade.toml --only lock,design,coverage" \
-    "$(MAKE) --no-print-directory synth eco13-synth" \
+    "$(MAKE) --no-print-directory reset-take-bad" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_handshake.toml --only lock,design,bench,mutants,coverage" \
+    "$(SIGNOFF_RUN) signoff/ord_port_handshake.toml --only lock,design,bench,coverage" \
+    "$(MAKE) --no-print-directory eco15-synth" \
     "$(MAKE) --no-print-directory grade-place-ord_port" \
     "$(MAKE) --no-print-directory equivalence-ord_port" \
-    "$(SIGNOFF_RUN) signoff/ord_port_grade.toml --early $(B)/ord_port/grade/place.def" \
-    "$(SIGNOFF_RUN) signoff/sitar_ord_grade.toml --early $(ECO13)/synth/synth.v" \
+    "$(SIGNOFF_RUN) signoff/ord_port_handshake.toml --early $(B)/ord_port/grade/place.def" \
+    "$(SIGNOFF_RUN) signoff/sitar_ord_handshake.toml --early $(ECO15)/sitar_ord/synth/synth.v" \
     "$(MAKE) --no-print-directory check-floorplan-ord_port" \
     "$(MAKE) --no-print-directory check-floorplan-bad-ord_port"
 
@@ -1161,16 +1287,16 @@ scan-shift-spare-loaded-bad-ord_port:
 	fi
 
 # simulate the RTL in four states and look for unknown outputs after each reset
-# The RTL is that of RELEASE, the patched copy from 1.1 on, and the 1.3
-# copy for the grade of 1.4. XCHECK_PATCH names a change to a copy of it.
-XCHECK_SOURCE := $(if $(filter 1.0,$(RELEASE)),.,$(if $(filter 1.3 1.4,$(RELEASE)),$(ECO13_SRC),$(ECO_SRC)))
+# The RTL is that of RELEASE, the patched copy from 1.1 on.
+# XCHECK_PATCH names a change to a copy of it.
+XCHECK_SOURCE := $(if $(filter 1.0,$(RELEASE)),.,$(if $(filter 1.5,$(RELEASE)),$(ECO15_SRC),$(if $(filter 1.3,$(RELEASE)),$(ECO13_SRC),$(ECO_SRC))))
 XCHECK_DIR = $(B)/xcheck-$(RELEASE)$(if $(XCHECK_PATCH),_patched)
 XCHECK_RTL = $(addprefix $(if $(XCHECK_PATCH),$(XCHECK_DIR),$(XCHECK_SOURCE))/,$(TOP_FILES))
 
 .PHONY: xcheck xcheck-bad
 # The grade's check runs core_clk at 0.952 ns, by a patch of its own on a
 # copy of the check's bench.
-XCHECK_BENCH := $(if $(filter 1.4,$(RELEASE)),$(B)/xcheck-grade/xcheck_tb.sv,tb/xcheck_tb.sv)
+XCHECK_BENCH := $(if $(filter 1.5,$(RELEASE)),$(B)/xcheck-grade/xcheck_tb.sv,tb/xcheck_tb.sv)
 
 $(B)/xcheck-grade/xcheck_tb.sv: tb/xcheck_tb.sv eco/xcheck_grade.patch
 	@mkdir -p $(@D)
@@ -1229,7 +1355,7 @@ targets-bad-ord_port:
 	    echo "the target report failed on the SLVT swap for another reason"; exit 1; \
 	fi
 
-# check the spare islands of releases 1.2 to 1.4
+# check the spare islands of releases 1.2, 1.3 and 1.5
 # SPARES_DB_LEVEL names the database under check. Its log and the spare list
 # LEVEL_spares.txt go to SPARES_OUT_LEVEL, never beside a database that
 # may belong to another build. The area share is taken against the
@@ -1238,7 +1364,7 @@ targets-bad-ord_port:
 # names the list of the cells that a metal-only change claimed, and turns
 # on the rule of release 1.3. With RELEASE=1.3 the top's check reads the
 # saturate stage's database and its list.
-# With RELEASE=1.4 both checks read the grade's spares stage by the rule of
+# With RELEASE=1.5 both checks read the grade's spares stage by the rule of
 # release 1.2. Sign-off records the grade's layouts only with their spares,
 # so SPARES_AREA_LEVEL is then "layout": the share is taken against the
 # area of the checked layout's cells other than spares, taps, fillers and
@@ -1405,9 +1531,9 @@ flat-timing-bad-parasitics: flat-views-ord_port flat-views-sitar_ord
 	    echo "flat timing failed without u_port0's parasitics of fab_valid for another reason"; exit 1; \
 	fi
 
-# give the own checks of release 1.4 the grade's settings over each
+# give the own checks of release 1.5 the grade's settings over each
 # level's own
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),1.5)
 grade_checks_ord_port := targets-ord_port scan-trace-ord_port spares-ord_port flat-views-ord_port \
     $(addprefix check-views-ord_port-,$(VIEW_CORNERS)) \
     $(addprefix $(views_ord_port)/ord_port,_func.sdc _shift.sdc _pins.txt _scan_chains.txt)

@@ -103,6 +103,16 @@ set_output_delay {*}$core_clock -min 0 $core_scan
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n lrst_n}]
 set_false_path -hold -from [get_ports {core_rst_n lrst_n}]
 
+# Time through the asynchronous clears, so that the readies' fall on a reset is a timed path.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Bound the fall of the link readies after either reset to 350 ps, so that a
+# reset that falls at least that long plus the link budget before an lclk
+# edge has them low at the edge. The timer takes the output budget from
+# this bound, so it is added to it.
+set reset_to_ready 350
+set_max_delay [expr {$reset_to_ready + $link_budget}] -ignore_clock_latency -from [get_ports {core_rst_n lrst_n}] -to $link_out
+
 # Bound the link-to-core crossing (FIFO rows, Gray write pointer, taken counts, reset) below one period, so that Gray bits land within one sampling edge of each other.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks core_clk]
 # The two-flop synchronizers take no hold check from the link side.

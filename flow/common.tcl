@@ -34,6 +34,48 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
     puts "settings of the grade from $::env(GRADE_SETTINGS)"
 }
 
+# copy each signal pin's layer and rectangle from a kept layout's DEF
+# The pin placer spreads pins by the netlist's connections, so another
+# netlist of the same ports would move them.
+proc copy_kept_pins {def} {
+    set block [ord::get_db_block]
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < 0} {
+        error "floorplan: no PINS section in $def"
+    }
+    set copied 0
+    foreach entry [lrange [split [string range $text $start $end] ";"] 0 end-1] {
+        if {![regexp {^\s*(?:PINS \d+\s*)?- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} \
+                $entry -> name layer x1 y1 x2 y2 x y]} {
+            if {[string match "*USE SIGNAL*" $entry]} {
+                error "floorplan: cannot read the pin entry [string trim $entry] of $def"
+            }
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin $name of $def is no port of [$block getName]"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+    if {$copied != $ports} {
+        error "floorplan: $copied pins copied from $def for $ports ports"
+    }
+    puts "floorplan: $copied pins copied from $def"
+}
+
 # read the kit's views, at the slow corner unless other corners are named
 # A block view named with CORNER in its file name is read for each corner.
 # The fast RVT corner has a second, later SIMPLE library, which is left out

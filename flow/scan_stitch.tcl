@@ -104,23 +104,37 @@ foreach inst [$block getInsts] {
     }
 }
 
+# check whether a flop loads a tie cell
+proc loads_constant {inst} {
+    set driver [net_driver [[$inst findITerm D] getNet]]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    return [string match TIE* [[[$driver getInst] getMaster] getName]]
+}
+
 # pair each reset synchronizer's first and second flop
-# The second flop takes the first one's output, through an inverter at
-# most, so a flop whose data comes from another asynchronous flop is the
-# second of its pair.
+# The first flop loads a constant, and the second takes the first one's
+# output through an inverter at most. Any other asynchronous flop holds a
+# handshake output that drops at once on reset, and gets a scan
+# multiplexer of its own.
 set elements {}
 set seconds {}
 foreach inst $asynchronous {
     set before [flops_before [$inst findITerm D] 2]
-    if {[llength $before] == 1 && [lsearch -exact $asynchronous [lindex $before 0]] >= 0} {
+    if {[llength $before] == 1 && [lsearch -exact $asynchronous [lindex $before 0]] >= 0 && [loads_constant [lindex $before 0]]} {
         dict set seconds [lindex $before 0] $inst
     }
 }
 foreach inst $asynchronous {
     if {[dict exists $seconds $inst]} {
         lappend elements [list pair $inst [dict get $seconds $inst]]
-    } elseif {[lsearch -exact [dict values $seconds] $inst] < 0} {
+    } elseif {[lsearch -exact [dict values $seconds] $inst] >= 0} {
+        continue
+    } elseif {[loads_constant $inst]} {
         error "scan stitch: reset synchronizer flop [$inst getName] has no partner"
+    } else {
+        lappend elements [list mux $inst $inst]
     }
 }
 foreach inst [dict keys $domain_of] {
@@ -211,6 +225,7 @@ dict for {index order} $chains {
 # Its scan input is a NAND (or AND) of scan_en and the chain, which gives
 # that constant when scan_en is low.
 set gates 0
+set muxes 0
 dict for {index order} $chains {
     set previous [[find_port "scan_in\[$index\]"] getNet]
     foreach element $order {
@@ -218,6 +233,32 @@ dict for {index order} $chains {
         lassign [$first getLocation] x y
         if {$kind eq "flop"} {
             [$first findITerm SI] connect $previous
+            set previous [output_net $first QN]
+            continue
+        }
+
+        # put a multiplexer in front of an asynchronous handshake flop
+        if {$kind eq "mux"} {
+            set data [$first findITerm D]
+            set functional [$data getNet]
+            set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "[$first getName]_scan_inverter"]
+            set gate [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_R] "[$first getName]_scan_mux"]
+            foreach cell [list $inverter $gate] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            set enable_n [odb::dbNet_create $block "[$first getName]_scan_enable_n"]
+            [$inverter findITerm A] connect $scan_enable
+            [$inverter findITerm Y] connect $enable_n
+            set gate_net [odb::dbNet_create $block "[$first getName]_scan_data"]
+            $data disconnect
+            $data connect $gate_net
+            [$gate findITerm A1] connect $functional
+            [$gate findITerm A2] connect $enable_n
+            [$gate findITerm B1] connect $previous
+            [$gate findITerm B2] connect $scan_enable
+            [$gate findITerm Y] connect $gate_net
+            incr muxes
             set previous [output_net $first QN]
             continue
         }
@@ -272,4 +313,4 @@ foreach inst [$block getInsts] {
         odb::dbNet_destroy $net
     }
 }
-puts "scan stitch: [llength $elements] elements on [dict size $chains] chains, $gates reset synchronizer scan gates"
+puts "scan stitch: [llength $elements] elements on [dict size $chains] chains, $gates reset synchronizer scan gates, $muxes handshake scan multiplexers"

@@ -39,11 +39,11 @@ foreach inst [$block getInsts] {
 }
 
 # report the flops that keep their master
-# Only the reset synchronizers may stay, because no scan flop of the kit
-# has an asynchronous reset. Their own scan multiplexer takes the chain.
+# Only the flops with an asynchronous reset may stay, because no scan flop
+# of the kit has one. The stitch gives them the chain.
 foreach item $kept {
     if {![string match "*(DFFASRHQN*" $item]} {
         error "scan swap: flop without a scan twin: $item"
     }
 }
-puts "scan swap: $swapped flops swapped, [llength $kept] reset synchronizer flops kept"
+puts "scan swap: $swapped flops swapped, [llength $kept] flops with an asynchronous reset kept"

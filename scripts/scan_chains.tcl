@@ -113,9 +113,9 @@ proc clock_root {net} {
 }
 
 # find the next element of a chain from a net
-# The walk passes buffers, inverters and the stitched reset synchronizer
-# gates. Each candidate is a list of the kind, the pin and the inversions
-# up to it.
+# The walk passes buffers, inverters, the stitched reset synchronizer
+# gates and the handshake flops' scan multiplexers. Each candidate is a
+# list of the kind, the pin and the inversions up to it.
 proc next_elements {net invert visited_name} {
     upvar 1 $visited_name visited
     set found {}
@@ -156,6 +156,11 @@ proc next_elements {net invert visited_name} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[next_elements $output [expr {!$invert}] visited]
+            }
+        } elseif {[string match *_scan_mux [plain [$inst getName]]] && $pin eq "B1"} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[next_elements $output $invert visited]
             }
         } elseif {[string match *_scan_gate [plain [$inst getName]]] && $pin eq "B"} {
             set output [[$inst findITerm Y] getNet]

@@ -49,3 +49,8 @@ foreach {interface edge from to patterns} $pin_plan {
     puts "floorplan: [llength $names] pins of $interface on $edge $begin-$end um"
 }
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 1.0
+
+# copy the pins of a kept layout, where the settings name its DEF
+if {[info exists kept_pins_def]} {
+    copy_kept_pins $kept_pins_def
+}

@@ -3,8 +3,11 @@
 set sdc_file $root/constraints/ord_port_grade_func.sdc
 
 # floorplan
-# The grade keeps the outline of release 1.2.
+# The grade keeps the outline and the pins of release 1.2. The pin placer
+# put 491 of the 521 pins elsewhere for the 1.5 netlist, so they are copied
+# from the 1.2 layout's DEF.
 set kept_outline {71.982 105.300}
+set kept_pins_def $root/build/ord_port/spares/spares.def
 
 # placement
 # Slew and capacitance are repaired at placement with a fifth of each

@@ -177,43 +177,6 @@ foreach {interface edge from to patterns} $pin_plan {
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -corner_avoidance 2.0
 
 # copy the pins of a kept layout, where the settings name its DEF
-# The pin placer spreads pins by the netlist's connections, so another
-# netlist of the same ports would move them. Each signal pin takes the
-# layer and rectangle that it has in the kept DEF.
 if {[info exists kept_pins_def]} {
-    set channel [open $kept_pins_def]
-    set text [read $channel]
-    close $channel
-    set start [string first "\nPINS " $text]
-    set end [string first "\nEND PINS" $text]
-    if {$start < 0 || $end < 0} {
-        error "floorplan: no PINS section in $kept_pins_def"
-    }
-    set copied 0
-    foreach entry [lrange [split [string range $text $start $end] ";"] 0 end-1] {
-        if {![regexp {^\s*(?:PINS \d+\s*)?- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} \
-                $entry -> name layer x1 y1 x2 y2 x y]} {
-            if {[string match "*USE SIGNAL*" $entry]} {
-                error "floorplan: cannot read the pin entry [string trim $entry] of $kept_pins_def"
-            }
-            continue
-        }
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} {
-            error "floorplan: pin $name of $kept_pins_def is no port of $design"
-        }
-        foreach bpin [$bterm getBPins] {
-            odb::dbBPin_destroy $bpin
-        }
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
-            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-        $bpin setPlacementStatus PLACED
-        incr copied
-    }
-    set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
-    if {$copied != $ports} {
-        error "floorplan: $copied pins copied from $kept_pins_def for $ports ports"
-    }
-    puts "floorplan: $copied pins copied from $kept_pins_def"
+    copy_kept_pins $kept_pins_def
 }

@@ -81,3 +81,10 @@ trim_group sram $sram_clock_pins [expr {$reference + $sram_offset}] 15
 trim_group scoreboard $scoreboard_clock_pins [expr {$reference + $scoreboard_offset}] 15
 trim_group scheduler $scheduler_pins {} 20
 puts [format "eco: clock trims done, reference %.1f ps, setup worst slack %.1f ps" [trim_reference $grouped] [worst_slack -max]]
+
+# swap thresholds again on the trimmed tree
+# A trim moves a leaf by up to 15 ps after the swaps above. On the 1.5 top
+# the SRAM group's trims left the read of u_queue5's SRAM B into the
+# scoreboard 4.2 ps short, from +16.1 ps before them.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin $eco_setup_margin
+puts [format "eco: setup worst slack %.1f ps after the swaps on the trimmed tree" [worst_slack -max]]
