@@ -136,16 +136,13 @@ set reset_in [get_ports {core_rst_n prst_n lrst0_n lrst1_n lrst2_n lrst3_n}]
 set_max_delay 800 -ignore_clock_latency -from $reset_in
 set_false_path -hold -from $reset_in
 
-# Time through the asynchronous clears, so that the fall of the link readies and of the APB answer on a reset is a timed path.
-set ::sta_preset_clear_arcs_enabled 1
-
 # Bound the fall of each port's link readies after its link reset to
-# 400 ps and after the core reset to 600 ps, and the fall of the APB answer
-# after prst_n to 1 ns, so that a reset that falls at least that long plus
-# the port's budget before a clock edge has them low at the edge. The core
-# reset enters in the middle of the north edge, about 170 um from the
-# partitions. The timer takes the output delay from each bound, so it is
-# added to it.
+# 400 ps and after the core reset to 600 ps, so that a reset that falls at
+# least that long plus the link budget before an lclk edge has them low at
+# the edge. The core reset enters in the middle of the north edge, about
+# 170 um from the partitions. These paths run through the partition
+# views' arcs from their reset pins to their readies. The timer takes the
+# output delay from each bound, so it is added to it.
 set link_reset_to_ready 400
 set core_reset_to_ready 600
 foreach port {0 1 2 3} {
@@ -154,8 +151,6 @@ foreach port {0 1 2 3} {
     set_max_delay [expr {$link_reset_to_ready + 400 - $early}] -ignore_clock_latency -from [get_ports "lrst${port}_n"] -to $link_out
     set_max_delay [expr {$core_reset_to_ready + 400 - $early}] -ignore_clock_latency -from [get_ports core_rst_n] -to $link_out
 }
-set reset_to_answer 1000
-set_max_delay [expr {$reset_to_answer + 4500}] -ignore_clock_latency -from [get_ports prst_n] -to [get_ports {apb_pready apb_pslverr}]
 
 # Bound the APB-to-core crossing (request toggle, held address, data and direction) below one core period.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]

@@ -104,6 +104,14 @@ set reset_in [get_ports {core_rst_n prst_n lrst0_n lrst1_n lrst2_n lrst3_n}]
 set_max_delay 800 -ignore_clock_latency -from $reset_in
 set_false_path -hold -from $reset_in
 
+# Cut the resets from the link readies where the partition's view has arcs
+# between them. test_mode holds the readies' reset synchronizer inactive in
+# this mode, so no reset reaches a ready, but the view is written from the
+# functional mode and keeps the arcs through the asynchronous clears.
+if {![catch {get_timing_edges -from [get_pins u_port0/core_rst_n] -to [get_pins u_port0/link_ready]} edges] && [llength $edges] > 0} {
+    set_false_path -from $reset_in -to [get_ports {link*_ready link*_np_ready link*_cpl_ready}]
+}
+
 # Bound the APB-to-core crossing as in functional mode.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 # The toggle synchronizers take no hold check from the APB side.

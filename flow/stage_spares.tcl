@@ -381,6 +381,19 @@ if {$step eq "place"} {
             dict set again $name 1
         }
         splice_nets $build/spares_routed_$round.def $build/spares_again.def $again $build/spares_routed.def
+
+        # count a net of the start that is routed again here as released
+        set channel [open $released_list]
+        set released_names [split [string trim [read $channel]] \n]
+        close $channel
+        foreach name $over {
+            if {$name ni $released_names} {
+                lappend released_names $name
+            }
+        }
+        set channel [open $released_list w]
+        puts $channel [join $released_names \n]
+        close $channel
         run_step finish
     }
     exit
@@ -404,6 +417,14 @@ finish_held spares $build/spares_routed.def $start_def $released 1
 
 # list the nets of the start that the routing here left over a slew or
 # capacitance limit
+# Settings with recheck_all_nets list every net over a limit, not only
+# those released here, with the scan enable and test mode freed from case
+# analysis, as sign-off checks them.
+set recheck_all [expr {[info exists recheck_all_nets] && $recheck_all_nets}]
+if {$recheck_all} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
 set over {}
 tee -quiet -variable listing {report_check_types -max_slew -max_capacitance -violators}
 foreach line [split $listing \n] {
@@ -415,7 +436,7 @@ foreach line [split $listing \n] {
         continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && [$net getName] in $released && [$net getName] ni $over} {
+    if {$net ne "NULL" && ($recheck_all || [$net getName] in $released) && [$net getName] ni $over} {
         lappend over [$net getName]
     }
 }
@@ -423,6 +444,10 @@ set channel [open $over_list w]
 puts $channel [join $over \n]
 close $channel
 puts "spares: [llength $over] nets of the start over a slew or capacitance limit"
+if {$recheck_all} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # count the spares
 set counts [dict create]

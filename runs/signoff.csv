@@ -37,6 +37,25 @@ ord_port_grade,setup_slack_ns,0.020162
 ord_port_grade,synth_cells,19606
 ord_port_grade,timed_endpoints,30682
 ord_port_grade,wire_length_um,167358
+ord_port_handshake,bench_completion_burst_per_cycle,0.952
+ord_port_handshake,bench_cycles,8566
+ord_port_handshake,bench_descriptors_per_cycle,3.75
+ord_port_handshake,bench_request_burst_per_cycle,0.952
+ord_port_handshake,bench_workload_end_ns,5894.8
+ord_port_handshake,bench_workload_start_ns,3038.8
+ord_port_handshake,cell_area_um2,4870.22
+ord_port_handshake,core_area_um2,7201.44
+ord_port_handshake,die_area_um2,7579.7
+ord_port_handshake,excepted_endpoints,2997
+ord_port_handshake,exceptions,17
+ord_port_handshake,hold_slack_ns,0.011377
+ord_port_handshake,max_delays_ns,1.58
+ord_port_handshake,period_ns,0.952
+ord_port_handshake,power_mw,4.82232
+ord_port_handshake,setup_slack_ns,0.001257
+ord_port_handshake,synth_cells,19600
+ord_port_handshake,timed_endpoints,30687
+ord_port_handshake,wire_length_um,166325
 ord_port_spares,bench_completion_burst_per_cycle,0.999
 ord_port_spares,bench_cycles,8345
 ord_port_spares,bench_descriptors_per_cycle,3.93
@@ -94,6 +113,25 @@ sitar_ord_grade,setup_slack_ns,0.012099
 sitar_ord_grade,synth_cells,27575
 sitar_ord_grade,timed_endpoints,36088
 sitar_ord_grade,wire_length_um,726696
+sitar_ord_handshake,bench_completion_burst_per_cycle,0.952
+sitar_ord_handshake,bench_cycles,8566
+sitar_ord_handshake,bench_descriptors_per_cycle,3.75
+sitar_ord_handshake,bench_request_burst_per_cycle,0.952
+sitar_ord_handshake,bench_workload_end_ns,5894.8
+sitar_ord_handshake,bench_workload_start_ns,3038.8
+sitar_ord_handshake,cell_area_um2,6582.71
+sitar_ord_handshake,core_area_um2,53187.8
+sitar_ord_handshake,die_area_um2,55324.7
+sitar_ord_handshake,excepted_endpoints,4158
+sitar_ord_handshake,exceptions,19
+sitar_ord_handshake,hold_slack_ns,0.001286
+sitar_ord_handshake,max_delays_ns,2.3476
+sitar_ord_handshake,period_ns,0.952
+sitar_ord_handshake,power_mw,177.072
+sitar_ord_handshake,setup_slack_ns,0.021598
+sitar_ord_handshake,synth_cells,27596
+sitar_ord_handshake,timed_endpoints,36086
+sitar_ord_handshake,wire_length_um,683257
 sitar_ord_lane_hold,bench_completion_burst_per_cycle,0.999
 sitar_ord_lane_hold,bench_cycles,8345
 sitar_ord_lane_hold,bench_descriptors_per_cycle,3.93

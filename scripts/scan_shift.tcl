@@ -98,6 +98,11 @@ proc next_elements {net invert visited_name} {
             if {$output ne "NULL"} {
                 lappend found {*}[next_elements $output [expr {!$invert}] visited]
             }
+        } elseif {[string match *_scan_mux [plain [$inst getName]]] && $pin eq "B1"} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[next_elements $output $invert visited]
+            }
         } elseif {[string match *_scan_gate [plain [$inst getName]]] && $pin eq "B"} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {

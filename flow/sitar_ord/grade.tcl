@@ -37,6 +37,12 @@ set hold_margin 10
 # V6 cut spacing violation over the partitions through three router calls.
 set spare_wire_reach 6.0
 
+# The spare stage routes again, alone, every net over a slew or
+# capacitance limit as sign-off checks it, not only the nets that it
+# released. On the 1.5 top one 34 um net from a BUFx3 to u_queue1's
+# write_word[50] came out of the router with 44 fF of wire.
+set recheck_all_nets 1
+
 # finish
 # Threshold swaps on the routed database bring every path within 20 ps of
 # failing up to that margin, in place of the 5 ps of release 1.0, and the

@@ -88,3 +88,39 @@ puts [format "eco: clock trims done, reference %.1f ps, setup worst slack %.1f p
 # scoreboard 4.2 ps short, from +16.1 ps before them.
 repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin $eco_setup_margin
 puts [format "eco: setup worst slack %.1f ps after the swaps on the trimmed tree" [worst_slack -max]]
+
+# swap to SLVT the drivers of nets within a fifth of the slew limit
+# Sign-off checks slew with the scan enable and test mode free, where the
+# flow's repairs after placement see their nets as constant. On the 1.5
+# top an INVx1 of scan_en drove six loads over 100 um at 370 ps, and a
+# BUFx3 drove 44 fF of winding wire at 405 ps, against 320 ps. A swap keeps
+# the routing; a net still over its limit is routed again by the spare
+# stage.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set slew_drivers {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 256} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne {}} {
+        lappend slew_drivers {*}[lmap driver [get_pins -quiet -of_objects $net -filter "direction==output"] {get_full_name $driver}]
+    }
+}
+set swapped 0
+foreach name [lsort -unique $slew_drivers] {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set faster [regsub {_75t_(R|L)$} [get_property $cell ref_name] _75t_SL]
+    if {$faster ne [get_property $cell ref_name]} {
+        replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+        incr swapped
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+puts [format "eco: %d drivers of nets over 256 ps of slew in SLVT, setup worst slack %.1f ps" $swapped [worst_slack -max]]
