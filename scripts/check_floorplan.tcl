@@ -323,6 +323,8 @@ proc scan_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDF* $master] && $pin eq "SI"} {
             lappend loads [list flop $inst]
+        } elseif {[string match *_scan_mux [plain [$inst getName]]] && $pin eq "B1"} {
+            lappend loads [list mux $inst]
         } elseif {[string match *_scan_gate [plain [$inst getName]]] && $pin eq "B"} {
             lappend loads [list gate $inst]
         } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
@@ -435,6 +437,22 @@ for {set index 0} {$index < $port_count} {incr index} {
             break
         }
         lassign [lindex $loads 0] kind inst
+
+        # a handshake flop with an asynchronous clear joins by its scan multiplexer
+        if {$kind eq "mux"} {
+            set flop ""
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    set flop [$iterm getInst]
+                }
+            }
+            if {$flop eq ""} {
+                lappend bad "chain $index: the scan multiplexer after $length elements drives no flop"
+                break
+            }
+            set inst $flop
+            set kind flop
+        }
         if {$kind eq "gate"} {
 
             # a reset synchronizer joins by its scan gate into the first flop
