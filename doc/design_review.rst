@@ -15,7 +15,8 @@ dropped that register. Its replacement, saturating decode-miss counts made
 in the metal layers, gave cases MS1 to MS7. Cases SA1 to SA6 were found
 while the 1.3 change was made. The request of release 1.4, a 1.05 GHz
 grade of both levels laid out anew with the 1.3 testbench locked, gave
-cases G1 to G5. Each row gives
+cases G1 to G5. Cases H1 to H3 were found after release 1.4 and are fixed
+in release 1.5. Each row gives
 the failing case, its severity, the fix that the specification adopted,
 and the test or run that covers it. Bench runs are named by the
 ``+test=NAME`` argument of ``sitar_ord_tb``. The README's results table
@@ -350,3 +351,18 @@ gives the state of each run.
      - The partition's port budgets were derived against 1,000 ps: the enqueue budget leaves 170 ps for clock to output and the pin buffer (122 ps at the grade against about 90 ps of clock to output), and the departed-token budget counts an 80 ps scoreboard offset where +40 ps was built.
      - The budgets are derived again at 0.952 ns, with the 48 ps shared between the levels (``spec.rst``, "Partition budgets at the grade"): enqueue 776 ps, departed tokens 310 ps.
      - The partition's grade constraints and sign-off, and flat timing of the path between the levels.
+   * - H1
+     - serious
+     - Port N presents in every ``lclkN`` cycle and ``lrstN_n`` falls 300 ps after an edge. At the next edge the readies are still high, so the data link layer counts a transfer that the port drops. A core reset leaves them high for up to three edges, through the two-flop synchronizer and the ready register.
+     - The three readies of each port are cleared asynchronously by a synchronizer of their own in ``lclk``, which asserts on either reset. Only they drop at once, and the path from the reset pins to them is bounded in the constraints.
+     - ``reset_take_tb`` runs ``link_reset`` and ``core_reset``, ``ord_port_reset_tb``, and ``make reset-take-bad``, in which every run fails on the 1.4 copy. Sign-off's slack check of the bounded path at both levels.
+   * - H2
+     - serious
+     - ``apb_pready`` rises at a ``pclk`` edge and ``prst_n`` falls 2 ns later while the requester holds its access. The transfer ends at the next edge, inside the reset, without ``apb_pslverr``.
+     - ``apb_pready`` and ``apb_pslverr`` are cleared asynchronously by the synchronized ``prst_n``. The held access is answered with ``apb_pslverr`` after the release.
+     - ``reset_take_tb`` run ``apb_reset``, and ``make reset-take-bad``.
+   * - H3
+     - serious
+     - The top's hand-off constraints were written with the slow views alone, so each link delay took the partition's SS insertion as both its earliest and its latest. Timed at FF with that file, hold on the 452 link inputs reads 54.7 ps better than the block has it.
+     - The hand-off constraints are written in a session that loads SS, TT and FF, so the earliest is the FF insertion and the latest the SS insertion, and the one file serves every corner.
+     - The link delays of the written files of release 1.5 (``make views``), compared with the insertion files beside the views.

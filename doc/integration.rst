@@ -201,6 +201,15 @@ clock pin on the north edge, which lies in its middle.
 The 1.05 GHz grade
 ------------------
 
+Release 1.5 is the grade with the reset handshakes of ``interface.rst``
+("Resets"): the link readies fall within 400 ps of ``lrstN_n`` and 600 ps
+of ``core_rst_n`` at SS. Its views are in ``build/LEVEL/views-1.5``, and
+at the top its link budgets count from the 1.5 partition's insertion,
+72.7 ps at FF, 91.8 ps at TT and 126.2 ps at SS. The views of both levels
+carry arcs from the reset pins to the link readies, which a timer sees
+only in the functional mode; the shift constraints cut them. The rest of
+this section gives release 1.4's figures.
+
 Release 1.4 is the same block with ``core_clk`` at 1.05 GHz (952 ps), from
 the same PLL (``spec.rst``, "Release 1.4 speed grade"). Its function is
 release 1.3's, and both levels were laid out anew. What changes for you:
@@ -248,8 +257,9 @@ Views
 -----
 
 ``make views`` builds the hand-off set of each level from its finished
-layout: for release 1.4, the grade, from the spare stage of each grade
-layout into ``build/LEVEL/views-1.4``. ``RELEASE=1.3`` builds the 1.0 GHz
+layout: for release 1.5, from the spare stage of each grade layout into
+``build/LEVEL/views-1.5``. Release 1.4's set builds at commit
+``516720a``. ``RELEASE=1.3`` builds the 1.0 GHz
 set, the 1.2 partition's and the 1.3 top's, into ``build/LEVEL/views``,
 and ``RELEASE=1.2``, ``1.1`` or ``1.0`` an earlier release's set:
 
@@ -266,7 +276,12 @@ file                          contents and how it was made
                               so the three carry the same wires)
 ``LEVEL_CORNER.insertion``    mean clock arrival behind each clock pin
 ``LEVEL_MODE.sdc``            the functional and shift constraints, with each
-                              port delay resolved to its reference pin
+                              port delay resolved to its reference pin,
+                              written with SS, TT and FF loaded: a link
+                              delay of the top takes the partition's FF
+                              insertion as its earliest and its SS
+                              insertion as its latest, so the one file
+                              serves every corner
 ``LEVEL_scan_chains.txt``     the chains in shift order
 ``LEVEL_pins.txt``            the pin order of each edge
 ``LEVEL_spares.txt``          every spare cell with its island, cell and

@@ -319,7 +319,12 @@ time and must stay low for at least 16 cycles of every clock it reaches
 16 cycles before it rises. ``core_clk`` and ``pclk`` always run.
 
 A reset of either side of a crossing closes both sides, and no port takes a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The link readies of port N
+fall within 400 ps of the fall of ``lrstN_n`` and within 600 ps of the
+fall of ``core_rst_n`` at SS, so a reset that falls at least that long
+plus the 400 ps link budget before an ``lclkN`` edge has them low at that
+edge. ``apb_pready`` and ``apb_pslverr`` fall within 1 ns of the fall of
+``prst_n``. A transfer can still complete at an edge closer to the fall.
 
 ========================  ===================================================
 reset alone               what happens
@@ -348,8 +353,8 @@ both sides see the release: the link readies rise within 16 link cycles,
 and after ``core_rst_n`` or ``prst_n`` APB transfers are answered with
 ``apb_pslverr`` for up to 8 ``pclk`` cycles. An APB transfer answered with ``apb_pslverr`` has no effect, with
 one exception: a requester that is not reset with ``prst_n`` and holds an
-access phase through a ``prst_n`` pulse gets ``apb_pslverr`` although its
-write may already have been done. Writes to read-only registers are
+access phase through a ``prst_n`` pulse gets ``apb_pslverr`` after the
+release, although its write may already have been done. Writes to read-only registers are
 ignored without an error, and an address whose bits 1:0 are not 0 is
 unmapped.
 

@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.05 GHz grade with the link readies and the APB answer
+dropping at once on reset (``spec.rst``, "Resets and crossings"), from a
+patch on the 1.4 copy, with both levels laid out anew inside the kept
+outlines and pins, and hand-off constraints written with every corner
+loaded. It was signed off with ``--record`` on the working build
+(``runs/2026-12-23-reset-handshake.rst``); no run under the release bars
+and no clean rebuild were made.
+
+==========  ==============================================================
+level       verdict
+==========  ==============================================================
+partition   ``SIGNOFF PASS``, 28 passed (``signoff/ord_port_handshake.toml``)
+top         ``SIGNOFF FAIL``, 30 passed, failed only on the four ``sdc`` link-budget items, now listed open with ``tool:`` reasons (``signoff/sitar_ord_handshake.toml``)
+==========  ==============================================================
+
+Known misses and weaknesses of 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Flat hold at FF misses by 1.7 ps from ``sched_gnt[5]`` to
+  ``u_queue5.gnt_err``; sign-off's own hold of the top is +1.3 ps.
+* Single scoreboard registers lie up to 20.6 ps from their +40 ps plan.
+* The view check finds the views' reset arcs untimed in its own sessions,
+  and its TT and FF port slew sessions at the top exited abnormally.
+* The partition's worst setup path is the reset-to-ready bound, +1.3 ps.
+* The path from ``prst_n`` to ``apb_pready`` is not bounded in the
+  constraints (0.58 ns at SS, measured).
+* The 1.0 to 1.3 layouts were rebuilt with this commit's flow and not
+  signed off again.
+
 Release 1.4
 -----------
 

@@ -71,16 +71,41 @@ Resets and crossings
 --------------------
 
 Each domain has its own reset input, asserted asynchronously and released
-through a two-flop synchronizer in that domain (``ord_rst_sync``). Only the
-synchronizer's own flops have an asynchronous reset, and each has a scan
-multiplexer in front of D, because no scan flop of the kit has one. All
-other flops take the synchronized reset synchronously. ``test_mode`` holds
-every synchronized reset inactive.
+through a two-flop synchronizer in that domain (``ord_rst_sync``). Other
+flops take the synchronized reset synchronously, with one exception: the
+handshake outputs of the ports where the block takes a transfer. The three
+link readies of each port and ``apb_pready`` and ``apb_pslverr`` are
+cleared asynchronously, so they fall as soon as the logic behind the port
+enters reset, and no transfer completes in the edges that the
+synchronizers and closures take to see the reset. The link readies have a
+synchronizer of their own in ``lclk`` (``u_ready_rst_sync``), whose input
+is the AND of ``lrst_n`` and ``core_rst_n``. The APB answer is cleared by
+the synchronized ``prst_n``. Each flop with an asynchronous reset gets a
+scan multiplexer in front of D when the chains are stitched, because no
+scan flop of the kit has one. ``test_mode`` holds every synchronized reset
+inactive.
 
 A reset carried into another domain passes through a plain two-flop
 synchronizer (``ord_sync2``), so both of its edges are synchronous in the
 receiving domain. It never asserts a running domain's logic in the middle
-of a cycle.
+of a cycle. The link readies are the one exception: the core reset clears
+them at once through their own synchronizer, and reaches no other flop of
+the link side that way.
+
+A reset that falls shortly before a clock edge can still meet that edge
+with the old handshake, so the path from the reset pins to the link
+readies is bounded in the functional constraints. The partition times
+through the clear arcs and bounds it to 350 ps from ``lrst_n`` or
+``core_rst_n``, and its timing views carry the path as an arc from each
+reset pin to each ready. The top bounds it to 400 ps from ``lrstN_n`` and
+600 ps from ``core_rst_n``, which enters in the middle of the north edge.
+All three bounds are at SS. The path from ``prst_n`` to ``apb_pready`` and
+``apb_pslverr`` is not bounded: the timer takes the 4.5 ns APB output
+budget from a ``set_max_delay`` on it, and the locked limits allow none
+longer than 1 ns. On the layout of release 1.5 that path takes 0.58 ns at
+SS, timed with the clear arcs, against the 10 ns ``pclk`` period. In shift
+mode ``test_mode`` holds the readies' synchronizer inactive, so the top's
+shift constraints cut the views' arcs from the resets to the readies.
 
 Every crossing (each port's FIFO and credit counters, the APB bridge) has a
 closed flag on each side. A side is closed while its own reset or the other

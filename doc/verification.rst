@@ -126,8 +126,15 @@ bench                                      RTL
 ``sitar_ord_tb`` (``make eco13-bench``)    the 1.3 copy
 ``sitar_ord_tb`` (``make eco14-bench``)    the 1.4 copy: the 1.3 copy with the grade's
                                            bench patch, ``eco/grade_bench.patch``
-unit benches (``make unit-bench``)         1.0, and ``ord_apb_tb`` also on the
-                                           1.3 copy
+``sitar_ord_tb`` (``make eco15-bench``)    the 1.5 copy: the 1.4 copy with
+                                           ``eco/reset_handshake_rtl.patch``
+``reset_take_tb`` (``make reset-take``)    the 1.5 copy, and the 1.4 copy in
+                                           ``make reset-take-bad``, where every
+                                           run must fail
+unit benches (``make unit-bench``)         1.0, ``ord_apb_tb`` also on the 1.3
+                                           and 1.5 copies, and
+                                           ``ord_port_reset_tb`` on the 1.5 copy
+                                           alone
 =========================================  =============================================
 
 ``make unit-bench`` compiles each unit bench from its file list in the
@@ -354,6 +361,55 @@ Weaknesses
   passed all twelve runs in both simulators.
 * An APB reset during a ``LANE_HOLD`` write is not driven, since the
   interface leaves open whether such a lost write may still take effect.
+
+Transfers inside a reset
+------------------------
+
+Two benches of their own, written from ``interface.rst`` ("Resets") by
+another author than the RTL change's, check that no port takes a transfer
+while the logic behind it is in reset. The released benches allow the
+readies for up to three edges of a core reset and one of a link reset;
+these allow none.
+
+``reset_take_tb`` drives the station at the grade's clocks. Every link
+presents a new descriptor in every cycle, and a take at any ``lclkN`` edge
+after the reset input falls and before it is released fails the run, as
+does a ready seen high at such an edge. Each reset falls and is released
+at a seeded random point of the cycle, and the readies must be high again
+within 16 link cycles of the release.
+
+==============================  ==============================================
+run                             what it drives and checks
+==============================  ==============================================
+``link_reset`` (seed 1)         24 link resets, one link at a time
+``core_reset`` (seed 2)         24 core resets with all four links presenting
+``apb_reset`` (seed 3)          24 ``prst_n`` pulses while the requester
+                                writes and reads ``LANE_HOLD``, half of them
+                                falling in the cycle after ``apb_pready`` of a
+                                write rose. No transfer may end while
+                                ``prst_n`` is low, the held access must end
+                                after the release with ``apb_pslverr``, and a
+                                clean transfer must follow
+==============================  ==============================================
+
+``ord_port_reset_tb`` does the same on the partition alone, with 24 link
+resets and 16 core resets and the link alternating 300 ppm either side of
+``core_clk``. Sign-off's configuration of the top carries
+``reset_take_tb`` as an extra bench, which counts toward mutants and
+coverage but not at a release, and sign-off's bench check does not run
+it, so ``make reset-take`` runs it in the simulator and CI runs it on the
+1.4 copy (``make reset-take-bad``). On the 1.4 copy every run fails: 24
+takes inside 24 link resets, 287 inside the core resets, 15 of 24 held APB
+writes ended inside the reset, and 80 of the partition bench's 122 checks.
+
+Neither bench times a path. They run the RTL without delays, so a reset
+that falls within the output path's delay of an edge (``spec.rst``,
+"Resets and crossings") is left to the timing bound. They don't check
+descriptor data, which ``reset_link`` and ``reset_core`` of
+``sitar_ord_tb`` do, nor that a link reset leaves the other ports alone.
+The APB run uses ``LANE_HOLD`` alone, with the links idle, and the four
+links of ``reset_take_tb`` run at one period, so only their phase against
+``core_clk`` drifts.
 
 Release 1.4 bench at the grade
 ------------------------------

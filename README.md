@@ -12,26 +12,34 @@ left, and then go out on the port's fabric bus. The block is a top,
 16 `fakeregfile_128x64` macros.
 
 
-**Release 1.4 is the 1.05 GHz grade; release 1.3 is the 1.0 GHz part.**
-Release 1.4 runs `core_clk` at 0.952 ns with the links at 0.9997 ns. Its
-function is release 1.3's, from the same RTL, and both levels are laid
-out anew from the 1.3 netlists inside the kept outlines and pins, so the
-grade drops into the same station floorplan (`doc/spec.rst`, "Release 1.4
-speed grade"). No RTL change was needed. The figures below come from a
-clean checkout of commit `1c5d9b8`, built and signed off with
-`make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record signoff` (started with
-`--release`, stopped and resumed in the same checkout with `--record`,
-since the release bars' record check needs the top's row in
-`runs/signoff.csv`; `runs/2026-12-22-grade-closure.rst`). The partition ends `SIGNOFF PASS`
-(`signoff/ord_port_grade.toml`). Under the release bars, in a
-checkout of commit `85aa046` on that clean checkout's build (`make -j3
-SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`, 82 minutes, no stage
-built again), the partition ends `SIGNOFF PASS` with 29 passed and the
-top `SIGNOFF FAIL` with 31 passed and only `sdc` failed, with the same
-figures to the last digit and own checks 10 of 10. The top (`signoff/sitar_ord_grade.toml`)
-passes 30 checks and is open only on the `sdc` rows that 1.0 to 1.3 carried for the same cause: `SIGNOFF OPEN` (see below). Every own check passes on
-the grade's layouts. `make signoff` builds and signs off the grade;
-`make signoff-1.3` the 1.0 GHz part.
+**Release 1.5 is the current release.** It is the 1.05 GHz grade of
+release 1.4 (`core_clk` at 0.952 ns, the links at 0.9997 ns) with the
+reset handshakes mended: the link readies drop at once when a link reset
+or the core reset is asserted, and `apb_pready` and `apb_pslverr` when
+`prst_n` is, so no port takes a transfer while the logic behind it is in
+reset (`doc/interface.rst`, "Resets"; `doc/spec.rst`, "Resets and
+crossings"). The change is a patch on the 1.4 copy
+(`eco/reset_handshake_rtl.patch`, copy `build/eco-1.5`); both levels are
+synthesized from it and laid out anew with the grade's settings, inside
+the 1.2 partition's and the 1.3 top's outlines and pins. The hand-off
+constraints are now written with every corner loaded. Release 1.4 builds
+and signs off at commit `516720a`; its configurations
+(`signoff/*_grade.toml`) stay in the tree and are outside the build and
+CI here.
+
+The figures below come from the working build of commit `5c2b6d0`
+(`make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record signoff`,
+`runs/2026-12-23-reset-handshake.rst`). The partition ends `SIGNOFF PASS`
+with 28 passed (`signoff/ord_port_handshake.toml`). The top
+(`signoff/sitar_ord_handshake.toml`) passes 30 checks and fails only `sdc`
+on the four link-budget items that every release carried, listed with
+`tool:` reasons. The own checks passed 7 of 10 in that run after the scan
+shift trace was corrected (both levels' scan shift was run again on the
+same layouts and passed); three stay open in `signoff/pending`: flat hold
+at FF misses by 1.7 ps on `sched_gnt[5]`, single scoreboard registers lie
+up to 20.6 ps from their +40 ps plan, and the view check finds the views'
+reset arcs untimed in its own sessions. The top is therefore not signed
+off. No run under the release bars was made.
 
 **Release 1.3, the 1.0 GHz part, is commit `91fe904`.** Each decode-miss count,
 `MISS_COUNT N`, now holds at 0xFFFF until a core reset instead of
@@ -52,7 +60,7 @@ commit was built with `make SIGNOFF_FLAGS=--release signoff`, which builds
 bars and runs the own checks, in 45 minutes. Later commits add records
 and documents.
 
-**Neither release's top is signed off.** The partition `ord_port` ends
+**No release's top is signed off.** For 1.5 see above. For 1.3 and 1.4: The partition `ord_port` ends
 `SIGNOFF PASS` in both. The top, signed off with
 `signoff/sitar_ord_grade.toml` for 1.4 and `signoff/sitar_ord_saturate.toml`
 for 1.3, passes every check but one, `sdc`, which fails on four items and
@@ -105,6 +113,42 @@ top with its 54 spare islands, the base layers of 1.3),
 `sitar_ord_saturate.png` (the 68 spares that 1.3 claimed),
 `ord_port_spares.png`, `sitar_ord_lane_hold_patch.png` and
 `sitar_ord_clock.png` (`make pictures`).*
+
+## Changes of release 1.5
+
+| change | where |
+|---|---|
+| the link readies cleared at once by a synchronizer of their own that asserts on either reset, and the APB answer by the synchronized `prst_n` | `eco/reset_handshake_rtl.patch`, `eco/design-1.5.json`, `designs/ord_port_1.5.json` |
+| benches that count every transfer inside a reset, at both levels, and a check that they fail on the 1.4 copy | `tb/reset_take_tb.sv`, `tb/unit/ord_port_reset_tb.sv`, `make reset-take`, `make reset-take-bad` |
+| the reset-to-ready paths timed and bounded: 350 ps in the partition, 400 ps from `lrstN_n` and 600 ps from `core_rst_n` at the top; the views' reset arcs cut in shift | `constraints/*_grade_func.sdc`, `constraints/sitar_ord_shift.sdc` |
+| a scan multiplexer for each flop with an asynchronous clear, the 1.2 partition's pins kept, a threshold swap after the clock trims, slew drivers to SLVT, and every net over a limit routed again in the spare stage | `flow/scan_stitch.tcl`, `flow/ord_port/grade.tcl`, `flow/sitar_ord/grade_eco.tcl`, `flow/stage_spares.tcl` |
+| hand-off constraints written with SS, TT and FF loaded, so a link delay takes the FF insertion as its earliest and the SS insertion as its latest | `scripts/handoff_sdc.tcl` |
+| sign-off configurations of release 1.5 | `signoff/ord_port_handshake.toml`, `signoff/sitar_ord_handshake.toml`, `signoff/sitar_ord_handshake.faults.toml` |
+
+## Targets and results of release 1.5
+
+From the run named above. Setup at SS and hold at FF over both modes.
+
+| target | limit | partition `ord_port` | top `sitar_ord` |
+|---|---|---|---|
+| Setup slack | at least 0 | +1.3 ps, the reset-to-ready bound; +25.6 ps on `core_clk` paths (`fab_cpl_ready` into the fabric register) | +21.6 ps |
+| Hold slack | at least 0 | +11.4 ps | +1.3 ps |
+| Reset to link readies at SS | 350 ps partition, 400 and 600 ps top | met, +1.3 ps | met in sign-off's slack check |
+| Flat timing, both modes, SS, TT, FF | setup and hold met | | hold -1.7 ps at FF (`sched_gnt[5]` to `u_queue5.gnt_err`), open |
+| Size | ceilings 40,000 and 34,000 | 19,600 | 27,596 |
+| Placed cells | about 97,000 in the block | 27,236 each | 48,695 in the top |
+| Power, uniform workload at TT | | 4.82 mW | 177.1 mW for the whole block |
+| Static IR drop | 1% partition, 2% top | 0.10% | 1.59% (11.1 mV) |
+| Skew, sign-off's figure | | 13.8 ps | 65.9 ps over all registers, the offset groups among them |
+| Scoreboard offset, each register within 20 ps | +40 ps | | +27.8 ps on average, +19.4 to +50.1 ps, open |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% | 97%, 100% |
+| Die area | 7,580 and 55,325 um2 at most | 7,579.7 um2 | 55,324.7 um2 |
+| Ports, pins, pin order, outline | those of the 1.2 partition and the 1.3 top | kept | kept |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 |
+| Throughput, uniform workload | at least 3.0 descriptors per core cycle | | 3.75 |
+
+The figures of release 1.4 follow for comparison; they are from commit
+`1c5d9b8` and build at commit `516720a`.
 
 ## Changes since 1.3
 
@@ -265,11 +309,11 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform under
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test, on the grade's configurations: the 1.4 copy, every unit bench, sign-off's lock, design, bench, mutant and coverage checks of the grade top on the 1.4 copy, the grade partition's lock, design and coverage, synthesis, the grade partition through placement, equivalence of the partition's netlist, the early checks of both levels and the floorplan check |
-| `make signoff` | release 1.4, the grade: releases 1.0 to 1.3 from the RTL to GDS (the grade top keeps the 1.3 top's pins), both grade layouts with their spare stages and views, the whole sign-off of the grade partition and then of the grade top, then the own checks on the grade layouts. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars, in a run of its own after the record. `-j3` runs three layout stages side by side, each on four threads |
+| `make ci` | the landing test, on the configurations of release 1.5: the 1.5 copy, every unit bench, the reset benches on the 1.4 copy, where they must fail, sign-off's lock, design, bench, mutant and coverage checks of the grade top on the 1.4 copy, the grade partition's lock, design and coverage, synthesis, the grade partition through placement, equivalence of the partition's netlist, the early checks of both levels and the floorplan check |
+| `make signoff` | release 1.5, the grade: releases 1.0 to 1.3 from the RTL to GDS (the 1.5 layouts keep the 1.2 partition's and the 1.3 top's pins, and sign-off's frozen check starts from them), the 1.5 copy's synthesis, both grade layouts with their spare stages and views, the whole sign-off of the grade partition and then of the grade top, then the own checks on the grade layouts. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars, in a run of its own after the record. `-j3` runs three layout stages side by side, each on four threads |
 | `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for a 1.0 GHz release, with its own configurations, views in `build/LEVEL/views` (1.3), `views-1.2`, `views-1.1` or `views-1.0`, and the own checks on its layouts |
 | `make grade`, `make grade-ord_port`, `make grade-sitar_ord` | the grade's layouts of both levels, or of one, with their spare stages and views, in `build/LEVEL/grade` |
-| `make views` | the hand-off views of release 1.4 in `build/LEVEL/views-1.4` (of 1.3 with `RELEASE=1.3`, in `build/LEVEL/views`): GDS, LEF, netlist, Liberty, SPEF and clock insertion for each corner, SDC for both modes, scan chains, pin order and the spare list (for 1.3 without the claimed cells) |
+| `make views` | the hand-off views of release 1.5 in `build/LEVEL/views-1.5` (of 1.3 with `RELEASE=1.3`, in `build/LEVEL/views`): GDS, LEF, netlist, Liberty, SPEF and clock insertion for each corner, SDC for both modes, scan chains, pin order and the spare list (for 1.3 without the claimed cells) |
 | `make saturate`, `make saturate-top` | the 1.3 stage on the routed 1.2 top, and the top's views from it |
 | `make spares` | the spare stages of both levels and their views, after the 1.0 layouts and the lane hold ECO (`make lane-hold`, after `make eco-source` and `make eco-synth`) |
 | `make trial` | the metal-only trial on a scratch copy of the 1.2 top, in `build/sitar_ord/trial`; `signoff run signoff/sitar_ord_trial.toml --only frozen,timing` checks it |
@@ -277,7 +321,8 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform under
 | `make offset-analysis-sitar_ord` | slack on both sides of the clock offset groups, their hold cells and every group's achieved offset; `OFFSET_STAGE=saturate`, `spares` or `trial` for the 1.3 or 1.2 top or the trial |
 | `make grade-pictures` | both grade layouts and the grade top's clock tree, into `doc/images` |
 | `make pictures` | the finished layouts, the ECO top with its patch marked, both levels' spare islands, the 1.3 claimed spares and the top's clock tree, into `doc/images` |
-| `make bench` | every bench run on the 1.0 RTL in both simulators; `make eco-bench` on the 1.1 copy, `make eco13-bench` on the 1.3 copy and `make eco14-bench` on the 1.4 copy at the grade's clocks |
+| `make reset-take` | the reset benches' top-level runs on the 1.5 copy; `make reset-take-bad` runs them and the partition's on the 1.4 copy and passes only if every run fails |
+| `make bench` | every bench run on the 1.0 RTL in both simulators; `make eco15-bench` on the 1.5 copy; `make eco-bench` on the 1.1 copy, `make eco13-bench` on the 1.3 copy and `make eco14-bench` on the 1.4 copy at the grade's clocks |
 | `make unit-bench` | every unit bench on the 1.0 RTL, and the APB unit bench on the 1.3 copy |
 | `make model` | the Murphi models (about five minutes, outside CI) |
 | `make synth` | both levels' netlists; `make eco13-synth` the 1.3 copy's top |
