@@ -846,3 +846,23 @@ column says what was run, what failed and what followed.
      - 0
      - 6,766
      - ``2026-12-22-grade-closure.rst``
+   * - release-1.5 record
+     - top
+     - sign-off with ``--record``, failed only on the sdc rows
+     - +21.6
+     - 0
+     - +1.3
+     - n/a
+     - 0
+     - 6,583
+     - ``2026-12-23-reset-handshake.rst``
+   * - release-1.5 record
+     - partition
+     - ``SIGNOFF PASS``
+     - +1.3
+     - 0
+     - +11.4
+     - n/a
+     - 0
+     - 4,870
+     - ``2026-12-23-reset-handshake.rst``

@@ -352,6 +352,13 @@ it needs.
   `signoff run --release`, which allows nothing open, ends `SIGNOFF FAIL`
   with only `sdc` failed, so the top is not signed off.
 
+Release 1.5 also has three own checks open, listed in `signoff/pending`
+with their figures: `flat-timing` (hold -1.7 ps at FF from `sched_gnt[5]`),
+`targets-sitar_ord` (single scoreboard registers up to 20.6 ps from their
++40 ps plan) and `check-views` (the views' reset arcs untimed in the
+check's own sessions, and two of its sessions at the top that exited
+abnormally). The rows of 1.5's top are under `sitar_ord_handshake`.
+
 Nothing else is open. The size of the top, 27,575 cells in the 1.3 copy's
 synthesis (27,569 logic cells) against the
 requirements' estimate of 17,000, is within the locked ceiling and is
