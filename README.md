@@ -97,7 +97,7 @@ and 29 passed, only the `sdc` rows open), each with its record check
 passed and the recorded setup, hold and power to the last digit, and
 their own checks passed 10 of 10, 7 of 7 and 7 of 7.
 
-![Top of release 1.4, the 1.05 GHz grade](doc/images/sitar_ord_grade.png)
+![Top of release 1.5, the 1.05 GHz grade](doc/images/sitar_ord_grade.png)
 
 *The grade's top `sitar_ord` (332.6 x 166.3 um, the outline of 1.3) after
 its spare stage: the four grade partitions on the south edge above the
@@ -107,7 +107,7 @@ above them, and the 16 SRAMs along the north edge under the top's wiring.
 (72.0 x 105.3 um) and `doc/images/sitar_ord_grade_clock.png` the grade
 top's clock tree with the SRAM taps, the partition clock pins and the
 scoreboard registers marked; `make grade-pictures` drew the three from the
-working build of commit `1c5d9b8`, whose layouts the clean run rebuilt.
+release 1.5 layouts of the working build of commit `5c2b6d0`.
 The pictures of 1.0 to 1.3 are `doc/images/sitar_ord_spares.png` (the 1.2
 top with its 54 spare islands, the base layers of 1.3),
 `sitar_ord_saturate.png` (the 68 spares that 1.3 claimed),
