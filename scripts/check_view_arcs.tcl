@@ -361,8 +361,15 @@ set clock_ports [lsort -unique [concat [lmap key [dict keys $input_arcs] {lindex
 foreach port $clock_ports {
     set_port_slews $port
 }
+# A port with arcs to several clocks, such as a reset that reaches the
+# registers of the core clock and of the link clock, gets its delay from
+# each clock in turn below, just before that clock's arcs are timed: a
+# second delay set here would stand alone, and with both added each
+# endpoint's worst path would come from one clock only.
+set port_clocks [dict create]
 dict for {key types} $input_arcs {
     lassign $key port clock_port
+    dict lappend port_clocks $port $clock_port
     set_input_delay 0 -clock [port_clock $clock_port] [get_ports $port]
     set_port_slews $port
 }
@@ -433,6 +440,9 @@ set count 0
 dict for {key types} $input_arcs {
     lassign $key port clock_port
     set clock [port_clock $clock_port]
+    if {[llength [dict get $port_clocks $port]] > 1} {
+        set_input_delay 0 -clock $clock [get_ports $port]
+    }
     foreach type $types {
         set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
         set kind [expr {$type eq "setup_rising" ? "setup" : "hold"}]
