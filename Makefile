@@ -110,7 +110,7 @@ STAGE_SETTINGS_route := setup
 STAGE_SETTINGS_finish := setup eco
 STAGE_SETTINGS_abstract := setup
 # A level's grade ECO goes into its own grade finish stage's hash alone.
-STAGE_SCRIPTS_finish := flow/eco/threshold_swap.tcl flow/eco/clock_trim.tcl
+STAGE_SCRIPTS_finish := flow/eco/threshold_swap.tcl flow/eco/clock_trim.tcl flow/eco/hold_swap.tcl flow/eco/hold_report.tcl
 stage_inputs = flow/stage_$(2).tcl $(STAGE_SCRIPTS_$(2)) $(sort $(filter-out flow/stage_%,$(wildcard flow/*.tcl)) \
     $(wildcard $(foreach name,$(STAGE_SETTINGS_$(2)),flow/$(1)/$(name).tcl)) $(wildcard tools/hooks/$(2)*.tcl))
 
@@ -1075,6 +1075,22 @@ $(eval $(call grade_spare_rules,sitar_ord,$(PARTITION_GRADE_VIEWS) $(GRADE_ord_p
 
 .PHONY: grade
 grade: grade-ord_port grade-sitar_ord
+
+# try the finish stage's hold repair on a copy of the finished grade top,
+# with a margin above the hold it has, where the repair must mend every
+# endpoint under that margin by threshold swaps
+HOLD_TRIAL := $(B)/sitar_ord/hold-trial
+HOLD_TRIAL_MARGIN ?= 9
+.PHONY: hold-repair-trial
+hold-repair-trial: export TRIAL_MARGIN := $(HOLD_TRIAL_MARGIN)
+hold-repair-trial: export SETUP_MARGIN := 20
+hold-repair-trial: export GRADE_SETTINGS := $(CURDIR)/flow/sitar_ord/grade.tcl
+hold-repair-trial: export PARTITION_VIEWS := $(PARTITION_VIEWS_1.5)
+hold-repair-trial: $(GRADE_sitar_ord)/finish.odb
+	@rm -rf $(HOLD_TRIAL) && mkdir -p $(HOLD_TRIAL)
+	cp $(GRADE_sitar_ord)/finish.odb $(HOLD_TRIAL)/finish.odb
+	$(call layout_stage,scripts/hold_repair_trial.tcl,sitar_ord,$(HOLD_TRIAL),$(HOLD_TRIAL)/trial.log)
+	@grep -q '^hold trial: PASS' $(HOLD_TRIAL)/trial.log || { echo "hold trial: no PASS in $(HOLD_TRIAL)/trial.log"; exit 1; }
 
 # check the ordering models
 model:

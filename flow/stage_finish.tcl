@@ -4,10 +4,23 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
+set eco_ran 1
 if {[info exists eco_script]} {
     source $eco_script
 } elseif {[file exists $flow_dir/$level/eco.tcl]} {
     source $flow_dir/$level/eco.tcl
+} else {
+    set eco_ran 0
+}
+
+# time hold at the fast corner after the ECO's swaps and trims, and mend it
+# A level's settings may ask for a margin; the ECO's own setup margin
+# bounds what the repair may take from setup.
+if {$eco_ran} {
+    source $flow_dir/eco/hold_swap.tcl
+    repair_hold_by_threshold [expr {[info exists finish_hold_margin] ? $finish_hold_margin : 0}] \
+        [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+    file delete $build/finish_hold.odb
 }
 save_stage finish
 

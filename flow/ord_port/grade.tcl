@@ -22,3 +22,7 @@ set slew_margin 20
 # flow, and flat timing behind the top's clock tree takes about 6 ps more.
 set eco_script $flow_dir/eco/threshold_swap.tcl
 set eco_setup_margin 20
+
+# Hold after the ECO is held to 5 ps at FF, the 4 to 6 ps by which flat
+# timing reads hold inside a block worse than the block alone.
+set finish_hold_margin 5
