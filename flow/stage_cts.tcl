@@ -390,6 +390,89 @@ foreach {group clock patterns} $port_groups {
     }
 }
 
+# delay the early registers of a group, leaf net by leaf net, to a target
+# Each leaf net's early registers get a chain of buffers in front of them,
+# sized from a step of 25 ps. One buffer of the chain then takes the
+# threshold, and the chain the length, that leaves the leaf's farthest
+# register nearest the target. A buffer moves a leaf by 20 to 30 ps, and a
+# threshold step by 5 to 10 ps.
+proc lift_leaves {name pins target buffer} {
+    set leaves {}
+    foreach pin $pins {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    regexp {^(.*)_75t_(R|L|SL)$} $buffer -> base
+    set masters [lmap tag {SL L R} {string cat $base _75t_ $tag}]
+    set index 0
+    set added 0
+    dict for {net loads} $leaves {
+        set farthest [list apply {{pins target} {
+            set times [lmap pin $pins {expr {[clock_arrival $pin slow] - $target}}]
+            return [expr {max([tcl::mathfunc::max {*}$times], -[tcl::mathfunc::min {*}$times])}]
+        }} $loads $target]
+        set arrival [lindex [arrival_spread $loads slow] 0]
+        set count [expr {max(1, round(($target - $arrival) / 25.0))}]
+        set best [list [{*}$farthest] 0 {}]
+        lassign [pin_centre $loads] x y
+        set chain {}
+        set inputs $loads
+        for {set link 1} {$link <= $count + 1} {incr link} {
+            set first [insert_buffer -buffer_cell $buffer -load_pins $inputs -location [list $x $y] \
+                -buffer_name ${name}_clock_delay_$index -net_name ${name}_clock_delay_$index]
+            set inputs [get_pins -of_objects $first -filter "direction == input"]
+            lappend chain $first
+            estimate_parasitics -placement
+            foreach master $masters {
+                replace_cell $first [lindex [get_lib_cells */$master] 0]
+                set worst [{*}$farthest]
+                if {$worst < [lindex $best 0]} {
+                    set best [list $worst $link $master]
+                }
+            }
+        }
+        lassign $best worst length master
+        # remove_buffers with no argument would remove every buffer
+        set extra [lrange $chain $length end]
+        if {$extra ne {}} {
+            remove_buffers $extra
+        }
+        set chain [lrange $chain 0 [expr {$length - 1}]]
+        if {$chain ne {}} {
+            replace_cell [lindex $chain end] [lindex [get_lib_cells */$master] 0]
+            set_dont_touch $chain
+            incr added [llength $chain]
+        }
+        estimate_parasitics -placement
+        incr index
+    }
+    lassign [arrival_spread $pins slow] mean least most
+    puts [format "clock plan: %s lifted on %d leaf nets by %d buffers, %.1f ps (%.1f to %.1f) against %.1f" \
+        $name [dict size $leaves] $added $mean $least $most $target]
+}
+
+# bring the early registers of each skew group up to its target
+# The tree builder lands a skew group with a spread of its own: on the 1.5
+# top the scoreboard group came out at +16.5 ps for its +40 ps plan, from
+# +11 to +54 ps. On the routed database a leaf buffer can only be swapped
+# a threshold slower, and one already in RVT not at all, so a level may
+# ask for the registers more than 10 ps ahead of the plan to get leaf
+# chains here, where they can still be placed.
+if {[info exists lift_skew_groups] && $lift_skew_groups} {
+    set reference [reference_arrival core_clk slow]
+    foreach {group offset kind clusters} $offset_groups {
+        if {$kind ne "skew"} continue
+        set target [expr {$reference + $offset}]
+        set early [lmap pin [concat {*}$clusters] {
+            if {[clock_arrival $pin slow] >= $target - 10} continue
+            set pin
+        }]
+        if {$early ne {}} {
+            puts [format "clock plan: %d %s registers arrive over 10 ps ahead of %.1f ps" [llength $early] $group $target]
+            lift_leaves ${group}_lift $early $target $offset_buffer
+        }
+    }
+}
+
 # report the tree, each port group and each offset group
 proc report_tree {stage} {
     global build port_groups port_group_pins port_group_limit offset_groups offset_limit

@@ -16,8 +16,14 @@ set kept_pins_def $root/build/sitar_ord/saturate/saturate.def
 set tap_raise_limit 10
 
 # The tree builder landed the scoreboard group at +63 ps for a latency of
-# +40 ps on this placement, and at +43 ps built with 15 ps less.
+# +40 ps on the 1.4 placement, and at +43 ps built with 15 ps less.
 set skew_correction -15
+
+# The scoreboard registers that the tree builder still lands over 10 ps
+# ahead of the plan get leaf chains once the tree is built: on the 1.5
+# placement, built with 25 ps, it put them from +11 to +54 ps, and the
+# routed database's trims cannot slow a leaf buffer already in RVT.
+set lift_skew_groups 1
 
 # The port budgets count from the register nearest the mean arrival, which
 # the constraints pick when they are read. Picked again on the estimated
@@ -49,3 +55,8 @@ set recheck_all_nets 1
 # scheduler grant inputs go to SLVT.
 set eco_script $flow_dir/sitar_ord/grade_eco.tcl
 set eco_setup_margin 20
+
+# Hold after the ECO is held to 5 ps at FF, as the top's own timing reads
+# it: flat timing of both levels read the grant inputs 2.2 ps worse than
+# the top alone on the 1.5 layout.
+set finish_hold_margin 5

@@ -55,12 +55,14 @@ foreach name $output_cells {
 puts [format "eco: %d cells of the scheduler outputs within %.0f ps in SLVT, setup worst slack %.1f ps" \
     [llength $output_cells] $output_margin [worst_slack -max]]
 
-# trim the clock of the offset and scheduler groups on the routed wires
+# trim the clock of the scheduler and offset groups on the routed wires
 # The routed wires moved single leaves of these groups up to 24 ps from
 # where the tree stage, timing on estimated wires, had put them. Each such
-# leaf's buffer goes one threshold faster or slower, within 15 ps of the
-# plan for the offset groups and 20 ps of their own mean for the
-# scheduler's port registers.
+# leaf's buffer goes one threshold faster or slower: within 20 ps of their
+# own mean for the scheduler's port registers, and then within 15 ps of
+# the plan for each register of the offset groups, by the measure of the
+# targets check. The scheduler's registers count in the mean that the
+# offsets refer to, so they are trimmed first.
 source $flow_dir/$level/clock.tcl
 source $flow_dir/eco/clock_trim.tcl
 set scheduler_pins {}
@@ -76,11 +78,12 @@ foreach startpoint [get_fanin -to [get_ports {sched_req* sched_valid* sched_data
 }
 set scheduler_pins [get_pins [lsort -unique [lmap pin $scheduler_pins {get_full_name $pin}]]]
 set grouped [lmap pin [concat $sram_clock_pins $scoreboard_clock_pins] {get_full_name $pin}]
-set reference [trim_reference $grouped]
-trim_group sram $sram_clock_pins [expr {$reference + $sram_offset}] 15
-trim_group scoreboard $scoreboard_clock_pins [expr {$reference + $scoreboard_offset}] 15
-trim_group scheduler $scheduler_pins {} 20
-puts [format "eco: clock trims done, reference %.1f ps, setup worst slack %.1f ps" [trim_reference $grouped] [worst_slack -max]]
+trim_group scheduler $scheduler_pins {} 20 $grouped
+trim_group sram $sram_clock_pins $sram_offset 15 $grouped
+trim_group scoreboard $scoreboard_clock_pins $scoreboard_offset 15 $grouped
+trim_report sram $sram_clock_pins $sram_offset $grouped
+trim_report scoreboard $scoreboard_clock_pins $scoreboard_offset $grouped
+puts [format "eco: clock trims done, setup worst slack %.1f ps" [worst_slack -max]]
 
 # swap thresholds again on the trimmed tree
 # A trim moves a leaf by up to 15 ps after the swaps above. On the 1.5 top
