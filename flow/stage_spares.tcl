@@ -20,6 +20,7 @@ if {[info exists ::env(SPARES_STEP)]} {
 set tie_list $build/spares_tie_nets.txt
 set released_list $build/spares_released_nets.txt
 set over_list $build/spares_over_nets.txt
+set left_list $build/spares_left_nets.txt
 
 # island contents
 # A group gives two flops each a load enable (AO22), a gate before it
@@ -355,8 +356,28 @@ if {$step eq "place"} {
     puts "spares: [llength $tie_names] tie nets to route, and [dict size $released] nets of the start over islands in the gaps"
 
     # route the tie nets with every other wire held, then finish
+    # Nets that the router leaves in violations are routed again one at a
+    # time, each with every other wire held, its partner's too. On the 1.5
+    # top net8569 and net8572 kept a short on one M6 track beside a supply
+    # strap through three calls of the router, with other global routes
+    # and routed again alone together.
+    file delete $left_list
     run_step route
     splice_nets $build/spares_placed.def $build/spares_ties.def $route_names $build/spares_routed.def
+    if {[file exists $left_list]} {
+        set channel [open $left_list]
+        set left_nets [split [string trim [read $channel]] \n]
+        close $channel
+        puts "spares: [llength $left_nets] nets left in violations are routed again one at a time: $left_nets"
+        foreach name $left_nets {
+            set channel [open $left_list w]
+            puts $channel $name
+            close $channel
+            run_step left
+            file rename -force $build/spares_routed.def $build/spares_routed_before_$name.def
+            splice_nets $build/spares_routed_before_$name.def $build/spares_left.def [dict create $name 1] $build/spares_routed.def
+        }
+    }
     run_step finish
 
     # route again, alone, the nets of the start that came back over a limit
@@ -400,7 +421,11 @@ if {$step eq "place"} {
 }
 
 if {$step eq "route"} {
-    route_held $build/spares_placed.def $tie_list $build/spares_ties.def
+    route_held $build/spares_placed.def $tie_list $build/spares_ties.def $left_list
+    exit
+}
+if {$step eq "left"} {
+    route_held $build/spares_routed.def $left_list $build/spares_left.def
     exit
 }
 if {$step eq "reroute"} {

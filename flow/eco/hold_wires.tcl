@@ -206,7 +206,9 @@ proc read_block_properties {file} {
 }
 
 # route the listed nets of a DEF with every other wire held
-proc route_held {input_def names_file output_def} {
+# Where left_file is given, nets still in violations after the calls are
+# listed there, to be routed again alone, and the routing is kept.
+proc route_held {input_def names_file output_def {left_file {}}} {
     global build max_routing_layer routing_adjustment
     read_libraries
     read_def $input_def
@@ -227,29 +229,58 @@ proc route_held {input_def names_file output_def} {
     set name [file rootname [file tail $output_def]]
     set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
     global_route -allow_congestion -guide_file $build/$name.guide
-    detailed_route -output_drc $build/reports/${name}_drc.rpt \
-        -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
-        -droute_end_iter 64 -verbose 1
-    set channel [open $build/reports/${name}_drc.rpt]
-    set violations 0
-    set others 0
-    foreach line [split [read $channel] \n] {
-        if {![regexp {^\s+srcs: (.*)$} $line -> sources]} continue
-        set routed 0
-        foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> net_name] && [dict exists $route_names $net_name]} {
-                set routed 1
+    # A further call of the router goes on from its wires, so up to two
+    # more are made while violations of the routed nets are left, each
+    # after the wires of the nets in those violations are taken off, so
+    # that they are routed afresh in their guides. On the 1.5 top one short
+    # between two of them, on M6, was left after the first call, and
+    # calls that went on from the wires kept it.
+    set offending {}
+    for {set call 1} {$call <= 3} {incr call} {
+        foreach net_name $offending {
+            set net [[ord::get_db_block] findNet $net_name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
-        if {$routed} {
-            incr violations
-        } else {
-            incr others
+        set offending {}
+        detailed_route -output_drc $build/reports/${name}_drc.rpt \
+            -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
+            -droute_end_iter 64 -verbose 1
+        set channel [open $build/reports/${name}_drc.rpt]
+        set violations 0
+        set others 0
+        foreach line [split [read $channel] \n] {
+            if {![regexp {^\s+srcs: (.*)$} $line -> sources]} continue
+            set routed 0
+            foreach source $sources {
+                if {[regexp {^net:(.*)$} $source -> net_name] && [dict exists $route_names $net_name]} {
+                    set routed 1
+                }
+            }
+            if {$routed} {
+                incr violations
+                foreach source $sources {
+                    if {[regexp {^net:(.*)$} $source -> net_name] && [dict exists $route_names $net_name]} {
+                        lappend offending $net_name
+                    }
+                }
+            } else {
+                incr others
+            }
         }
+        close $channel
+        set offending [lsort -unique $offending]
+        puts "held wires: $violations violations on routed nets after call $call"
+        if {$violations == 0} break
     }
-    close $channel
     puts "held wires: $violations violations on routed nets, $others between held shapes alone"
-    if {$violations > 0} {
+    if {$violations > 0 && $left_file ne {}} {
+        set channel [open $left_file w]
+        puts $channel [join $offending \n]
+        close $channel
+        puts "held wires: [llength $offending] nets in violations listed in $left_file, to be routed again alone"
+    } elseif {$violations > 0} {
         error "held wires: $violations violations of routed nets left after routing the nets of $names_file"
     }
     write_def $output_def
