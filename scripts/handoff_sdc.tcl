@@ -44,6 +44,19 @@ write_sdc -no_timestamp $written
 set channel [open $written]
 set text [read $channel]
 close $channel
+
+# The writer names the driving cell's library of the first corner loaded,
+# the slow one, which a session of the typical or fast corner does not
+# have: the view check's sessions of those corners stopped on it. The
+# cell's name alone finds it in whichever corner is loaded.
+set text [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+set named [regexp -all -inline -line {^[^#].*asap7sc7p5t_\w+_(?:SS|TT|FF)_\w+.*$} $text]
+if {$named ne {}} {
+    error "hand-off constraints: [llength $named] lines of $written name a library of one corner: [lindex $named 0]"
+}
+set channel [open $written w]
+puts -nonewline $channel $text
+close $channel
 set clocks [regexp -all -line {^create_clock } $text]
 if {$clocks == 0} {
     error "hand-off constraints: $written defines no clock"
