@@ -280,8 +280,9 @@ file                          contents and how it was made
                               written with SS, TT and FF loaded: a link
                               delay of the top takes the partition's FF
                               insertion as its earliest and its SS
-                              insertion as its latest, so the one file
-                              serves every corner
+                              insertion as its latest, and each driving
+                              cell is named without its library, so the
+                              one file serves every corner
 ``LEVEL_scan_chains.txt``     the chains in shift order
 ``LEVEL_pins.txt``            the pin order of each edge
 ``LEVEL_spares.txt``          every spare cell with its island, cell and
@@ -289,7 +290,9 @@ file                          contents and how it was made
 ============================  ================================================
 
 ``make check-views`` times the top's Liberty views against its layout at
-every corner and fails on any arc more than 3 ps apart. The SRAMs have
+every corner, and for release 1.5 the partition's too, and fails on any
+arc more than 3 ps apart. The 1.5 top's SS view asks 3.46 ps less setup
+of ``scan_in[15]`` than its layout, and is listed open. The SRAMs have
 only a typical timing view, so every figure on an SRAM path is an
 estimate.
 

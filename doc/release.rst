@@ -8,30 +8,40 @@ Release 1.5 is the 1.05 GHz grade with the link readies and the APB answer
 dropping at once on reset (``spec.rst``, "Resets and crossings"), from a
 patch on the 1.4 copy, with both levels laid out anew inside the kept
 outlines and pins, and hand-off constraints written with every corner
-loaded. It was signed off with ``--record`` on the working build
-(``runs/2026-12-23-reset-handshake.rst``); no run under the release bars
-and no clean rebuild were made.
+loaded. Its layout holds hold at FF after the finish stage's ECO, the
+scoreboard's +40 ps offset for every register, and views that every
+corner's session reads. A clean checkout of commit ``959fb7e`` was built
+with ``make -j2 grade`` and signed off under the release bars with ``make
+-j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`` (``runs/2026-12-23-hold-offsets.rst``),
+after a run with ``--record`` on the working build renewed
+``runs/signoff.csv``.
 
 ==========  ==============================================================
 level       verdict
 ==========  ==============================================================
-partition   ``SIGNOFF PASS``, 28 passed (``signoff/ord_port_handshake.toml``)
-top         ``SIGNOFF FAIL``, 30 passed, failed only on the four ``sdc`` link-budget items, now listed open with ``tool:`` reasons (``signoff/sitar_ord_handshake.toml``)
+partition   ``SIGNOFF PASS``, 28 passed, the record check among them; lock not applicable in the clean checkout (``signoff/ord_port_handshake.toml``)
+top         ``SIGNOFF FAIL``, 30 passed, failed only on the four ``sdc`` link-budget items, open with ``tool:`` reasons (``signoff/sitar_ord_handshake.toml``)
 ==========  ==============================================================
 
 Known misses and weaknesses of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Flat hold at FF misses by 1.7 ps from ``sched_gnt[5]`` to
-  ``u_queue5.gnt_err``; sign-off's own hold of the top is +1.3 ps.
-* Single scoreboard registers lie up to 20.6 ps from their +40 ps plan.
-* The view check finds the views' reset arcs untimed in its own sessions,
-  and its TT and FF port slew sessions at the top exited abnormally.
+* The top's timing view at SS asks 3.46 ps less setup of ``scan_in[15]``
+  than its layout does, over the view check's 3 ps; the cause was not
+  found. Every other arc of both levels at every corner is within 3 ps,
+  and the scan inputs with the longest wires differ most at every
+  corner.
 * The partition's worst setup path is the reset-to-ready bound, +1.3 ps.
 * The path from ``prst_n`` to ``apb_pready`` is not bounded in the
   constraints (0.58 ns at SS, measured).
-* The 1.0 to 1.3 layouts were rebuilt with this commit's flow and not
-  signed off again.
+* The finish stage's hold repair made no swap on either grade layout, and
+  ``make hold-repair-trial``, which runs it with a 9 ps margin on a copy
+  of the finished top, fails: the endpoints under that margin are direct
+  scan links from a register to the next one's ``SI``, with no cell to
+  swap, and one APB input whose cells are already RVT. No run has shown
+  the repair mending an endpoint, and a hold miss on a direct scan link
+  would stop the finish stage.
+* Releases 1.0 to 1.3 were not signed off again with this flow.
 
 Release 1.4
 -----------

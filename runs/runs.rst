@@ -866,3 +866,53 @@ column says what was run, what failed and what followed.
      - 0
      - 4,870
      - ``2026-12-23-reset-handshake.rst``
+   * - grade-1.5 finish
+     - top
+     - finish ECO, clock trims by the targets' measure, hold at FF 5.77 ps, no swap
+     - +20.8
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-23-hold-offsets.rst``
+   * - release-1.5 record 2
+     - partition
+     - ``SIGNOFF PASS``, figures unchanged
+     - +1.3
+     - 0
+     - +11.4
+     - n/a
+     - 0
+     - 4,870
+     - ``2026-12-23-hold-offsets.rst``
+   * - release-1.5 record 2
+     - top
+     - sign-off with ``--record``, open only on the sdc rows
+     - +16.3
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 6,609
+     - ``2026-12-23-hold-offsets.rst``
+   * - release-1.5-bars
+     - partition
+     - sign-off under the release bars, pass
+     - +1.3
+     - 0
+     - +11.4
+     - n/a
+     - 0
+     - 4,870
+     - ``2026-12-23-hold-offsets.rst``
+   * - release-1.5-bars
+     - top
+     - sign-off under the release bars, failed only on the sdc rows
+     - +16.3
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 6,609
+     - ``2026-12-23-hold-offsets.rst``

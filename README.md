@@ -27,19 +27,19 @@ and signs off at commit `516720a`; its configurations
 (`signoff/*_grade.toml`) stay in the tree and are outside the build and
 CI here.
 
-The figures below come from the working build of commit `5c2b6d0`
-(`make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record signoff`,
-`runs/2026-12-23-reset-handshake.rst`). The partition ends `SIGNOFF PASS`
-with 28 passed (`signoff/ord_port_handshake.toml`). The top
-(`signoff/sitar_ord_handshake.toml`) passes 30 checks and fails only `sdc`
-on the four link-budget items that every release carried, listed with
-`tool:` reasons. The own checks passed 7 of 10 in that run after the scan
-shift trace was corrected (both levels' scan shift was run again on the
-same layouts and passed); three stay open in `signoff/pending`: flat hold
-at FF misses by 1.7 ps on `sched_gnt[5]`, single scoreboard registers lie
-up to 20.6 ps from their +40 ps plan, and the view check finds the views'
-reset arcs untimed in its own sessions. The top is therefore not signed
-off. No run under the release bars was made.
+The figures below come from a clean checkout of commit `959fb7e`,
+built with `make -j2 grade` and signed off under the release bars with
+`make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`
+(`runs/2026-12-23-hold-offsets.rst`); a run with `--record` on the
+working build of the same flow renewed `runs/signoff.csv` before it. The
+partition ends `SIGNOFF PASS` with 28 passed
+(`signoff/ord_port_handshake.toml`), its record check among them. The
+top (`signoff/sitar_ord_handshake.toml`) passes 30 checks, the record
+check among them, and fails only `sdc`, on the four link-budget items
+below. Sign-off's lock check found no copy of the locked limits beside
+the clean checkout and was not applicable there; on the working build it
+passed at both levels. The own checks pass 9 of 10;
+the view check fails on one input of the top at SS (see "Open items").
 
 **Release 1.3, the 1.0 GHz part, is commit `91fe904`.** Each decode-miss count,
 `MISS_COUNT N`, now holds at 0xFFFF until a core reset instead of
@@ -60,42 +60,38 @@ commit was built with `make SIGNOFF_FLAGS=--release signoff`, which builds
 bars and runs the own checks, in 45 minutes. Later commits add records
 and documents.
 
-**No release's top is signed off.** For 1.5 see above. For 1.3 and 1.4: The partition `ord_port` ends
-`SIGNOFF PASS` in both. The top, signed off with
-`signoff/sitar_ord_grade.toml` for 1.4 and `signoff/sitar_ord_saturate.toml`
-for 1.3, passes every check but one, `sdc`, which fails on four items and
-so ends `SIGNOFF OPEN` with `--record`; under the release bars, which
-allow nothing open, 1.3's top and 1.4's each ended `SIGNOFF FAIL` with 31
-checks passed.
+**No release's top is signed off.** The partition `ord_port` ends
+`SIGNOFF PASS` in 1.3, 1.4 and 1.5. Each top, signed off with
+`signoff/sitar_ord_saturate.toml` (1.3), `signoff/sitar_ord_grade.toml`
+(1.4) or `signoff/sitar_ord_handshake.toml` (1.5), passes every check but
+`sdc`, which fails on four items and so ends `SIGNOFF OPEN` with
+`--record` and `SIGNOFF FAIL` under the release bars, which allow nothing
+open (31 checks passed in 1.3 and 1.4, 30 in 1.5).
 Those items are the link budgets. Sign-off's check reads them against the
 top's own registers, which `lclkN` doesn't reach, and can't read them as
 the requirements give them, from the partitions' link registers. This is
 a fault of the command, listed in `signoff/pending` with a `tool:` reason,
 as it was for 1.0 to 1.2; sign-off 1.6d refused the budgets again on the
-1.3 top and on the grade top. Flat timing of both levels' layouts stands
+1.3, 1.4 and 1.5 tops. Flat timing of both levels' layouts stands
 in and meets the link budgets in both modes at every corner, at both
 speeds.
 
 Releases 1.3 (commit `91fe904`), 1.2 (`8f91528`), 1.1 (`4209bf4`) and 1.0
 (`9bb1e46`) still build from this commit, since `make` builds their
 databases on the way to the grade, and their configurations are
-unchanged. `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1` and
-`make signoff-1.0` sign each off again (`doc/release.rst`). This
-release's edits of the spare stage leave the 1.2 and 1.3 layouts as they
-were: on the working build, the 1.2 spare stages and the 1.3 stage, run
-again after each edit, wrote the same DEFs byte for byte. `make
-signoff-1.3`, run again on the working build of commit `7e24fd4`, whose
-flow is that of `1c5d9b8`, gave the 1.2 partition `SIGNOFF PASS` (29
-passed) and the 1.3 top `SIGNOFF OPEN` (31 passed, only its `sdc` rows
-open), with the recorded figures to the last digit (setup +22.0 and
-+14.8 ps, hold +11.1 and +11.6 ps, 170.95 mW), and its own checks passed
-11 of 11. `make signoff-1.2`, `make signoff-1.1` and `make
-signoff-1.0`, run one after another on the working build of commit
-`85aa046` (the flow of `1c5d9b8`), gave each release's partition
-`SIGNOFF PASS` (29, 28 and 28 passed) and its top `SIGNOFF OPEN` (31, 30
-and 29 passed, only the `sdc` rows open), each with its record check
-passed and the recorded setup, hold and power to the last digit, and
-their own checks passed 10 of 10, 7 of 7 and 7 of 7.
+unchanged; `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1` and
+`make signoff-1.0` sign each off (`doc/release.rst`). They were not signed
+off again with this commit's flow. Each last signed off with the flow of
+commit `1c5d9b8`: 1.3 on the working build of commit `7e24fd4`, and 1.2,
+1.1 and 1.0 on the working build of commit `85aa046`, each partition with
+`SIGNOFF PASS` and each top with `SIGNOFF OPEN` on its `sdc` rows alone,
+the recorded figures equalled to the last digit. Release 1.4 last signed
+off at commit `516720a`. This commit's flow edits change no step of the
+1.0 to 1.3 layouts: in the working build the 1.0 top's finish made no
+hold swap and wrote the same database, so the 1.1 stage did not run
+again; the 1.2 spare stages routed clean on the router's first call,
+where the new further calls start; and the 1.3 stage, run again, wrote
+the same database, so the grade top's floorplan did not run again.
 
 ![Top of release 1.5, the 1.05 GHz grade](doc/images/sitar_ord_grade.png)
 
@@ -107,7 +103,8 @@ above them, and the 16 SRAMs along the north edge under the top's wiring.
 (72.0 x 105.3 um) and `doc/images/sitar_ord_grade_clock.png` the grade
 top's clock tree with the SRAM taps, the partition clock pins and the
 scoreboard registers marked; `make grade-pictures` drew the three from the
-release 1.5 layouts of the working build of commit `5c2b6d0`.
+release 1.5 layouts of the working build of commit `4cfe1b8`, whose DEFs equal
+the clean run's.
 The pictures of 1.0 to 1.3 are `doc/images/sitar_ord_spares.png` (the 1.2
 top with its 54 spare islands, the base layers of 1.3),
 `sitar_ord_saturate.png` (the 68 spares that 1.3 claimed),
@@ -124,28 +121,57 @@ top with its 54 spare islands, the base layers of 1.3),
 | a scan multiplexer for each flop with an asynchronous clear, the 1.2 partition's pins kept, a threshold swap after the clock trims, slew drivers to SLVT, and every net over a limit routed again in the spare stage | `flow/scan_stitch.tcl`, `flow/ord_port/grade.tcl`, `flow/sitar_ord/grade_eco.tcl`, `flow/stage_spares.tcl` |
 | hand-off constraints written with SS, TT and FF loaded, so a link delay takes the FF insertion as its earliest and the SS insertion as its latest | `scripts/handoff_sdc.tcl` |
 | sign-off configurations of release 1.5 | `signoff/ord_port_handshake.toml`, `signoff/sitar_ord_handshake.toml`, `signoff/sitar_ord_handshake.faults.toml` |
+| hold timed again after every finish ECO at the fast corner in both modes, in sessions of that corner alone, and mended by threshold swaps within the setup margin; at the grade kept to 5 ps | `flow/eco/hold_swap.tcl`, `flow/eco/hold_report.tcl`, `flow/stage_finish.tcl`, `flow/*/grade.tcl`, `make hold-repair-trial` |
+| the scoreboard registers that the tree builder leaves over 10 ps ahead of their plan get leaf chains at the tree stage, and the routed database's clock trims aim at each register by the targets check's measure | `flow/stage_cts.tcl`, `flow/eco/clock_trim.tcl`, `flow/sitar_ord/grade_eco.tcl` |
+| the spare stage's router called again while routed nets keep violations, and nets still in violations routed again one at a time | `flow/eco/hold_wires.tcl`, `flow/stage_spares.tcl` |
+| the view check times a port with arcs to several clocks against each clock in turn | `scripts/check_view_arcs.tcl` |
+| the hand-off constraints name each driving cell without its library, so that a session of any corner reads them | `scripts/handoff_sdc.tcl` |
 
 ## Targets and results of release 1.5
 
-From the run named above. Setup at SS and hold at FF over both modes.
+Every figure is from the release run named above unless the row names
+another. "Sign-off" is the whole `signoff run` of the level with its 1.5
+configuration. "Own" is `make own-checks` of that run, and "flat" its flat
+timing of both levels' layouts. "Bench" is the top-level testbench on the
+1.5 copy with `core_clk` at 0.952 ns and the links at 0.9997 ns. Setup
+slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derate and 30 ps
+of setup uncertainty, hold at the fast corner. Figures on SRAM paths rest
+on the macros' typical view and are estimates.
 
-| target | limit | partition `ord_port` | top `sitar_ord` |
-|---|---|---|---|
-| Setup slack | at least 0 | +1.3 ps, the reset-to-ready bound; +25.6 ps on `core_clk` paths (`fab_cpl_ready` into the fabric register) | +21.6 ps |
-| Hold slack | at least 0 | +11.4 ps | +1.3 ps |
-| Reset to link readies at SS | 350 ps partition, 400 and 600 ps top | met, +1.3 ps | met in sign-off's slack check |
-| Flat timing, both modes, SS, TT, FF | setup and hold met | | hold -1.7 ps at FF (`sched_gnt[5]` to `u_queue5.gnt_err`), open |
-| Size | ceilings 40,000 and 34,000 | 19,600 | 27,596 |
-| Placed cells | about 97,000 in the block | 27,236 each | 48,695 in the top |
-| Power, uniform workload at TT | | 4.82 mW | 177.1 mW for the whole block |
-| Static IR drop | 1% partition, 2% top | 0.10% | 1.59% (11.1 mV) |
-| Skew, sign-off's figure | | 13.8 ps | 65.9 ps over all registers, the offset groups among them |
-| Scoreboard offset, each register within 20 ps | +40 ps | | +27.8 ps on average, +19.4 to +50.1 ps, open |
-| Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% | 97%, 100% |
-| Die area | 7,580 and 55,325 um2 at most | 7,579.7 um2 | 55,324.7 um2 |
-| Ports, pins, pin order, outline | those of the 1.2 partition and the 1.3 top | kept | kept |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 |
-| Throughput, uniform workload | at least 3.0 descriptors per core cycle | | 3.75 |
+| target | limit | partition `ord_port` | top `sitar_ord` | run |
+|---|---|---|---|---|
+| `core_clk` period | 0.952 ns, links 0.9997 ns | 0.952 ns | 0.952 ns | sign-off's clocks and bench |
+| Throughput, uniform workload (each link presents in 128 of every 130 link cycles, half posted writes, a quarter non-posted requests and a quarter completions, each to one of the seven other egresses with equal chance) | at least 3.0 descriptors per core cycle | | 3.75 | bench `+test=workload` in sign-off |
+| Grant to descriptor at the pins | at most 4 cycles | | 2 | bench, every run |
+| Size | estimates 20,000 and 17,000 cells, locked ceilings 40,000 and 34,000 | 19,594 | 27,590 | sign-off's size check |
+| Placed cells | about 97,000 in the whole block | 27,236 each | 49,376 in the top; 158,320 placed cells in all | sign-off |
+| Setup slack | at least 0 in both modes at every corner | +1.3 ps, the reset-to-ready bound; +25.6 ps on `core_clk` paths (`fab_cpl_ready` into the fabric register) | +16.3 ps, `u_scoreboard.departed[320]` to `u_port3/sb_dep_token[32]` | sign-off |
+| Hold slack | at least 0 in both modes at every corner | +11.4 ps, a scan path into the link FIFO | +5.8 ps, the scan path from `u_queue2.sched_data[74]` to `u_queue2.sched_data[72]` | sign-off |
+| Reset to link readies at SS | 350 ps in the partition; 400 ps from `lrstN_n` and 600 ps from `core_rst_n` at the top | met, +1.3 ps | met, +20.9 ps (`lrst2_n` to `link2_ready`) | sign-off |
+| Flat timing, both levels, both modes, SS, TT, FF | setup and hold met | | setup +2.6 ps (func SS, `u_queue7.sched_req` to `sched_req[7]`), hold +5.1 ps (FF, both modes, `sched_gnt[6]` into `u_queue6.gnt_err`) | flat |
+| Link budgets, 400 ps from the partitions' link registers | met | | setup +230.6 ps at SS, hold +29.5 ps at FF | flat (sign-off's `sdc` check open, see below) |
+| Scheduler ports and fabric bus inside the block | 302 ps and 452 ps | | met in sign-off and flat | sign-off, flat |
+| Skew, sign-off's figure | | 13.8 ps | 64.3 ps over all registers, the offset groups among them | sign-off |
+| Skew without the offset groups | 80 ps in a level, 100 ps across | 15.1 ps | 40.1 ps in the top, 40.1 ps flat over 30,239 registers | own, flat |
+| Port registers from their mean | 30 ps (sign-off), 25 ps planned | 7.2 ps; link, fabric, enqueue, scoreboard and control groups within 7.3 ps | 21.5 ps; scheduler group -18.5 to +18.7 ps | sign-off, own |
+| Insertion delay | 350 ps partition, 600 ps block | 237.1 ps | 416.8 ps in the top and flat | own, flat |
+| SRAM read data into the scoreboard, the top's tightest loop | setup met | | +29.1 ps | own `offset-analysis-sitar_ord` |
+| Planned offsets, each register within 20 ps | SRAM clocks -80 ps, scoreboard +40 ps | | SRAM clocks -80.4 ps (-88.9 to -70.7); scoreboard +41.6 ps (+33.8 to +52.6) | own `targets-sitar_ord` |
+| Offset groups' margins, setup at SS and hold at FF | met | | SRAM group in +150.0 / +15.9 ps, out +29.1 / +118.2 ps; scoreboard in +29.1 / +10.9 ps, out +10.9 / +13.5 ps | own `offset-analysis-sitar_ord` |
+| Hold buffers | under 10% of cell area | 6.01% | 4.39% | own |
+| SLVT cells | at most 25% | 4.7% | 13.7% | own |
+| Static IR drop | 1% partition, 2% top | 0.10% | 1.60% (11.2 mV) | sign-off |
+| Power, uniform workload at TT | | 4.82 mW | 177.1 mW for the whole block | sign-off |
+| Starting utilization | 58% partition, 52% top | 57.9% | 52.4% of the band's rows | own |
+| Finished utilization with the spares | reported | 68.1% of the core (66.7% without) | 37.0% of the core outside macros and partitions (36.3% without) | own `spares-LEVEL` |
+| Die area | 7,580 and 55,325 um2 at most | 7,579.7 um2 | 55,324.7 um2 | sign-off |
+| Ports, pins, pin order, outline | those of the 1.2 partition and the 1.3 top | kept | kept | sign-off's frozen check |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off |
+| Timing views against the layout | within 3 ps | 2.51 ps at most at every corner | 3.46 ps at SS on `scan_in[15]`, open; within 3 ps at TT and FF | own `check-views` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% | 97%, 100% | sign-off |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
+| Faults planted | each caught | | 19 of 19: nine in the lane hold, caught by `lane_hold`, and ten in the saturation, caught by `registers` | sign-off's faults check |
+| Spares | 2% of area and 30 um reach (1.2 rule) | 24 islands, 29.6 um at most, 1.63% | 48 islands, 25.2 um at most, 1.60% | own `spares-LEVEL` |
 
 The figures of release 1.4 follow for comparison; they are from commit
 `1c5d9b8` and build at commit `516720a`.
@@ -318,6 +344,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform under
 | `make spares` | the spare stages of both levels and their views, after the 1.0 layouts and the lane hold ECO (`make lane-hold`, after `make eco-source` and `make eco-synth`) |
 | `make trial` | the metal-only trial on a scratch copy of the 1.2 top, in `build/sitar_ord/trial`; `signoff run signoff/sitar_ord_trial.toml --only frozen,timing` checks it |
 | `make own-checks` | scan shift through every chain of both levels, the four-state check, the target reports, flat timing in both modes at three corners, the top's timing views against its layout, and from 1.2 on the spare checks of both levels; for 1.2 and 1.3 the partition's views against 1.0's, for 1.4 the grade partition's views against its own layout; for 1.3 and 1.4 the offset analysis |
+| `make hold-repair-trial` | the finish stage's hold repair on a copy of the finished 1.5 top with a 9 ps margin (`HOLD_TRIAL_MARGIN`), above the hold it has; passes only if every endpoint under the margin is mended, and fails on the 1.5 top (see "Open items") |
 | `make offset-analysis-sitar_ord` | slack on both sides of the clock offset groups, their hold cells and every group's achieved offset; `OFFSET_STAGE=saturate`, `spares` or `trial` for the 1.3 or 1.2 top or the trial |
 | `make grade-pictures` | both grade layouts and the grade top's clock tree, into `doc/images` |
 | `make pictures` | the finished layouts, the ECO top with its patch marked, both levels' spare islands, the 1.3 claimed spares and the top's clock tree, into `doc/images` |
@@ -347,17 +374,20 @@ it needs.
   [0, 0.4] ns (at the grade [0.1287, 0.5287] ns). The constraints keep the requirements' reference, and flat
   timing meets the link budgets at every corner in both modes. These rows
   begin with `tool:`, and sign-off 1.6d refused the same budgets again on
-  the 1.2 and 1.3 tops and on the grade top, so they were tried again in
-  this release and are still open. For the same reason the top's
+  the 1.2 and 1.3 tops, on the 1.4 top and on the 1.5 top in this
+  release's run, so they are still open. For the same reason the top's
   `signoff run --release`, which allows nothing open, ends `SIGNOFF FAIL`
   with only `sdc` failed, so the top is not signed off.
 
-Release 1.5 also has three own checks open, listed in `signoff/pending`
-with their figures: `flat-timing` (hold -1.7 ps at FF from `sched_gnt[5]`),
-`targets-sitar_ord` (single scoreboard registers up to 20.6 ps from their
-+40 ps plan) and `check-views` (the views' reset arcs untimed in the
-check's own sessions, and two of its sessions at the top that exited
-abnormally). The rows of 1.5's top are under `sitar_ord_handshake`.
+Release 1.5 also has one own check open, listed in `signoff/pending`:
+`check-views` fails at SS at the top, whose view asks 3.46 ps less setup
+of `scan_in[15]` than its layout does against the 3 ps allowed; the cause
+was not found (`runs/2026-12-23-hold-offsets.rst`). And `make
+hold-repair-trial` fails: run with a 9 ps margin on the finished top, the
+finish stage's hold repair finds only direct scan links, with no cell to
+swap, and one APB input whose cells are already RVT, and swaps nothing.
+No run has shown the repair mending an endpoint; on both 1.5 layouts it
+found none under its 5 ps margin.
 
 Nothing else is open. The size of the top, 27,575 cells in the 1.3 copy's
 synthesis (27,569 logic cells) against the
