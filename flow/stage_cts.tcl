@@ -19,7 +19,68 @@ if {$buffer_inputs} {
 if {[info exists buffer_outputs] && $buffer_outputs} {
     buffer_ports -outputs -buffer_cell $port_buffer
 }
+
+# the inputs whose single load is a buffer, with that buffer's distance
+# from the pin in um
+proc input_port_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} continue
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lassign [$bterm getFirstPinLocation] placed pin_x pin_y
+        if {!$placed} {
+            error "port buffers: input [$bterm getName] has no placed pin"
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend found [list $bterm $inst [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
+    }
+    return $found
+}
+
+# bring each input's buffer next to its pin, where the level asks for it
+# Repair at placement may leave the buffer of an input far from its pin,
+# as where the pin stands over an SRAM row and the buffer under it. The
+# port then drives that wire itself, and the timing view, which times the
+# port's wire at one input slew, misstates the input's setup for other
+# slews by up to 3.5 ps on 48 um. Each such buffer moves onto its pin,
+# kept inside the core, and the legalizer finds it the nearest free site.
+if {[info exists port_buffer_reach]} {
+    set core [[ord::get_db_block] getCoreArea]
+    set moved {}
+    foreach item [input_port_buffers] {
+        lassign $item bterm inst distance
+        if {$distance <= $port_buffer_reach} continue
+        lassign [$bterm getFirstPinLocation] placed pin_x pin_y
+        set master [$inst getMaster]
+        set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend moved [$inst getName]
+    }
+}
 detailed_placement
+if {[info exists port_buffer_reach]} {
+    set farthest 0.0
+    foreach item [input_port_buffers] {
+        lassign $item bterm inst distance
+        if {[$inst getName] in $moved && $distance > $port_buffer_reach} {
+            error [format "port buffers: %s of input %s stands %.1f um from its pin after legalizing, more than %.1f um" \
+                [$inst getName] [$bterm getName] $distance $port_buffer_reach]
+        }
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    puts [format "port buffers: %d moved next to their pins, every input's buffer within %.1f um of its pin" \
+        [llength $moved] $farthest]
+}
 
 # clock pins of the registers on the paths of some ports
 proc port_register_clock_pins {patterns} {

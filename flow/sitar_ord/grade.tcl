@@ -25,6 +25,11 @@ set skew_correction -15
 # routed database's trims cannot slow a leaf buffer already in RVT.
 set lift_skew_groups 1
 
+# Each input's buffer stands within 10 um of its pin once the tree stage
+# has buffered the ports. Repair at placement had left 25 buffers 13 to
+# 50 um off, most under the SRAM row with the pin above it.
+set port_buffer_reach 10.0
+
 # The port budgets count from the register nearest the mean arrival, which
 # the constraints pick when they are read. Picked again on the estimated
 # wires, it no longer lies tens of ps off the mean at FF, where hold repair
