@@ -119,19 +119,19 @@ sitar_ord_handshake,bench_descriptors_per_cycle,3.75
 sitar_ord_handshake,bench_request_burst_per_cycle,0.952
 sitar_ord_handshake,bench_workload_end_ns,5894.8
 sitar_ord_handshake,bench_workload_start_ns,3038.8
-sitar_ord_handshake,cell_area_um2,6609.29
+sitar_ord_handshake,cell_area_um2,6658.76
 sitar_ord_handshake,core_area_um2,53187.8
 sitar_ord_handshake,die_area_um2,55324.7
 sitar_ord_handshake,excepted_endpoints,4158
 sitar_ord_handshake,exceptions,19
-sitar_ord_handshake,hold_slack_ns,0.005754
+sitar_ord_handshake,hold_slack_ns,0.004825
 sitar_ord_handshake,max_delays_ns,2.3476
 sitar_ord_handshake,period_ns,0.952
-sitar_ord_handshake,power_mw,177.122
-sitar_ord_handshake,setup_slack_ns,0.01626
+sitar_ord_handshake,power_mw,176.01
+sitar_ord_handshake,setup_slack_ns,0.021398
 sitar_ord_handshake,synth_cells,27596
 sitar_ord_handshake,timed_endpoints,36086
-sitar_ord_handshake,wire_length_um,674110
+sitar_ord_handshake,wire_length_um,690838
 sitar_ord_lane_hold,bench_completion_burst_per_cycle,0.999
 sitar_ord_lane_hold,bench_cycles,8345
 sitar_ord_lane_hold,bench_descriptors_per_cycle,3.93
