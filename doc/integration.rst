@@ -291,10 +291,17 @@ file                          contents and how it was made
 
 ``make check-views`` times the top's Liberty views against its layout at
 every corner, and for release 1.5 the partition's too, and fails on any
-arc more than 3 ps apart. The 1.5 top's SS view asks 3.46 ps less setup
-of ``scan_in[15]`` than its layout, and is listed open. The SRAMs have
-only a typical timing view, so every figure on an SRAM path is an
-estimate.
+arc more than 3 ps apart. For release 1.5 every arc of the top lies
+within 1.1 ps of its layout at every corner, and of the partition within
+2.6 ps. The view writer times each input's wire to its first cell once,
+for a step at the pin, and keeps that delay at every slew of the view's
+tables, while the wire's delay grows with a slower driver. A view
+therefore asks slightly too little setup of an input with a long wire
+behind its pin when it is driven slowly: at the partition,
+``scan_in[0]``, whose buffer stands 64 um from its pin, by 2.5 ps at
+SS. At the top every input's buffer stands within 10 um of its pin. The
+SRAMs have only a typical timing view, so every figure on an SRAM path
+is an estimate.
 
 Metal-only changes
 ------------------

@@ -9,10 +9,11 @@ dropping at once on reset (``spec.rst``, "Resets and crossings"), from a
 patch on the 1.4 copy, with both levels laid out anew inside the kept
 outlines and pins, and hand-off constraints written with every corner
 loaded. Its layout holds hold at FF after the finish stage's ECO, the
-scoreboard's +40 ps offset for every register, and views that every
-corner's session reads. A clean checkout of commit ``959fb7e`` was built
+scoreboard's +40 ps offset for every register, every input buffer of the
+top within 10 um of its pin, and views within 3 ps of the layout at every
+corner. A clean checkout of commit ``1b1433d`` was built
 with ``make -j2 grade`` and signed off under the release bars with ``make
--j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`` (``runs/2026-12-23-hold-offsets.rst``),
+-j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`` (``runs/2026-12-23-port-buffers.rst``),
 after a run with ``--record`` on the working build renewed
 ``runs/signoff.csv``.
 
@@ -26,21 +27,24 @@ top         ``SIGNOFF FAIL``, 30 passed, failed only on the four ``sdc`` link-bu
 Known misses and weaknesses of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top's timing view at SS asks 3.46 ps less setup of ``scan_in[15]``
-  than its layout does, over the view check's 3 ps; the cause was not
-  found. Every other arc of both levels at every corner is within 3 ps,
-  and the scan inputs with the longest wires differ most at every
-  corner.
-* The partition's worst setup path is the reset-to-ready bound, +1.3 ps.
+* The view writer times an input's wire to its first cell for a step
+  alone, so a view asks too little setup of an input with a long wire
+  when it is driven slowly. The top's input buffers stand within 10 um
+  of their pins and its views lie within 1.1 ps of the layout; the
+  partition was not laid out again, and its ``scan_in[0]``, whose buffer
+  stands 64 um from its pin, differs by 2.51 ps at SS, within the check's
+  3 ps.
+* The partition's worst setup path is the reset-to-ready bound, +1.3 ps,
+  and the top's is its reset bound from ``lrst2_n``, +21.4 ps.
 * The path from ``prst_n`` to ``apb_pready`` is not bounded in the
   constraints (0.58 ns at SS, measured).
-* The finish stage's hold repair made no swap on either grade layout, and
-  ``make hold-repair-trial``, which runs it with a 9 ps margin on a copy
-  of the finished top, fails: the endpoints under that margin are direct
-  scan links from a register to the next one's ``SI``, with no cell to
-  swap, and one APB input whose cells are already RVT. No run has shown
-  the repair mending an endpoint, and a hold miss on a direct scan link
-  would stop the finish stage.
+* ``make hold-repair-trial``, which runs the finish stage's hold repair
+  with a 9 ps margin on a copy of the finished top, fails: it brings the
+  endpoints under that margin from 74 to 60 and then has nothing more to
+  swap; the five worst left are scan inputs of scheduler-lane registers.
+  The repair cannot add cells, so a hold miss on a path without a cell to
+  swap, such as a direct scan link, would stop the finish stage rather
+  than be mended.
 * Releases 1.0 to 1.3 were not signed off again with this flow.
 
 Release 1.4

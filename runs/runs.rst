@@ -916,3 +916,53 @@ column says what was run, what failed and what followed.
      - 0
      - 6,609
      - ``2026-12-23-hold-offsets.rst``
+   * - grade-1.5 port buffers
+     - top
+     - input buffers moved to their pins at the tree stage, finish hold repair 6 swaps, hold at FF 4.68 ps
+     - +21.3
+     - 0
+     - +4.7
+     - n/a
+     - 0
+     - n/a
+     - ``2026-12-23-port-buffers.rst``
+   * - release-1.5 record 3
+     - partition
+     - ``SIGNOFF PASS``, figures unchanged
+     - +1.3
+     - 0
+     - +11.4
+     - n/a
+     - 0
+     - 4,870
+     - ``2026-12-23-port-buffers.rst``
+   * - release-1.5 record 3
+     - top
+     - sign-off with ``--record``, open only on the sdc rows
+     - +21.4
+     - 0
+     - +4.8
+     - n/a
+     - 0
+     - 6,659
+     - ``2026-12-23-port-buffers.rst``
+   * - release-1.5-bars 2
+     - partition
+     - sign-off under the release bars, pass
+     - +1.3
+     - 0
+     - +11.4
+     - n/a
+     - 0
+     - 4,870
+     - ``2026-12-23-port-buffers.rst``
+   * - release-1.5-bars 2
+     - top
+     - sign-off under the release bars, failed only on the sdc rows
+     - +21.4
+     - 0
+     - +4.8
+     - n/a
+     - 0
+     - 6,659
+     - ``2026-12-23-port-buffers.rst``

@@ -27,10 +27,10 @@ and signs off at commit `516720a`; its configurations
 (`signoff/*_grade.toml`) stay in the tree and are outside the build and
 CI here.
 
-The figures below come from a clean checkout of commit `959fb7e`,
+The figures below come from a clean checkout of commit `1b1433d`,
 built with `make -j2 grade` and signed off under the release bars with
 `make -j3 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release signoff`
-(`runs/2026-12-23-hold-offsets.rst`); a run with `--record` on the
+(`runs/2026-12-23-port-buffers.rst`); a run with `--record` on the
 working build of the same flow renewed `runs/signoff.csv` before it. The
 partition ends `SIGNOFF PASS` with 28 passed
 (`signoff/ord_port_handshake.toml`), its record check among them. The
@@ -38,8 +38,7 @@ top (`signoff/sitar_ord_handshake.toml`) passes 30 checks, the record
 check among them, and fails only `sdc`, on the four link-budget items
 below. Sign-off's lock check found no copy of the locked limits beside
 the clean checkout and was not applicable there; on the working build it
-passed at both levels. The own checks pass 9 of 10;
-the view check fails on one input of the top at SS (see "Open items").
+passed at both levels. The own checks pass 10 of 10.
 
 **Release 1.3, the 1.0 GHz part, is commit `91fe904`.** Each decode-miss count,
 `MISS_COUNT N`, now holds at 0xFFFF until a core reset instead of
@@ -103,7 +102,7 @@ above them, and the 16 SRAMs along the north edge under the top's wiring.
 (72.0 x 105.3 um) and `doc/images/sitar_ord_grade_clock.png` the grade
 top's clock tree with the SRAM taps, the partition clock pins and the
 scoreboard registers marked; `make grade-pictures` drew the three from the
-release 1.5 layouts of the working build of commit `4cfe1b8`, whose DEFs equal
+release 1.5 layouts of the working build of commit `8aa4ab8`, whose DEFs equal
 the clean run's.
 The pictures of 1.0 to 1.3 are `doc/images/sitar_ord_spares.png` (the 1.2
 top with its 54 spare islands, the base layers of 1.3),
@@ -125,6 +124,7 @@ top with its 54 spare islands, the base layers of 1.3),
 | the scoreboard registers that the tree builder leaves over 10 ps ahead of their plan get leaf chains at the tree stage, and the routed database's clock trims aim at each register by the targets check's measure | `flow/stage_cts.tcl`, `flow/eco/clock_trim.tcl`, `flow/sitar_ord/grade_eco.tcl` |
 | the spare stage's router called again while routed nets keep violations, and nets still in violations routed again one at a time | `flow/eco/hold_wires.tcl`, `flow/stage_spares.tcl` |
 | the view check times a port with arcs to several clocks against each clock in turn | `scripts/check_view_arcs.tcl` |
+| at the grade top, every input buffer farther than 10 um from its pin moved onto it at the tree stage, so that no input drives a long wire itself, which the timing view times for a step alone | `flow/stage_cts.tcl`, `flow/sitar_ord/grade.tcl` |
 | the hand-off constraints name each driving cell without its library, so that a session of any corner reads them | `scripts/handoff_sdc.tcl` |
 
 ## Targets and results of release 1.5
@@ -144,34 +144,34 @@ on the macros' typical view and are estimates.
 | Throughput, uniform workload (each link presents in 128 of every 130 link cycles, half posted writes, a quarter non-posted requests and a quarter completions, each to one of the seven other egresses with equal chance) | at least 3.0 descriptors per core cycle | | 3.75 | bench `+test=workload` in sign-off |
 | Grant to descriptor at the pins | at most 4 cycles | | 2 | bench, every run |
 | Size | estimates 20,000 and 17,000 cells, locked ceilings 40,000 and 34,000 | 19,594 | 27,590 | sign-off's size check |
-| Placed cells | about 97,000 in the whole block | 27,236 each | 49,376 in the top; 158,320 placed cells in all | sign-off |
-| Setup slack | at least 0 in both modes at every corner | +1.3 ps, the reset-to-ready bound; +25.6 ps on `core_clk` paths (`fab_cpl_ready` into the fabric register) | +16.3 ps, `u_scoreboard.departed[320]` to `u_port3/sb_dep_token[32]` | sign-off |
-| Hold slack | at least 0 in both modes at every corner | +11.4 ps, a scan path into the link FIFO | +5.8 ps, the scan path from `u_queue2.sched_data[74]` to `u_queue2.sched_data[72]` | sign-off |
-| Reset to link readies at SS | 350 ps in the partition; 400 ps from `lrstN_n` and 600 ps from `core_rst_n` at the top | met, +1.3 ps | met, +20.9 ps (`lrst2_n` to `link2_ready`) | sign-off |
-| Flat timing, both levels, both modes, SS, TT, FF | setup and hold met | | setup +2.6 ps (func SS, `u_queue7.sched_req` to `sched_req[7]`), hold +5.1 ps (FF, both modes, `sched_gnt[6]` into `u_queue6.gnt_err`) | flat |
-| Link budgets, 400 ps from the partitions' link registers | met | | setup +230.6 ps at SS, hold +29.5 ps at FF | flat (sign-off's `sdc` check open, see below) |
+| Placed cells | about 97,000 in the whole block | 27,236 each | 49,341 in the top; 158,285 placed cells in all | sign-off |
+| Setup slack | at least 0 in both modes at every corner | +1.3 ps, the reset-to-ready bound; +25.6 ps on `core_clk` paths (`fab_cpl_ready` into the fabric register) | +21.4 ps, the reset bound from `lrst2_n` to `link2_cpl_ready`; +36.7 ps on register paths (`sched_gnt[4]` into `u_queue4.grant`) | sign-off |
+| Hold slack | at least 0 in both modes at every corner | +11.4 ps, a scan path into the link FIFO | +4.8 ps at FF, the scan path from `u_queue2.sched_data[11]` to `u_queue1.sched_src[0]` | sign-off |
+| Reset to link readies at SS | 350 ps in the partition; 400 ps from `lrstN_n` and 600 ps from `core_rst_n` at the top | met, +1.3 ps | met, +21.4 ps (`lrst2_n` to `link2_cpl_ready`) | sign-off |
+| Flat timing, both levels, both modes, SS, TT, FF | setup and hold met | | setup +21.5 ps (func SS, inside `u_port2`, `limit_low[1]` to `c2_hit[2]` of the window), hold +4.3 ps (FF, both modes, `sched_gnt[0]` into `u_queue0.grant`) | flat |
+| Link budgets, 400 ps from the partitions' link registers | met | | setup +230.7 ps at SS, hold +29.5 ps at FF | flat (sign-off's `sdc` check open, see below) |
 | Scheduler ports and fabric bus inside the block | 302 ps and 452 ps | | met in sign-off and flat | sign-off, flat |
-| Skew, sign-off's figure | | 13.8 ps | 64.3 ps over all registers, the offset groups among them | sign-off |
-| Skew without the offset groups | 80 ps in a level, 100 ps across | 15.1 ps | 40.1 ps in the top, 40.1 ps flat over 30,239 registers | own, flat |
-| Port registers from their mean | 30 ps (sign-off), 25 ps planned | 7.2 ps; link, fabric, enqueue, scoreboard and control groups within 7.3 ps | 21.5 ps; scheduler group -18.5 to +18.7 ps | sign-off, own |
-| Insertion delay | 350 ps partition, 600 ps block | 237.1 ps | 416.8 ps in the top and flat | own, flat |
-| SRAM read data into the scoreboard, the top's tightest loop | setup met | | +29.1 ps | own `offset-analysis-sitar_ord` |
-| Planned offsets, each register within 20 ps | SRAM clocks -80 ps, scoreboard +40 ps | | SRAM clocks -80.4 ps (-88.9 to -70.7); scoreboard +41.6 ps (+33.8 to +52.6) | own `targets-sitar_ord` |
-| Offset groups' margins, setup at SS and hold at FF | met | | SRAM group in +150.0 / +15.9 ps, out +29.1 / +118.2 ps; scoreboard in +29.1 / +10.9 ps, out +10.9 / +13.5 ps | own `offset-analysis-sitar_ord` |
-| Hold buffers | under 10% of cell area | 6.01% | 4.39% | own |
-| SLVT cells | at most 25% | 4.7% | 13.7% | own |
-| Static IR drop | 1% partition, 2% top | 0.10% | 1.60% (11.2 mV) | sign-off |
-| Power, uniform workload at TT | | 4.82 mW | 177.1 mW for the whole block | sign-off |
+| Skew, sign-off's figure | | 13.8 ps | 59.2 ps over all registers, the offset groups among them | sign-off |
+| Skew without the offset groups | 80 ps in a level, 100 ps across | 15.1 ps | 35.2 ps in the top, 44.0 ps flat over 30,239 registers | own, flat |
+| Port registers from their mean | 30 ps (sign-off), 25 ps planned | 7.2 ps; link, fabric, enqueue, scoreboard and control groups within 7.3 ps | 14.5 ps; scheduler group -11.1 to +17.8 ps | sign-off, own |
+| Insertion delay | 350 ps partition, 600 ps block | 237.1 ps | 389.0 ps in the top, 397.8 ps flat | own, flat |
+| SRAM read data into the scoreboard, the top's tightest loop | setup met | | +36.0 ps | own `offset-analysis-sitar_ord` |
+| Planned offsets, each register within 20 ps | SRAM clocks -80 ps, scoreboard +40 ps | | SRAM clocks -81.4 ps (-87.1 to -76.3); scoreboard +43.1 ps (+37.6 to +54.5) | own `targets-sitar_ord` |
+| Offset groups' margins, setup at SS and hold at FF | met | | SRAM group in +175.1 / +23.2 ps, out +36.0 / +109.3 ps; scoreboard in +36.0 / +15.5 ps, out +63.2 / +18.9 ps | own `offset-analysis-sitar_ord` |
+| Hold buffers | under 10% of cell area | 6.01% | 4.79% | own |
+| SLVT cells | at most 25% | 4.7% | 16.4% | own |
+| Static IR drop | 1% partition, 2% top | 0.10% | 1.73% (12.1 mV) | sign-off |
+| Power, uniform workload at TT | | 4.82 mW | 176.0 mW for the whole block | sign-off |
 | Starting utilization | 58% partition, 52% top | 57.9% | 52.4% of the band's rows | own |
-| Finished utilization with the spares | reported | 68.1% of the core (66.7% without) | 37.0% of the core outside macros and partitions (36.3% without) | own `spares-LEVEL` |
+| Finished utilization with the spares | reported | 68.1% of the core (66.7% without) | 37.3% of the core outside macros and partitions (36.5% without) | own `spares-LEVEL` |
 | Die area | 7,580 and 55,325 um2 at most | 7,579.7 um2 | 55,324.7 um2 | sign-off |
 | Ports, pins, pin order, outline | those of the 1.2 partition and the 1.3 top | kept | kept | sign-off's frozen check |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off |
-| Timing views against the layout | within 3 ps | 2.51 ps at most at every corner | 3.46 ps at SS on `scan_in[15]`, open; within 3 ps at TT and FF | own `check-views` |
+| Timing views against the layout | within 3 ps | 2.51 ps at most at every corner | 1.07 ps at most at every corner, 0.30 ps on the inputs | own `check-views` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 97%, 90% | 97%, 100% | sign-off |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
 | Faults planted | each caught | | 19 of 19: nine in the lane hold, caught by `lane_hold`, and ten in the saturation, caught by `registers` | sign-off's faults check |
-| Spares | 2% of area and 30 um reach (1.2 rule) | 24 islands, 29.6 um at most, 1.63% | 48 islands, 25.2 um at most, 1.60% | own `spares-LEVEL` |
+| Spares | 2% of area and 30 um reach (1.2 rule) | 24 islands, 29.6 um at most, 1.63% | 50 islands, 25.4 um at most, 1.65% | own `spares-LEVEL` |
 
 The figures of release 1.4 follow for comparison; they are from commit
 `1c5d9b8` and build at commit `516720a`.
@@ -379,15 +379,14 @@ it needs.
   `signoff run --release`, which allows nothing open, ends `SIGNOFF FAIL`
   with only `sdc` failed, so the top is not signed off.
 
-Release 1.5 also has one own check open, listed in `signoff/pending`:
-`check-views` fails at SS at the top, whose view asks 3.46 ps less setup
-of `scan_in[15]` than its layout does against the 3 ps allowed; the cause
-was not found (`runs/2026-12-23-hold-offsets.rst`). And `make
-hold-repair-trial` fails: run with a 9 ps margin on the finished top, the
-finish stage's hold repair finds only direct scan links, with no cell to
-swap, and one APB input whose cells are already RVT, and swaps nothing.
-No run has shown the repair mending an endpoint; on both 1.5 layouts it
-found none under its 5 ps margin.
+Release 1.5 also has one own trial failing, listed in `signoff/pending`:
+`make hold-repair-trial` runs the finish stage's hold repair with a 9 ps
+margin on a copy of the finished top. It swaps 16 cells and brings the
+endpoints under that margin from 74 to 60, then finds nothing more to
+swap; the five worst left are scan inputs of scheduler-lane registers at
+4.68 to 6.25 ps (`runs/2026-12-23-port-buffers.rst`). With its own 5 ps
+margin the finish stage of the 1.5 top mended hold from -2.61 ps to
++4.68 ps at FF by six swaps.
 
 Nothing else is open. The size of the top, 27,575 cells in the 1.3 copy's
 synthesis (27,569 logic cells) against the
